@@ -1,0 +1,800 @@
+Ports and registers of hie
+==========================
+
+``hie`` maps a key of 4 to 128 bytes to a 39-bit flash record pointer. Commands
+enter on the west edge, probes to flash and record returns from flash use the
+east edge, and firmware controls the engine over AHB-Lite on the north edge.
+This document gives everything that can be seen at the ports and registers. It
+is written so that a testbench can be built from it alone.
+
+Conventions
+-----------
+
+Every stream uses valid and ready. A beat is transferred on a rising edge of
+``clk`` at which both are high. Once valid is high, the source holds the beat
+until it is taken. Every output of ``hie`` comes straight from a flop. Every
+ready output is a flop.
+
+Bit 0 is the least significant bit. Key bytes are numbered from 0. Byte ``i``
+of a key travels in beat ``i / 16``, at bits ``8 * (i % 16) + 7`` down to
+``8 * (i % 16)`` of the data bus. Bytes of the last beat beyond the key's
+length are ignored by the engine.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``
+     - in
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - core reset, active low, asynchronous to every clock
+   * - ``hclk``
+     - in
+     - AHB clock, 250 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - AHB reset, active low, asynchronous to every clock
+   * - ``sns_clk``
+     - in
+     - sensor clock, 50 MHz, asynchronous to the other two
+   * - ``sns_rst_n``
+     - in
+     - sensor reset, active low, asynchronous to every clock
+
+Each reset is sampled by a two-flop synchronizer in its own domain, for
+assertion as well as release. A reset pulse must therefore last at least three
+periods of its own clock, with that clock running. The domain enters reset two
+to three edges after the pin falls and leaves it two to three edges after the
+pin rises.
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``cmd_valid``
+     - 1
+     - in
+     - beat valid
+   * - ``cmd_ready``
+     - 1
+     - out
+     - beat taken when high with ``cmd_valid``
+   * - ``cmd_first``
+     - 1
+     - in
+     - first beat of a command
+   * - ``cmd_last``
+     - 1
+     - in
+     - last beat of a command
+   * - ``cmd_hdr``
+     - 48
+     - in
+     - header, read on the first beat only
+   * - ``cmd_data``
+     - 128
+     - in
+     - key bytes, or the expected address of a relocate
+
+Header layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 47:46
+     - opcode
+     - 0 get, 1 put, 2 delete, 3 relocate
+   * - 45:40
+     - tag
+     - returned in the response, not interpreted
+   * - 39:33
+     - length
+     - key length in bytes minus one (3 to 127 are legal)
+   * - 32:30
+     - size class
+     - record size class, stored with the pointer
+   * - 29:0
+     - address
+     - record address in flash (put and relocate)
+
+A command of a key with ``n`` bytes has ``ceil(n / 16)`` key beats. A relocate
+has one more beat after its key, whose bits 29:0 hold the expected old record
+address. ``cmd_first`` is high on the first beat and ``cmd_last`` on the last.
+A one-beat command has both high on the same beat.
+
+Command outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - key found
+     - key not found
+   * - get
+     - ``hit`` with the stored pointer
+     - ``miss``
+   * - put
+     - pointer replaced, ``updated`` with the old pointer
+     - ``inserted`` with the new pointer, or ``full`` when no slot and no pool
+       bucket is left
+   * - delete
+     - slot freed, ``deleted`` with the old pointer
+     - ``miss``
+   * - relocate
+     - pointer replaced by the header's address and size class, ``relocated``
+       with the old pointer, if the stored address equals the expected old
+       address; else nothing changes and the answer is ``stale`` with the
+       stored pointer
+     - ``miss``
+
+A command is answered ``spilled``, without a lookup, when its bank and bucket
+lie in the spilled range (see Spill and fill). A command is answered
+``bad length``, without a lookup, when its length field is below 3, or when the
+number of beats up to ``cmd_last`` differs from the number above. A beat with
+``cmd_first`` high that arrives while a command is open ends the open command,
+which is answered ``bad length``, and starts a new command. Beats with
+``cmd_first`` low while no command is open are dropped, which is how the tail
+of a command cut by ``rst_n`` is discarded.
+
+The engine takes a tracker entry on the first beat of each command. While none
+is free, the first beat waits and ``cmd_ready`` falls. ``cmd_ready`` is low
+while ``rst_n`` holds the core in reset, during the bucket clear that follows,
+and while ``CTRL.ENABLE`` is 0.
+
+Responses
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``rsp_valid``
+     - 1
+     - out
+     - response valid
+   * - ``rsp_ready``
+     - 1
+     - in
+     - response taken when high with ``rsp_valid``
+   * - ``rsp_data``
+     - 64
+     - out
+     - response
+
+Response layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 63:58
+     - tag
+     - the command's tag
+   * - 57:54
+     - status
+     - see below
+   * - 53:52
+     - opcode
+     - the command's opcode
+   * - 51:39
+     - reserved
+     - 0
+   * - 38:0
+     - pointer
+     - pointer slot found or replaced (layout below), 0 where none
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - name
+     - pointer field
+   * - 0
+     - hit
+     - stored pointer
+   * - 1
+     - miss
+     - 0
+   * - 2
+     - inserted
+     - new pointer
+   * - 3
+     - updated
+     - old pointer
+   * - 4
+     - deleted
+     - old pointer
+   * - 5
+     - relocated
+     - old pointer
+   * - 6
+     - full
+     - 0
+   * - 7
+     - spilled
+     - 0
+   * - 8
+     - bad length
+     - 0
+   * - 9
+     - stale
+     - stored pointer
+
+Pointer slot layout, as stored and as reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 38
+     - valid (1 in every stored slot)
+   * - 37:35
+     - record size class
+   * - 34:30
+     - key length in 4-byte words minus one (``length / 4``)
+   * - 29:0
+     - record address
+
+Every command gets exactly one response. Responses of commands whose keys
+lie in different bank buckets can leave in any order. Commands whose keys lie
+in the same bank bucket (same bank and bucket fields) complete in the order
+of their first beats, so their responses leave in that order. The engine
+keeps no limit on the response queue beyond the tracker: a command holds its
+tracker entry until its response is taken.
+
+Hash and bucket selection
+-------------------------
+
+The hash is a CRC-64 with the ECMA-182 polynomial ``0x42F0E1EBA9EA3693``, not
+reflected, with no final inversion. Its initial value is
+``HASH_SEED ^ (length << 56)``, where ``length`` is the header's 7-bit field.
+It runs over every key beat in order, 16 bytes a beat, byte 0 of a beat first
+and bit 7 of each byte first. Bytes of the last beat beyond the key's length
+count as 0.
+
+Three fields are taken from the 64-bit hash ``h`` at the offsets in
+``HASH_FIELDS``, each counting from bit ``offset`` upwards and wrapping from
+bit 63 to bit 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - width
+     - use
+   * - bank
+     - 3
+     - one of eight banks
+   * - bucket
+     - 8
+     - bucket row within the bank
+   * - signature
+     - 14
+     - stored in the slot, compared before any probe
+
+The index is organized as eight banks of 256 buckets of eight slots, and an
+overflow pool of 255 buckets of eight slots. A bucket that is full links to a
+pool bucket, which can link to another. The index holds at most one slot for
+each key. A put of a new key takes the first free slot along the chain of its
+bank bucket, in chain order and lowest slot first; when the chain has none,
+a pool bucket is appended to the chain's end. A delete that empties a pool
+bucket unlinks it and returns it to the pool.
+
+Probe requests
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``prb_valid``
+     - 1
+     - out
+     - probe valid
+   * - ``prb_ready``
+     - 1
+     - in
+     - probe taken when high with ``prb_valid``
+   * - ``prb_data``
+     - 64
+     - out
+     - probe request
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:44
+     - reserved, 0
+   * - 43:38
+     - probe id
+   * - 37:30
+     - length class (pointer slot bits 37:30)
+   * - 29:0
+     - record address
+
+A probe asks flash for the key stored with a record, so that the engine can
+compare it with the command's key. A probe is issued for each stored slot
+whose signature and key word count equal the command's. The probe id
+identifies the command inside the engine. Two probes in flight at once never
+carry the same id.
+
+Record returns
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``rec_valid``
+     - 1
+     - in
+     - beat valid
+   * - ``rec_ready``
+     - 1
+     - out
+     - beat taken when high with ``rec_valid``
+   * - ``rec_data``
+     - 128
+     - in
+     - key bytes of the stored record, in the key's beat layout
+   * - ``rec_id``
+     - 6
+     - in
+     - probe id, echoed
+   * - ``rec_addr``
+     - 30
+     - in
+     - record address, echoed
+   * - ``rec_len``
+     - 7
+     - in
+     - stored key length in bytes minus one
+   * - ``rec_last``
+     - 1
+     - in
+     - last beat of the return
+
+A return has ``ceil((rec_len + 1) / 16)`` beats, and ``rec_id``, ``rec_addr``
+and ``rec_len`` are held on all of them. Returns can come in any order, and
+beats of different returns never interleave. A return is taken only when its
+id and address equal those of a probe that is waiting for its record. Any
+other return, such as one for a probe issued before a core reset, is drained
+beat by beat, counted in ``ERRORS.STALE`` and flagged in ``IRQ_STATUS.STALE``.
+A return whose beat count disagrees with its ``rec_len`` is handled as the
+length says: the return ends at ``rec_last`` and the comparison fails.
+
+The stored key equals the command's key when both lengths are equal and every
+byte within the length is equal. When they differ, the signature match was
+false and the lookup continues with the next match of the chain. ``rec_ready``
+can fall for a cycle when the key buffer is busy with a command's key.
+
+Spill and fill
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``spl_valid``
+     - 1
+     - out
+     - beat valid
+   * - ``spl_ready``
+     - 1
+     - in
+     - beat taken when high with ``spl_valid``
+   * - ``spl_first``
+     - 1
+     - out
+     - first beat of a bucket image
+   * - ``spl_last``
+     - 1
+     - out
+     - last beat of a bucket image
+   * - ``spl_data``
+     - 128
+     - out
+     - image beat
+   * - ``fil_valid``
+     - 1
+     - in
+     - beat valid
+   * - ``fil_ready``
+     - 1
+     - out
+     - beat taken when high with ``fil_valid``
+   * - ``fil_first``
+     - 1
+     - in
+     - first beat of a whole fill
+   * - ``fil_last``
+     - 1
+     - in
+     - last beat of a bucket image
+   * - ``fil_data``
+     - 128
+     - in
+     - image beat
+
+A range is a mask and a value over the 11-bit number ``{bank, bucket}``. A
+bank bucket lies in the range when its number ANDed with the mask equals the
+value ANDed with the mask. Because the range names whole bank buckets, every
+chain lies wholly inside or outside it.
+
+Firmware starts a spill by writing the range to ``SPILL_RANGE`` and writing
+``SPILL_CMD.SPILL``. The engine marks the range spilled at once. Commands
+whose range check comes later are answered ``spilled``. The engine then waits
+until no command of the range is in flight, counting a command from its range
+check on, and then walks every bank bucket of the range in ascending order of
+``{bank, bucket}``. For each it sends one image and then empties the bucket and
+returns its pool buckets to the pool. When the walk ends it writes
+``SPILL_RESULT`` and sets ``IRQ_STATUS.SPILL_DONE``. The range stays spilled.
+
+An image is one bank bucket and its chain, four beats for each bucket, the
+bank bucket first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - contents
+   * - 0
+     - 127:120
+     - 1 when another bucket of the chain follows in this image, else 0
+   * - 0
+     - 119:112
+     - occupancy, bit ``s`` for slot ``s``
+   * - 0
+     - 111:0
+     - signature of slot ``s`` at bits ``14 * s + 13`` to ``14 * s``
+   * - 1
+     - 127:117
+     - ``{bank, bucket}`` of the image's bank bucket
+   * - 1
+     - 116:0
+     - pointer slots 2, 1, 0, each 39 bits, slot 0 lowest
+   * - 2
+     - 127:117
+     - 0
+   * - 2
+     - 116:0
+     - pointer slots 5, 4, 3
+   * - 3
+     - 127:78
+     - 0
+   * - 3
+     - 77:0
+     - pointer slots 7, 6
+
+Signatures and pointers of empty slots are sent as 0. ``spl_first`` is high on
+the first beat of each image and ``spl_last`` on its last beat.
+
+A fill brings a spilled range back. Firmware writes ``SPILL_CMD.FILL`` with
+the pool bucket count that the spill reported. The engine reserves that many
+pool buckets, which puts can then not take, and only then raises
+``fil_ready``. If too few pool buckets are free, the fill is refused:
+``IRQ_STATUS.FILL_REFUSED`` is set, no beat is taken and the range stays
+spilled. The DMA sends the images in the spill's format and order.
+``fil_first`` is high on the first beat of the whole fill only, and
+``fil_last`` on the last beat of each image. After a fill starts, beats are
+dropped until one with ``fil_first``, so that the tail of an earlier fill
+cut by a reset is never taken. A fill ends after the number of images that
+the range holds; the engine then releases unused reservations, clears the
+spilled mark and sets ``IRQ_STATUS.FILL_DONE``. An image whose
+``{bank, bucket}`` lies outside the range, or that is not the next one in
+ascending order, or whose chain needs more pool buckets than are reserved,
+ends the fill with ``IRQ_STATUS.FILL_ERROR``; the range stays spilled, and the
+buckets written so far stay written.
+
+Only one range can be spilled at a time. A spill command while a range is
+spilled, or a fill command while none is, is refused with
+``IRQ_STATUS.CMD_ERROR``.
+
+AHB-Lite
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``ahb_sel``
+     - 1
+     - in
+     - slave select
+   * - ``ahb_addr``
+     - 12
+     - in
+     - byte address
+   * - ``ahb_trans``
+     - 2
+     - in
+     - IDLE, BUSY, NONSEQ, SEQ
+   * - ``ahb_write``
+     - 1
+     - in
+     - write
+   * - ``ahb_size``
+     - 3
+     - in
+     - only 2 (32 bits) is accepted
+   * - ``ahb_burst``
+     - 3
+     - in
+     - ignored
+   * - ``ahb_prot``
+     - 4
+     - in
+     - ignored
+   * - ``ahb_wdata``
+     - 32
+     - in
+     - write data, in the data phase
+   * - ``ahb_ready``
+     - 1
+     - in
+     - previous transfer complete
+   * - ``ahb_rdata``
+     - 32
+     - out
+     - read data
+   * - ``ahb_readyout``
+     - 1
+     - out
+     - transfer complete
+   * - ``ahb_resp``
+     - 1
+     - out
+     - 0 OKAY, 1 ERROR (two-cycle response)
+   * - ``ahb_irq``
+     - 1
+     - out
+     - ``IRQ_STATUS & IRQ_ENABLE`` is not zero, level
+
+A transfer is started when ``ahb_sel``, ``ahb_ready`` and ``ahb_trans[1]`` are
+high. Only word accesses to word-aligned addresses of the map below are
+accepted; any other access completes with ERROR and has no effect. Accesses to
+core registers cross into the ``clk`` domain and take about ten ``hclk``
+cycles. While ``rst_n`` holds the core in reset, a core register access
+completes with ERROR. Sensor registers are answered in the ``hclk`` domain
+with no wait state. ``SENSOR_CODE`` is renewed with a code taken at most eight
+``sns_clk`` periods earlier. A write of ``SENSOR_TRIM`` reaches the sensor's
+trim pins within eight ``sns_clk`` periods.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - domain
+     - access
+     - reset
+     - description
+   * - 0x000
+     - ``ID``
+     - core
+     - RO
+     - 0x4B48_4945
+     - block identifier
+   * - 0x004
+     - ``CTRL``
+     - core
+     - RW
+     - 0
+     - bit 0 ENABLE: commands and fills are taken only while it is 1
+   * - 0x008
+     - ``STATUS``
+     - core
+     - RO
+     - 0
+     - bit 0 clear done, bit 1 range spilled, bit 2 spill running,
+       bit 3 fill running
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - core
+     - W1C
+     - 0
+     - bit 0 SPILL_DONE, bit 1 FILL_DONE, bit 2 FILL_REFUSED,
+       bit 3 FILL_ERROR, bit 4 CMD_ERROR, bit 5 STALE, bit 6 THRESHOLD
+   * - 0x010
+     - ``IRQ_ENABLE``
+     - core
+     - RW
+     - 0
+     - one bit for each bit of ``IRQ_STATUS``
+   * - 0x014
+     - ``HASH_SEED_LO``
+     - core
+     - RW
+     - 0
+     - seed bits 31:0
+   * - 0x018
+     - ``HASH_SEED_HI``
+     - core
+     - RW
+     - 0
+     - seed bits 63:32
+   * - 0x01C
+     - ``HASH_FIELDS``
+     - core
+     - RW
+     - 0x0020_0B00
+     - bits 5:0 bank offset, 13:8 bucket offset, 21:16 signature offset
+   * - 0x020
+     - ``SPILL_RANGE``
+     - core
+     - RW
+     - 0
+     - bits 10:0 mask, bits 26:16 value
+   * - 0x024
+     - ``SPILL_CMD``
+     - core
+     - WO
+     - 
+     - bit 0 SPILL, bit 1 FILL, bits 15:8 fill pool bucket count
+   * - 0x028
+     - ``SPILL_RESULT``
+     - core
+     - RO
+     - 0
+     - bits 7:0 pool buckets of the last spill, bits 27:16 images sent
+   * - 0x02C
+     - ``OCCUPANCY``
+     - core
+     - RO
+     - 0
+     - bits 14:0 slots in use, bits 23:16 pool buckets in use
+   * - 0x030
+     - ``THRESHOLD``
+     - core
+     - RW
+     - 0x7FFF
+     - bits 14:0; THRESHOLD is set while slots in use reach this value
+   * - 0x034
+     - ``ERRORS``
+     - core
+     - W1C on write of any value
+     - 0
+     - bits 15:0 STALE returns drained, bits 31:16 bad length commands
+       (each count saturates)
+   * - 0x040
+     - ``SENSOR_CODE``
+     - sensor
+     - RO
+     - 0
+     - bits 11:0 last code, bit 31 valid
+   * - 0x044
+     - ``SENSOR_TRIM``
+     - sensor
+     - RW
+     - 0x20
+     - bits 5:0 trim written to the sensor
+
+``HASH_SEED_LO``, ``HASH_SEED_HI`` and ``HASH_FIELDS`` can be written only
+while ``CTRL.ENABLE`` is 0; a write while it is 1 completes with OKAY and has
+no effect, so the hash cannot change under stored keys. A reserved bit reads 0.
+
+Resets of one domain alone
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n``
+     - Every core register returns to its reset value, ``CTRL.ENABLE`` too.
+       Every command in flight is dropped without a response, and probes in
+       flight are forgotten. A response or probe held in an output register
+       is withdrawn: ``rsp_valid``, ``prb_valid`` and ``spl_valid`` fall with
+       the domain's reset. After release the engine clears the 256 rows of
+       all nine bucket macros (256 cycles), sets ``STATUS`` bit 0, and raises
+       ``rec_ready``. ``cmd_ready`` and ``fil_ready`` rise only once
+       firmware has set ``CTRL.ENABLE`` (and, for ``fil_ready``, started a
+       fill). The index is empty after the clear, and the pool is free.
+       AHB accesses to core registers complete with ERROR while the core is
+       in reset.
+   * - ``hresetn``
+     - The AHB slave and its side of the bridge return to idle. A core
+       register access in flight may complete in the core or not, but no
+       later access completes with its data. Core registers keep their
+       values. ``ahb_irq`` follows ``IRQ_STATUS`` again within a few cycles.
+   * - ``sns_rst_n``
+     - The sensor trim returns to 0x20, and ``SENSOR_CODE.valid`` reads 0
+       until a code taken after the reset has crossed to ``hclk``.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - same key, several commands in flight
+     - served in the order of their first beats
+   * - different keys, same bank bucket
+     - served in the order of their first beats, one after the other; a
+       later command starts its lookup only after the earlier one's response
+       has been handed to the response register
+   * - different keys, same pool bucket
+     - a pool bucket belongs to exactly one chain, so this is the case above
+   * - chain tail append
+     - done for one command at a time, as above; the appended bucket is
+       written before the link to it
+   * - key buffer port
+     - a write from the command side wins; the record side waits a cycle
+       (``rec_ready`` low)
+   * - spill against commands
+     - a command whose range check came before the spilled mark completes
+       normally and is imaged afterwards; one that came after is answered
+       ``spilled``
+   * - fill against commands
+     - commands of the range are answered ``spilled`` until the fill has
+       ended
+   * - fill against puts of other ranges
+     - the fill's reserved pool buckets are never taken by puts
+   * - probe ids
+     - an id is reused only after its return was taken, or after a core reset
+   * - AHB against a core reset
+     - the access completes with ERROR if the core is in reset when it
+       arrives; an access that was in the core when the reset came may
+       complete with ERROR or with data
+   * - AHB against an AHB reset
+     - the access is dropped; the next access waits until the core side of
+       the bridge has finished the dropped one
+
+Through-bus
+-----------
+
+``tbus_out`` equals ``tbus_in`` delayed by exactly two ``clk`` edges. The bus
+has no enable and no reset, and its contents are undefined until two edges
+after power-up.
+
+Scan
+----
+
+``scan_en``, ``scan_in[35:0]`` and ``scan_out[35:0]`` shift at 100 MHz. In the
+RTL the scan outputs are tied low. The chains are stitched in the layout, 34
+on ``clk``, one on ``hclk`` and one on ``sns_clk``, at most 600 flops each.
+Reset synchronizers are not scanned. ``scan_en`` is held low in functional
+use.

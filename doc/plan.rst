@@ -1,0 +1,306 @@
+Karuizawa-HIE hash index engine
+===============================
+
+``hie`` is the hash index engine of a key-value SSD controller. It holds the
+index from keys of 4 to 128 bytes to 39-bit flash record pointers, in eight
+banks of SRAM and an overflow pool, and answers get, put, delete and relocate
+commands at one command every two cycles for keys up to 32 bytes and 16 key
+bytes a cycle beyond that. It is one flat block in ASAP7 at 1.0 GHz with 19
+SRAM macros and a thermal and supply sensor. The ports, registers and
+outcomes are specified in ``interface.rst``; this document gives the
+structure that implements them.
+
+The configurable distribution hash follows the hash block of the Buran
+dataflow system, as described in "Principles of organization of the
+input/output system of a parallel dataflow computing system" (section on the
+hash function block). Range spill and fill follow the token spill and fill
+of "Methods and approaches to improving the reliability of a parallel
+dataflow computing system" (section on preventing overflow of the associative
+memory), where a range of the hash space is moved to directly addressed
+memory and brought back later.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - contents
+   * - ``clk``
+     - 1.0 ns
+     - everything but the two below
+   * - ``hclk``
+     - 4.0 ns
+     - ``ahb_slave``, the AHB side of ``ahb_bridge``, the sensor mirror
+   * - ``sns_clk``
+     - 20.0 ns
+     - the sensor, its trim and code registers
+
+The clocks are asynchronous to each other. Each reset pin feeds a
+``reset_sync`` of its own domain: two flops with no asynchronous clear, whose
+output is an ordinary synchronous signal, timed like any other path. Assertion
+is therefore synchronized as well as release, and every flop of the domain
+leaves or enters reset on the same edge. All other flops use a synchronous
+reset, or none (data registers and the through-bus), because the kit's scan
+flops have no asynchronous reset. The synchronizer flops are kept off the scan
+chains.
+
+Two modes are signed off: ``func``, and ``shift`` with all three clocks at
+10 ns and ``scan_en`` held at 1. Corners are SS for setup and FF for hold,
+with TT for power. Uncertainty is 30 ps for setup and 8 ps for hold.
+
+Storage
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - contents
+   * - ``fakeram_256x128``
+     - 9
+     - bucket rows of banks 0 to 7 and of the pool
+   * - ``fakeram7_2048x39``
+     - 9
+     - pointer slots, row ``bucket * 8 + slot``
+   * - ``fakeram7_256x256``
+     - 1
+     - key buffer, four rows for each tracker entry
+   * - ``thermal_sensor``
+     - 1
+     - sensor, instance ``u_sensor``
+
+Bucket row layout (``hie_pkg::bucket_row_t``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 127:120
+     - link to a pool bucket, 0 ends the chain
+   * - 119:112
+     - occupancy, bit ``s`` for slot ``s``
+   * - 111:0
+     - signature of slot ``s`` at bits ``14 * s + 13`` to ``14 * s``
+
+The occupancy bit is the authority for a slot: the macros have no write mask,
+so a bucket change rewrites the whole row, and pointer rows of empty slots
+hold whatever was last written there. No macro content is assumed at power-up.
+After the core reset every bucket row of the nine bucket macros is written to
+zero, one row of each a cycle, before any command is taken. Pool bucket 0 is
+never used, so 255 pool buckets remain.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``cmd_ingest``
+     - port skid pair, first-beat tracking, beat count against the header,
+       tracker entry taken at the first beat, beats 1 to 7 written to the key
+       buffer in rows of two beats
+   * - ``hash_crc64``
+     - CRC-64 over 16 bytes a cycle, seed and length folded into the
+       initial value
+   * - ``hash_fields``
+     - bank, bucket and signature from programmable offsets, and the
+       spilled-range check
+   * - ``order_tracker``
+     - ``TRACKER_DEPTH`` entries with each command's state and first key
+       beat, same-bucket hold, issue of bank and pool requests, responses
+   * - ``bank_unit`` x8
+     - bucket read, signature compare, pointer read, bucket and pointer
+       writes, hop into the pool, probe candidate
+   * - ``pool_unit``
+     - pool macro pair, chain walk, free map and reservations, arbitration
+       among hops, tracker requests and the spill engine
+   * - ``key_buffer``
+     - the 256x256 macro with one write and one read requester
+   * - ``key_compare``
+     - record return against the command's key, length first
+   * - ``probe_port``
+     - 9:1 arbitration of probe candidates into the output register
+   * - ``record_port``
+     - port skid pair, id and address check, drain of stale returns
+   * - ``response_port``
+     - output register and skid of responses
+   * - ``spill_engine``
+     - drain, bucket walk, spill and fill streams, reservation
+   * - ``ahb_slave``, ``ahb_bridge``, ``csr_block``
+     - AHB-Lite on ``hclk``, four-phase request and acknowledge into
+       ``clk``, registers on ``clk``
+   * - ``sensor_if``
+     - trim and code registers on ``sns_clk``, crossings to ``hclk``
+   * - ``through_bus``
+     - two flop stages of 265 bits
+   * - wrappers
+     - ``sram_2048x39``, ``sram_256x128``, ``sram_256x256``,
+       ``clock_gate``, ``sync_2ff``, ``reset_sync``
+
+Hit pipeline
+------------
+
+Latency is counted from the edge that accepts the last key beat to the edge
+at which the probe request is taken with ``prb_ready`` high. A first-bucket
+hit passes these register edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - 0
+     - last beat in the ingest input register
+   * - 1
+     - CRC final
+   * - 2
+     - bank, bucket, signature and range check registered
+   * - 3
+     - same-bucket compare against all entries; bank request register loaded
+   * - 4
+     - bucket macro samples its address
+   * - 5
+     - signature compare and first match; pointer macro samples its address
+   * - 6
+     - word count checked, probe candidate registered
+   * - 7
+     - 9:1 arbitration into the probe output register
+
+The request is taken at edge 8 at the earliest, which is the limit, so no
+stage may be added between edges 0 and 7. A path there that misses timing is
+mended by restructuring and placement, not by a register. An overflow hop
+adds two edges: the link is registered at the bank (5), and the pool bucket
+macro samples it (6), after which the pool compares and reads the pointer as
+the bank does. Further hops stay in the pool, where the loop from bucket row
+to next bucket address takes one cycle, so each hop costs at most three.
+
+Internal channels
+-----------------
+
+The types are in ``hie_pkg``. Every channel is valid and ready with the ready
+driven from a flop, except the result channels, which the tracker always
+accepts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - from, to
+     - content
+   * - bank request
+     - ``order_tracker`` to each ``bank_unit``
+     - ``bank_req_t``: lookup, insert, pointer write, slot clear, link write
+   * - pool request
+     - ``order_tracker`` to ``pool_unit``
+     - ``bank_req_t`` with a pool bucket id, plus allocate and free
+   * - hop
+     - each ``bank_unit`` to ``pool_unit``
+     - ``hop_req_t``: a lookup or insert that follows a bank bucket's link
+   * - result
+     - each ``bank_unit`` and ``pool_unit`` to ``order_tracker``
+     - ``bank_rsp_t``
+   * - probe candidate
+     - each ``bank_unit`` and ``pool_unit`` to ``probe_port``
+     - ``probe_cand_t``
+   * - compare result
+     - ``key_compare`` to ``order_tracker``
+     - entry and match
+   * - response
+     - ``order_tracker`` to ``response_port``
+     - the 64-bit response word
+
+A lookup request carries the command's signature, key word count and a mask
+of slots of that bucket that were already tried. The bank reads the row,
+finds the lowest occupied slot whose signature matches and that is not in
+the mask, reads its pointer and checks the word count. On a match it
+registers a probe candidate and reports ``BRS_CAND`` with the slot, the
+updated mask and the pointer. If no slot is left, it follows the link into
+the pool, or reports ``BRS_MISS`` at the chain's end. A slot whose pointer
+has another word count is added to the mask and the search goes on in the
+same row on the next cycle. An insert walks the chain the same way looking
+for a free slot, and writes the row and the pointer in one read-modify-write
+step. When the tail has no free slot it reports ``BRS_TAIL_FULL``; the
+tracker then asks the pool to allocate a bucket holding the new slot, and
+after that to write the tail's link.
+
+Tracker entries
+---------------
+
+Each entry holds the header (opcode, tag, length, size class, address), the
+expected old address of a relocate, the first key beat (128 bits), the bank,
+bucket and signature, the entry it waits behind, the current place in the
+chain with its tried-slot mask and predecessor, the slot found with its
+pointer, and the phase. With the first beat the entry is about 300 flops.
+
+A new command compares its bank and bucket with every valid entry. It waits
+behind the youngest valid entry with the same bank and bucket, and tests that
+entry's valid bit every cycle, so it starts in the cycle after that entry
+retires, whatever order the two events take. The compare ignores an entry
+that retires in the same cycle. Holding on the bank bucket, not on the full
+hash, means that at most one command walks or changes a chain at any time.
+Every bucket change is still one read-modify-write inside the bank or pool,
+and the free slot and the link to append are chosen in that step from the
+row just read, never from an earlier read held in the tracker.
+
+A put or delete first looks up with probes. A put that finds its key writes
+the new pointer; one that does not inserts. A delete that finds its key
+clears the slot's occupancy bit. If that empties a pool bucket, the tracker
+writes the bucket's link into its predecessor and then frees it, which is
+safe because no other command can be on that chain. A relocate that finds its
+key compares the stored address with the expected old address before it
+writes.
+
+An entry retires when its response is loaded into the response register. A
+record return for a retired entry is stale and is drained.
+
+Spill and fill
+--------------
+
+The spill engine marks the range, then waits until no command of the range is
+in flight. A command counts as in flight from its range check on, including
+the register between ``hash_fields`` and the tracker. The walk reads each
+bank bucket of the range and its chain, streams the image, writes the bank
+bucket row to zero and frees the chain's pool buckets, counting them. A fill
+first reserves the count in the pool, then takes images, writes each bank
+bucket row and pointers, and allocates reserved pool buckets for the rest of
+the chain, writing each appended bucket before the link to it.
+
+Error cases
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - key length below 4 bytes, or wrong beat count
+     - ``bad length`` response, ``ERRORS`` bad length count
+   * - first beat inside an open command
+     - open command answered ``bad length``, new command started
+   * - beat with no open command and no first flag
+     - dropped
+   * - record return with no waiting probe of that id and address
+     - drained, ``ERRORS.STALE`` and ``IRQ_STATUS.STALE``
+   * - record return of another key length or other bytes
+     - false match, lookup goes on along the chain
+   * - put with no free slot and no unreserved pool bucket
+     - ``full`` response, nothing written
+   * - command to the spilled range
+     - ``spilled`` response
+   * - fill with too few free pool buckets
+     - refused, ``IRQ_STATUS.FILL_REFUSED``, no beat taken
+   * - fill image out of range or order, or needing more buckets than reserved
+     - fill ended, ``IRQ_STATUS.FILL_ERROR``
+   * - spill while a range is spilled, fill while none is
+     - ``IRQ_STATUS.CMD_ERROR``
+   * - AHB access that is not a word access to a mapped address
+     - ERROR response, no effect
+   * - AHB access to core registers while the core is in reset
+     - ERROR response
