@@ -102,7 +102,7 @@ Header layout:
      - 0 get, 1 put, 2 delete, 3 relocate
    * - 45:40
      - tag
-     - returned in the response, not interpreted
+     - returned in the response, not interpreted or checked
    * - 39:33
      - length
      - key length in bytes minus one (3 to 127 are legal)
@@ -591,11 +591,15 @@ A transfer is started when ``ahb_sel``, ``ahb_ready`` and ``ahb_trans[1]`` are
 high. Only word accesses to word-aligned addresses of the map below are
 accepted; any other access completes with ERROR and has no effect. Accesses to
 core registers cross into the ``clk`` domain and take about ten ``hclk``
-cycles. While ``rst_n`` holds the core in reset, a core register access
-completes with ERROR. Sensor registers are answered in the ``hclk`` domain
-with no wait state. ``SENSOR_CODE`` is renewed with a code taken at most eight
-``sns_clk`` periods earlier. A write of ``SENSOR_TRIM`` reaches the sensor's
-trim pins within eight ``sns_clk`` periods.
+cycles. While ``rst_n`` holds the core in reset, and after it until the core
+side of the bridge has seen the request line low, a core register access
+completes with ERROR, and an access that was waiting for the core is ended
+with ERROR. Sensor registers are answered in the ``hclk`` domain with no wait
+state, and with ERROR while ``sns_rst_n`` holds the sensor domain in reset.
+``SENSOR_CODE`` is renewed with a code taken at most eight ``sns_clk`` periods
+earlier. A write of ``SENSOR_TRIM`` reaches the sensor's trim pins within four
+``sns_clk`` periods, or within ten when it follows another trim write by less
+than 100 ns.
 
 Registers
 ---------
