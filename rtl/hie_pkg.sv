@@ -118,4 +118,36 @@ package hie_pkg;
     return {tag, status, opcode, 13'd0, ptr};
   endfunction
 
+  // spill_engine to bank_unit and pool_unit
+  typedef enum logic [2:0] {
+    SOP_READ      = 3'd0,  // bucket row, then its eight pointers in slot order
+    SOP_WRITE_ROW = 3'd1,  // row of bucket := row
+    SOP_WRITE_PTR = 3'd2,  // pointer of (bucket, slot) := ptr
+    SOP_SET_LINK  = 3'd3,  // link of bucket := row.link
+    SOP_ALLOC     = 3'd4,  // pool only: take a reserved free bucket and write row there, link 0
+    SOP_FREE      = 3'd5,  // pool only: clear bucket and return it to the free map
+    SOP_RESERVE   = 3'd6,  // pool only: reserve 'bucket' free buckets, refused when too few
+    SOP_RELEASE   = 3'd7   // pool only: drop every reservation
+  } spill_op_t;
+
+  typedef struct packed {
+    spill_op_t    op;
+    logic [7:0]   bucket;    // bucket, or the count of SOP_RESERVE
+    logic [2:0]   slot;
+    bucket_row_t  row;
+    ptr_t         ptr;
+  } spill_req_t;
+
+  // the request is held until done; a unit ignores it in the cycle done is high
+  typedef struct packed {
+    logic         done;      // one-cycle pulse, request finished
+    logic         ok;        // with done: SOP_ALLOC or SOP_RESERVE granted
+    logic [7:0]   bucket;    // with done: bucket taken by SOP_ALLOC
+    logic         row_valid; // SOP_READ: row is the bucket row
+    bucket_row_t  row;
+    logic         ptr_valid; // SOP_READ: ptr is the pointer of slot
+    logic [2:0]   slot;
+    ptr_t         ptr;
+  } spill_rsp_t;
+
 endpackage
