@@ -40,6 +40,7 @@ module bank_unit
     HOLD,
     HOP,
     WRITE,
+    SINGLE,
     READ
   } state_t;
 
@@ -52,11 +53,19 @@ module bank_unit
     return total;
   endfunction
 
+  function automatic logic reads_row(bank_op_t op);
+    case (op)
+      BOP_LOOKUP,
+      BOP_INSERT,
+      BOP_CLEAR_SLOT,
+      BOP_SET_LINK: return 1'b1;
+      default:      return 1'b0;
+    endcase
+  endfunction
+
   state_t      state;
   logic        from_spill;
   logic        last_spill;
-  logic        req_valid;
-  bank_req_t   req;
   bucket_row_t row;
   logic [7:0]  match;
   logic [7:0]  skip;
@@ -67,6 +76,16 @@ module bank_unit
   logic        spill_row_valid;
   logic        spill_ptr_valid;
   logic [2:0]  spill_slot;
+
+  // an operation reads the request register in its first cycle and works from its
+  // own copy after that, which frees the register as soon as the operation starts
+  logic        req_valid;
+  bank_req_t   req;
+  logic        first;
+  bank_req_t   work;
+  bank_req_t   current;
+
+  assign current = first ? req : work;
 
   // macros
   logic         bucket_ce;
@@ -113,7 +132,7 @@ module bank_unit
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      sig_match[s] = read_row.occupancy[s] & ~req.skip[s] & (read_row.sig[s] == req.sig);
+      sig_match[s] = read_row.occupancy[s] & ~current.skip[s] & (read_row.sig[s] == current.sig);
     end
   end
 
@@ -145,14 +164,13 @@ module bank_unit
   logic word_match;
   logic cand_free;
 
-  assign word_match = read_pointer.key_words == req.key_words;
+  assign word_match = read_pointer.key_words == current.key_words;
   assign cand_free = ~cand_valid | cand_ack;
 
   // tracker and spill engine take turns
   logic spill_pending;
   logic start_tracker;
   logic start_spill;
-  logic tracker_reads_row;
   logic spill_reads_row;
 
   assign spill_pending = spill_valid & ~spill_done;
@@ -160,13 +178,6 @@ module bank_unit
   assign start_spill = (state == IDLE) & spill_pending & (~req_valid | ~last_spill);
 
   always_comb begin
-    case (req.op)
-      BOP_LOOKUP,
-      BOP_INSERT,
-      BOP_CLEAR_SLOT,
-      BOP_SET_LINK: tracker_reads_row = 1'b1;
-      default:      tracker_reads_row = 1'b0;
-    endcase
     case (spill_req.op)
       SOP_READ,
       SOP_WRITE_ROW,
@@ -174,6 +185,15 @@ module bank_unit
       default:      spill_reads_row = 1'b0;
     endcase
   end
+
+  // while a tracker operation leaves the bucket macro idle, the row of a waiting request
+  // is read at each edge. When the operation ends at that edge the waiting one goes
+  // straight to ROW, so that lookups to one bank can follow each other every two cycles
+  logic next_ready;
+  logic early_read;
+
+  assign next_ready = req_valid & ~spill_pending & reads_row(req.op);
+  assign early_read = ~from_spill & next_ready & ((state == ROW) | (state == POINTER) | (state == RETRY));
 
   // row written back by a read-modify-write
   bucket_row_t new_row;
@@ -187,22 +207,22 @@ module bank_unit
         new_row.link = spill_req.row.link;
       end
     end else begin
-      case (req.op)
+      case (current.op)
         BOP_INSERT: begin
-          new_row.sig[slot] = req.sig;
+          new_row.sig[slot] = current.sig;
           new_row.occupancy[slot] = 1'b1;
         end
         BOP_CLEAR_SLOT: begin
           new_row.occupancy[slot] = 1'b0;
         end
         default: begin
-          new_row.link = req.link;
+          new_row.link = current.link;
         end
       endcase
     end
   end
 
-  // slot count: occupancies, then their difference, then the sum
+  // slot count in three steps
   logic              count_valid;
   logic [7:0]        count_after;
   logic [7:0]        count_before;
@@ -210,22 +230,21 @@ module bank_unit
   logic signed [4:0] delta;
 
   // bucket macro
-  logic idle;
-
-  assign idle = state == IDLE;
-
   always_comb begin
-    bucket_we = state != IDLE;
+    bucket_we = (state == CLEAR) | (state == WRITE);
     bucket_wdata = (state == CLEAR) ? '0 : new_row;
-    if (idle) begin
-      bucket_ce = start_tracker ? tracker_reads_row : (start_spill & spill_reads_row);
+    if (state == IDLE) begin
+      bucket_ce = start_tracker ? reads_row(req.op) : (start_spill & spill_reads_row);
       bucket_addr = start_tracker ? req.bucket : spill_req.bucket;
     end else if (state == CLEAR) begin
       bucket_ce = 1'b1;
       bucket_addr = clear_row;
+    end else if (state == WRITE) begin
+      bucket_ce = 1'b1;
+      bucket_addr = from_spill ? spill_req.bucket : current.bucket;
     end else begin
-      bucket_ce = state == WRITE;
-      bucket_addr = from_spill ? spill_req.bucket : req.bucket;
+      bucket_ce = early_read;
+      bucket_addr = req.bucket;
     end
   end
 
@@ -233,20 +252,15 @@ module bank_unit
   logic row_lookup;
   logic pointer_ce_other;
 
-  assign row_lookup = (state == ROW) & ~from_spill & (req.op == BOP_LOOKUP);
+  assign row_lookup = (state == ROW) & ~from_spill & (current.op == BOP_LOOKUP);
 
   always_comb begin
     pointer_ce_other = 1'b0;
     pointer_we = 1'b0;
-    pointer_bucket = from_spill ? spill_req.bucket : req.bucket;
+    pointer_bucket = from_spill ? spill_req.bucket : current.bucket;
     pointer_slot = slot;
-    pointer_wdata = req.ptr;
-    if (start_tracker) begin
-      pointer_ce_other = req.op == BOP_WRITE_PTR;
-      pointer_we = 1'b1;
-      pointer_bucket = req.bucket;
-      pointer_slot = req.slot;
-    end else if (start_spill) begin
+    pointer_wdata = current.ptr;
+    if (start_spill) begin
       pointer_ce_other = (spill_req.op == SOP_READ) | (spill_req.op == SOP_WRITE_PTR);
       pointer_we = spill_req.op == SOP_WRITE_PTR;
       pointer_bucket = spill_req.bucket;
@@ -256,8 +270,12 @@ module bank_unit
       pointer_ce_other = retry_found;
       pointer_slot = retry_slot;
     end else if (state == WRITE) begin
-      pointer_ce_other = ~from_spill & (req.op == BOP_INSERT);
+      pointer_ce_other = ~from_spill & (current.op == BOP_INSERT);
       pointer_we = 1'b1;
+    end else if (state == SINGLE) begin
+      pointer_ce_other = current.op == BOP_WRITE_PTR;
+      pointer_we = 1'b1;
+      pointer_slot = current.slot;
     end else if (state == READ) begin
       pointer_ce_other = slot != 3'd7;
       pointer_slot = slot + 3'd1;
@@ -273,24 +291,40 @@ module bank_unit
 
   always_comb begin
     rsp_base = '0;
-    rsp_base.entry = req.entry;
-    rsp_base.loc.bucket = req.bucket;
+    rsp_base.entry = current.entry;
+    rsp_base.loc.bucket = current.bucket;
     rsp_base.slot = slot;
     rsp_base.next_skip = skip;
     rsp_base.link = row.link;
-    hop_base.op = req.op;
-    hop_base.entry = req.entry;
+    hop_base.op = current.op;
+    hop_base.entry = current.entry;
     hop_base.bucket = row.link;
     hop_base.prev.is_pool = 1'b0;
-    hop_base.prev.bucket = req.bucket;
-    hop_base.sig = req.sig;
-    hop_base.key_words = req.key_words;
-    hop_base.ptr = req.ptr;
+    hop_base.prev.bucket = current.bucket;
+    hop_base.sig = current.sig;
+    hop_base.key_words = current.key_words;
+    hop_base.ptr = current.ptr;
+  end
+
+  // end of a tracker operation
+  logic ending;
+
+  always_comb begin
+    case (state)
+      ROW:     ending = ~from_spill & (read_row.link == 8'd0) & ((current.op == BOP_LOOKUP) ? ~hit_found : ((current.op == BOP_INSERT) & ~free_found));
+      POINTER: ending = word_match & cand_free;
+      RETRY:   ending = ~retry_found & (row.link == 8'd0);
+      default: ending = 1'b0;
+    endcase
   end
 
   always_ff @(posedge clk) begin
     bank_rsp_valid <= 1'b0;
     spill_done <= 1'b0;
+    spill_row_valid <= 1'b0;
+    spill_ptr_valid <= 1'b0;
+    first <= 1'b0;
+    work <= current;
     count_valid <= 1'b0;
     delta_valid <= count_valid;
 
@@ -298,8 +332,6 @@ module bank_unit
     if (delta_valid) begin
       slots <= slots + {{7{delta[4]}}, delta};
     end
-    spill_row_valid <= 1'b0;
-    spill_ptr_valid <= 1'b0;
 
     if (bank_req_valid & bank_req_ready) begin
       req <= bank_req;
@@ -329,20 +361,10 @@ module bank_unit
         if (start_tracker) begin
           from_spill <= 1'b0;
           last_spill <= 1'b0;
-          if (tracker_reads_row) begin
-            state <= ROW;
-          end else begin
-            // pointer write done at this edge; pool operations do nothing here
-            bank_rsp_valid <= 1'b1;
-            bank_rsp <= rsp_base;
-            bank_rsp.kind <= BRS_DONE;
-            bank_rsp.slot <= req.slot;
-            bank_rsp.next_skip <= '0;
-            bank_rsp.ptr <= req.ptr;
-            bank_rsp.link <= '0;
-            req_valid <= 1'b0;
-            bank_req_ready <= 1'b1;
-          end
+          first <= 1'b1;
+          req_valid <= 1'b0;
+          bank_req_ready <= 1'b1;
+          state <= reads_row(req.op) ? ROW : SINGLE;
         end else if (start_spill) begin
           from_spill <= 1'b1;
           last_spill <= 1'b1;
@@ -359,11 +381,11 @@ module bank_unit
 
       ROW: begin
         row <= read_row;
-        skip <= req.skip;
+        skip <= current.skip;
         match <= sig_match;
         if (from_spill) begin
           state <= WRITE;
-        end else if (req.op == BOP_LOOKUP) begin
+        end else if (current.op == BOP_LOOKUP) begin
           slot <= hit_slot;
           if (hit_found) begin
             state <= POINTER;
@@ -377,13 +399,10 @@ module bank_unit
             bank_rsp <= rsp_base;
             bank_rsp.kind <= BRS_MISS;
             bank_rsp.slot <= '0;
-            bank_rsp.next_skip <= req.skip;
+            bank_rsp.next_skip <= current.skip;
             bank_rsp.link <= '0;
-            req_valid <= 1'b0;
-            bank_req_ready <= 1'b1;
-            state <= IDLE;
           end
-        end else if (req.op == BOP_INSERT) begin
+        end else if (current.op == BOP_INSERT) begin
           slot <= free_slot;
           if (free_found) begin
             state <= WRITE;
@@ -399,12 +418,9 @@ module bank_unit
             bank_rsp.slot <= '0;
             bank_rsp.next_skip <= '0;
             bank_rsp.link <= '0;
-            req_valid <= 1'b0;
-            bank_req_ready <= 1'b1;
-            state <= IDLE;
           end
         end else begin
-          slot <= req.slot;
+          slot <= current.slot;
           state <= WRITE;
         end
       end
@@ -417,7 +433,7 @@ module bank_unit
         bank_rsp.next_skip <= skip | (8'd1 << slot);
         bank_rsp.ptr <= read_pointer;
         if (cand_free) begin
-          cand.entry <= req.entry;
+          cand.entry <= current.entry;
           cand.ptr <= read_pointer;
         end
         if (!word_match) begin
@@ -426,9 +442,6 @@ module bank_unit
         end else if (cand_free) begin
           cand_valid <= 1'b1;
           bank_rsp_valid <= 1'b1;
-          req_valid <= 1'b0;
-          bank_req_ready <= 1'b1;
-          state <= IDLE;
         end else begin
           state <= HOLD;
         end
@@ -447,32 +460,25 @@ module bank_unit
           bank_rsp <= rsp_base;
           bank_rsp.kind <= BRS_MISS;
           bank_rsp.slot <= '0;
-          req_valid <= 1'b0;
-          bank_req_ready <= 1'b1;
-          state <= IDLE;
         end
       end
 
       HOLD: begin
         if (cand_free) begin
           cand_valid <= 1'b1;
-          cand.entry <= req.entry;
+          cand.entry <= current.entry;
           cand.ptr <= pointer;
           bank_rsp_valid <= 1'b1;
           bank_rsp <= rsp_base;
           bank_rsp.kind <= BRS_CAND;
           bank_rsp.next_skip <= skip | (8'd1 << slot);
           bank_rsp.ptr <= pointer;
-          req_valid <= 1'b0;
-          bank_req_ready <= 1'b1;
           state <= IDLE;
         end
       end
 
       HOP: begin
         if (hop_ack) begin
-          req_valid <= 1'b0;
-          bank_req_ready <= 1'b1;
           state <= IDLE;
         end
       end
@@ -489,16 +495,26 @@ module bank_unit
           bank_rsp <= rsp_base;
           bank_rsp.link <= new_row.link;
           bank_rsp.next_skip <= '0;
-          if (req.op == BOP_INSERT) begin
+          if (current.op == BOP_INSERT) begin
             bank_rsp.kind <= BRS_INSERTED;
-            bank_rsp.ptr <= req.ptr;
+            bank_rsp.ptr <= current.ptr;
           end else begin
             bank_rsp.kind <= BRS_DONE;
             bank_rsp.emptied <= new_row.occupancy == 8'd0;
           end
-          req_valid <= 1'b0;
-          bank_req_ready <= 1'b1;
         end
+      end
+
+      // pointer write, and nothing for pool operations
+      SINGLE: begin
+        bank_rsp_valid <= 1'b1;
+        bank_rsp <= rsp_base;
+        bank_rsp.kind <= BRS_DONE;
+        bank_rsp.slot <= current.slot;
+        bank_rsp.next_skip <= '0;
+        bank_rsp.ptr <= current.ptr;
+        bank_rsp.link <= '0;
+        state <= IDLE;
       end
 
       READ: begin
@@ -521,12 +537,24 @@ module bank_unit
       end
     endcase
 
+    if (ending) begin
+      if (next_ready) begin
+        first <= 1'b1;
+        req_valid <= 1'b0;
+        bank_req_ready <= 1'b1;
+        state <= ROW;
+      end else begin
+        state <= IDLE;
+      end
+    end
+
     if (!rst_n) begin
       state <= CLEAR;
       clear_row <= '0;
       clear_done <= 1'b0;
       req_valid <= 1'b0;
       bank_req_ready <= 1'b0;
+      first <= 1'b0;
       from_spill <= 1'b0;
       last_spill <= 1'b0;
       bank_rsp_valid <= 1'b0;

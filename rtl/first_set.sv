@@ -7,7 +7,7 @@ module first_set #(
   output logic [INDEX_BITS-1:0] index
 );
 
-  // binary tree in heap order, leaves at WIDTH to 2 * WIDTH - 1, the lower child winning
+  // binary tree in heap order with the leaves at WIDTH and above, lower child first
   logic [2*WIDTH-1:0]                 node_found;
   logic [2*WIDTH-1:0][INDEX_BITS-1:0] node_index;
 

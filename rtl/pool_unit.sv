@@ -190,8 +190,8 @@ module pool_unit
     endcase
   end
 
-  // the rest of the request comes from its source one cycle later; a hop and the
-  // tracker register are still held then, which keeps the wide mux off the edge 6 path
+  // the rest of the request is read from its source in the first cycle, while the hop
+  // and the tracker register still hold it. This keeps the wide mux off the edge 6 path
   hop_req_t chosen_hop;
 
   always_comb begin
@@ -305,7 +305,8 @@ module pool_unit
     .index (free_first)
   );
 
-  // allocation; the counts never change at a start edge, so flags taken a cycle early hold
+  // allocation, with room flags registered a cycle early. They still hold in ALLOC
+  // because the counts never change at a start edge
   logic        alloc_ok;
   bucket_row_t alloc_row;
   logic [8:0]  unreserved;
@@ -359,7 +360,7 @@ module pool_unit
     end
   end
 
-  // slot count: occupancies, then their difference, then the sum
+  // slot count in three steps
   logic              count_valid;
   logic [7:0]        count_after;
   logic [7:0]        count_before;

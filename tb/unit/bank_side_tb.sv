@@ -402,7 +402,7 @@ module bank_side_tb;
         default: ;
       endcase
     end
-    // probe pins: ready chosen here for the next rising edge
+    // probe ready chosen here for the next rising edge
     prb_ready = ($urandom_range(99) < prb_ready_percent);
     if (prb_valid && prb_ready) begin
       probe_entry = int'(prb_data[43:38]);
@@ -455,7 +455,7 @@ module bank_side_tb;
     return p;
   endfunction
 
-  // kind: 0 get, 1 put, 2 delete
+  // kind 0 is a get, 1 a put and 2 a delete
   task automatic run_command(int key, int kind);
     int e;
     int kb = key_bank[key];
@@ -617,7 +617,7 @@ module bank_side_tb;
     if (spl_valid && spl_ready) spilled.push_back({spl_first, spl_last, spl_data});
   end
 
-  // expected images from the model; clears the range in the model rows
+  // expected images from the model, which also clears the range in the model rows
   function automatic int image_model(logic [10:0] mask, logic [10:0] value, bit clear);
     int pool_buckets = 0;
     expected.delete();
@@ -659,7 +659,7 @@ module bank_side_tb;
     return pool_buckets;
   endfunction
 
-  // images and keys kept for the fill: per bucket row, pointers and keys in stream order
+  // rows, pointers and keys of the range in stream order, kept for the fill
   bucket_row_t saved_row [$];
   ptr_t        saved_ptr [$][8];
   int          saved_key [$][8];
@@ -742,7 +742,7 @@ module bank_side_tb;
     @(negedge clk);
   endtask
 
-  // drives range_busy as the tracker would: commands of the closed range in flight
+  // range_busy as the tracker drives it, from the commands of the closed range in flight
   always @(negedge clk) begin
     if (range_busy && spill_running && (bank_spill_valid != 0 || pool_spill_valid)) begin
       errors++; $error("spill request while commands of the range are in flight");
@@ -752,6 +752,7 @@ module bank_side_tb;
 
   int fill_valid_percent = 100;
   bit fill_abort = 0;
+  bit puts_beside_fill = 0;
   // a beat presented at a falling edge with fil_ready high is taken at the next rising edge
   task automatic send_fill(beat_t beats [$], int junk);
     int i = 0;
@@ -776,7 +777,7 @@ module bank_side_tb;
     fil_valid = 1'b0;
   endtask
 
-  // the spill stream becomes the fill stream: fil_first only on the first beat
+  // the spill stream as a fill stream, with fil_first on its first beat only
   function automatic void fill_from_spill(ref beat_t beats [$]);
     beats = spilled;
     for (int i = 0; i < beats.size(); i++) beats[i][129] = (i == 0);
@@ -791,7 +792,7 @@ module bank_side_tb;
     ptr_t p;
     int prb_at;
     take_entry(e);
-    // bucket 17 of bank 5: eight keys, then two pool buckets by hand
+    // eight keys in bucket 17 of bank 5, then two pool buckets by hand
     for (int s = 0; s < 8; s++) begin
       p = new_pointer(5'd3);
       r = '0; r.op = BOP_INSERT; r.entry = 6'(e); r.bucket = 8'd17; r.sig = 14'(100 + s); r.key_words = 5'd3; r.ptr = p;
@@ -799,7 +800,7 @@ module bank_side_tb;
       request(5, r, rsp, latency);
       if (rsp.kind != BRS_INSERTED || rsp.slot != 3'(s)) begin errors++; $error("directed insert %0d: kind %0d slot %0d", s, rsp.kind, rsp.slot); end
     end
-    // bank hit: result register three edges after the request register
+    // bank hit three edges after the request register
     r = '0; r.op = BOP_LOOKUP; r.entry = 6'(e); r.bucket = 8'd17; r.sig = 14'd103; r.key_words = 5'd3;
     request(5, r, rsp, latency);
     compare("bank hit", rsp, exp_lookup(5, '{is_pool: 1'b0, bucket: 8'd17}, 14'd103, 5'd3, 8'd0, e));
@@ -808,7 +809,7 @@ module bank_side_tb;
     while (probe_wait[e]) @(negedge clk);
     $display("bank hit: candidate at +%0d edges, probe register loaded %0d edge after the candidate", latency, probe_cycle[e] - prb_at);
     if (probe_cycle[e] - prb_at != 1) begin errors++; $error("probe register loaded %0d edges after the candidate", probe_cycle[e] - prb_at); end
-    // word-count mismatch: same signature in slot 2 with another word count
+    // same signature in slot 2 with another word count
     p = new_pointer(5'd7);
     r = '0; r.op = BOP_WRITE_PTR; r.entry = 6'(e); r.bucket = 8'd17; r.slot = 3'd2; r.ptr = p;
     m_ptr[5][17][2] = p;
@@ -827,7 +828,7 @@ module bank_side_tb;
     $display("word count skip: candidate at +%0d edges (slot %0d, tried %b)", latency, rsp.slot, rsp.next_skip);
     if (latency != 5) begin errors++; $error("one skipped slot should cost two cycles, took %0d", latency); end
     while (probe_wait[e]) @(negedge clk);
-    // full bucket: tail full, then alloc and link
+    // full bucket, then alloc and link
     r = '0; r.op = BOP_INSERT; r.entry = 6'(e); r.bucket = 8'd17; r.sig = 14'd200; r.key_words = 5'd3; r.ptr = new_pointer(5'd3);
     request(5, r, rsp, latency);
     compare("tail full", rsp, exp_insert(5, '{is_pool: 1'b0, bucket: 8'd17}, 14'd200, r.ptr, 3000, e));
@@ -948,7 +949,7 @@ module bank_side_tb;
     end
   end
 
-  // round robin: a waiting candidate or hop sees at most one grant to each other requester
+  // a waiting candidate or hop sees at most one grant to each other requester
   int probe_passed [9];
   int hop_passed [10];
   int most_passed = 0;
@@ -976,6 +977,7 @@ module bank_side_tb;
   int cover_pool_both = 0;
   int cover_retry = 0;
   int cover_no_pool = 0;
+  int cover_chained = 0;
 
   always @(negedge clk) begin
     int waiting;
@@ -992,6 +994,7 @@ module bank_side_tb;
     always @(negedge clk) begin
       if (g_bank[b].u_bank.state == 5) cover_bank_hold++;
       if (g_bank[b].u_bank.state == 4) cover_retry++;
+      if (g_bank[b].u_bank.ending && g_bank[b].u_bank.next_ready) cover_chained++;
       if (g_bank[b].u_bank.state == 1 && g_bank[b].u_bank.req_valid && g_bank[b].u_bank.spill_pending) cover_bank_both++;
     end
   end
@@ -1084,6 +1087,8 @@ module bank_side_tb;
     // commands that are refused
     pulse(spill_start);
     if (!ev_cmd_error) begin errors++; $error("spill while spilled not refused"); end
+    // one pool bucket in use at least, so that a count of one more than the free ones fits
+    if (free_total() == 255) for (int k = 700; k < 709; k++) run_command(k, 1);
     fill_count = 8'(free_total() + 1);
     pulse(fill_start);
     wait_event(FILL_REFUSED, 20, "fill refused");
@@ -1279,7 +1284,6 @@ module bank_side_tb;
 
   // the steps run as separate processes, one after the other
   int step = 0;
-  bit puts_beside_fill = 0;
 
   initial begin
     wait (puts_beside_fill);
@@ -1332,8 +1336,8 @@ module bank_side_tb;
 
   initial begin
     wait (step == 6);
-    $display("corners: bank hold %0d, pool hold %0d, hops waiting %0d, bank tracker and spill %0d, pool spill and other %0d, retries %0d, no pool %0d",
-             cover_bank_hold, cover_pool_hold, cover_hops_waiting, cover_bank_both, cover_pool_both, cover_retry, cover_no_pool);
+    $display("corners: bank hold %0d, pool hold %0d, hops waiting %0d, bank tracker and spill %0d, pool spill and other %0d, retries %0d, no pool %0d, chained starts %0d",
+             cover_bank_hold, cover_pool_hold, cover_hops_waiting, cover_bank_both, cover_pool_both, cover_retry, cover_no_pool, cover_chained);
     $display("most grants to others while waiting: %0d", most_passed);
     $display("%0d commands, %0d candidates, %0d probes, %0d errors", commands_done, cands, probes, errors);
     if (errors == 0 && cands == probes) begin
