@@ -1,0 +1,443 @@
+Floorplan of hie
+================
+
+``hie`` is one flat block of 370.872 x 308.88 um of core inside a die of
+375.192 x 313.2 um. Nineteen SRAM macros stand in upright columns, the
+thermal sensor sits at the centre of the bank array, and the standard cells
+fill the strips, the channels between facing columns and the centre band.
+``flow/floorplan.py`` derives every size below from the synthesized netlist,
+the LEF views and ``flow/floorplan.toml``, and writes the Tcl that the
+floorplan stage runs. The figures in this document come from the synthesized
+netlist with 32 tracker entries and the placement recorded in
+``runs/place-legalized.rst``.
+
+.. image:: layout.png
+   :width: 480
+
+Outline
+-------
+
+The height is set by one column: a ``fakeram7_2048x39`` (20.33 x 166.6 um)
+with its ``fakeram_256x128`` (16.72 x 84.0 um) directly above. Rows are
+0.27 um high and M4 tracks 0.048 um apart, so macro edges and strip
+boundaries go on multiples of 2.16 um, which keeps both in step. The pointer
+macro's top is therefore followed by a gap of 1.88 um, and the column stack
+is 252.48 um tall.
+
+The core area is the macro area plus the standard cells of the synthesized
+netlist, taken at 52% utilization. The 32-entry netlist has 13,266 um2 of
+standard cells by their LEF sizes, and the macros and the sensor have
+46,268 um2, so the core needs 114,489 um2. With strips of 23 um the core
+would be 298.48 um high and 383.6 um wide, a die of 1.28 times its height, over
+the limit of 1.25. The generator therefore aims at 1.2 and grows the south
+and north strips equally, to 28.08 and 28.32 um. The centre band takes the
+rest of the width. A margin of 2.16 um around the core holds the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 375.192 x 313.2 um, width 1.198 times the height
+   * - core
+     - 370.872 x 308.88 um, origin (2.16, 2.16)
+   * - starting utilization
+     - 52.0% (standard cells and macros of the synthesized netlist)
+   * - placed utilization
+     - 54.8% (cells, taps and macros after legalization)
+   * - column stack
+     - 166.6 + 1.88 + 84.0 = 252.48 um, from y = 30.24 to 282.72
+
+Bands
+-----
+
+The bands run from west to east. Each bank is a column with its pins toward
+one channel. The left column of a pair is mirrored (MY) so that the two
+columns face each other across a channel of 14.04 um (14 um on the 0.054 um
+site), which holds both banks' logic. Rows stay 1.08 um off every macro, so
+the channel rows are 11.88 um wide and get a tap at each end. The back edges
+of neighbouring pairs stand back to back, 0.028 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - x (um)
+     - width (um)
+     - contents
+   * - west strip
+     - 2.16 to 20.196
+     - 18.036
+     - command and response ports, CRC
+   * - west banks
+     - 20.196 to 129.708
+     - 109.512
+     - banks 0 and 1, banks 2 and 3
+   * - centre
+     - 129.708 to 245.52
+     - 115.812
+     - pool column, key buffer, sensor, tracker, fields, AHB and CSR
+   * - east banks
+     - 245.52 to 355.032
+     - 109.512
+     - banks 4 and 5, banks 6 and 7
+   * - east strip
+     - 355.032 to 373.032
+     - 18.0
+     - probe, record, spill and fill ports
+
+A bank band is two pairs of 20.33 + 14.04 + 20.33 um. The pool column backs
+onto the west banks with its pins east (MY), and the key buffer
+(``fakeram7_256x256``, 33.25 x 84 um) backs onto the east banks with its pins
+west (R0), at the bottom of the centre band.
+
+The generator finds each macro by its master and its instance path. A bank
+macro's path carries its bank number (``bank\D*(\d+)``), the pool's carries
+``pool``, and it stops unless it finds exactly nine of each SRAM pair, one key
+buffer and one ``u_sensor``.
+
+Sensor
+------
+
+The sensor (22 x 16 um, R0, pins west on M4, supply on M5) is centred on the
+bank array, whose middle is (187.609, 156.48). Its origin is (176.58,
+148.23), 0.25 um from the exact centre on the row grid, against a limit of
+25 um. A hard placement blockage covers the sensor and 4 um around it, and
+the rows are cut at that box before taps are placed, so that no tap lands in
+it. Routing blockages on M1 to M5 cover its body. On M4 the blockage starts
+0.3 um in from the west edge, because the signal pins lie in that strip.
+
+Regions
+-------
+
+Three groups of registers are held to a box, each as an inclusive region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - registers
+     - box (um)
+     - found by
+   * - commands
+     - 689
+     - 2.16 to 20.196, 143.37 to 249.48
+     - path ``u_ingest.``, box along the command pins
+   * - through-bus stage one
+     - 265
+     - 245.52 to 355.032, 2.16 to 30.24
+     - D pin fed from ``tbus_in``
+   * - through-bus stage two
+     - 265
+     - 245.52 to 355.032, 282.72 to 311.04
+     - output reaching ``tbus_out``
+
+Regions for the other port units lengthened the placement's worst paths by
+190 to 800 ps (``runs/place-regions.rst``), because their wide registers are
+loaded from enables and selects that fan out to the centre. Those units are
+placed freely.
+
+Pins
+----
+
+Signal pins sit on the die edge, on M4 on the west and east edges and on M5
+on the north and south edges. The through-bus uses M7 tracks between the M7
+supply straps, every fourth track at 0.256 um, so that both ends of each bit
+stand on one vertical line over the east banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - edge
+     - layer
+     - pins
+     - span (um)
+   * - commands
+     - west
+     - M4
+     - 180
+     - y 153.5 to 239.4
+   * - responses
+     - west
+     - M4
+     - 66
+     - y 65.9 to 97.1
+   * - probes
+     - east
+     - M4
+     - 66
+     - y 250.9 to 282.1
+   * - records
+     - east
+     - M4
+     - 174
+     - y 159.9 to 243.0
+   * - spill
+     - east
+     - M4
+     - 132
+     - y 93.0 to 155.9
+   * - fill
+     - east
+     - M4
+     - 132
+     - y 28.0 to 90.9
+   * - AHB, ``hclk``, ``hresetn``
+     - north
+     - M5
+     - 96
+     - x 169.4 to 205.8
+   * - ``tbus_out``
+     - north
+     - M7
+     - 265
+     - x 258.2 to 342.2
+   * - ``tbus_in``
+     - south
+     - M7
+     - 265
+     - x 258.2 to 342.2
+   * - ``clk``
+     - south
+     - M5
+     - 1
+     - x 187.596, the core's centre
+   * - ``rst_n``
+     - south
+     - M5
+     - 1
+     - x 181.596
+   * - ``sns_clk``, ``sns_rst_n``
+     - south
+     - M5
+     - 2
+     - x 193.2 to 194.0
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - 73
+     - x 40.4 to 109.5
+
+Clocks
+------
+
+``clk`` enters at the centre of the south edge, below the centre band that
+holds most of its 20,270 registers. ``hclk`` enters on the north edge within
+the AHB pins, next to the AHB slave and the CSR block, and ``sns_clk`` enters
+on the south edge 6 um east of ``clk``, below the sensor. The RTL places 100
+clock gates (``ICGx1``), whose test enable is ``scan_en``. Placement times the
+clocks as ideal. The tree is built in the clock-tree stage, where the SRAM
+clock pins hang on the register tree.
+
+Power grid
+----------
+
+The grid is built in ``flow/pdn.tcl``. VDD and VSS alternate in every layer,
+and the M9 straps are the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - spacing (um)
+     - pitch (um)
+     - joins
+   * - M1, M2
+     - horizontal
+     - 0.018
+     -
+     - every row
+     - cell rails
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4
+     - M2 rails, SRAM M4 stripes
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 10.8
+     - M5, sensor M5 pins
+   * - M7
+     - vertical
+     - 0.544
+     - 0.32
+     - 10.24
+     - M6 and M8
+   * - M8
+     - horizontal
+     - 1.6
+     - 1.6
+     - 20.48
+     - M7 and M9
+   * - M9
+     - vertical
+     - 1.6
+     - 1.6
+     - 20.48
+     - block pins
+
+M6 and M8 are both horizontal, so the M7 pairs are what joins them. The
+V6 arrays use a cut pitch of 0.078 um and the V8 arrays 0.114 um, because the
+default pitches break the kit's via spacing rules. M5 straps run over the
+SRAMs, whose OBS stops at M4, and join their M4 supply stripes. Over the
+sensor the M5 straps stop at its obstruction, and four vias from M6 land on
+each of its VDD and VSS stripes. The M6 pitch is twice the M5 pitch, to leave
+M6 tracks for the buses that cross the array. The placed grid has 36 M7
+straps and 18 M9 straps on each net.
+
+Taps stand at each end of every row piece and every 25 um within a row, with
+alternate rows offset by half that, which keeps every cell within the kit's
+30 um of a tap.
+
+Scan
+----
+
+Scan flops replace the flip-flops after the power grid, and the chains are
+stitched by place after the first global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - ports
+     - flops each
+   * - 34
+     - ``clk``
+     - ``scan_in[33:0]``, ``scan_out[33:0]``
+     - 596 or 597
+   * - 1
+     - ``hclk``
+     - ``scan_in[34]``, ``scan_out[34]``
+     - 189
+   * - 1
+     - ``sns_clk``
+     - ``scan_in[35]``, ``scan_out[35]``
+     - 36
+
+Each ``DFFHQNx1`` to ``x3`` becomes the ``SDFHx1`` to ``x3`` of its flavour.
+The scan flops have QN only, so each stage inverts, and a chain's pattern
+alternates its polarity from flop to flop. The two flops of each reset
+synchronizer are recognized by the reset port that their D pins sample, stay
+plain flops and are on no chain. Every other flip-flop is scanned, and the
+swap stops on a flop that has no scan twin. Until the stitch, SI takes the D
+net of its own flop.
+
+A domain's flops are sorted by x and cut into as many strips of equal count
+as the domain has chains. A chain climbs the west half of its strip and comes
+back down the east half, so that both ends lie near the scan pins on the
+south edge. The first stage of a clock-domain synchronizer (a flop whose D is
+driven by a flop of another clock) is chained directly ahead of its second
+stage, so its output reaches nothing else and no chain ends on it. The
+32-entry netlist has eight of them. ``scan_en`` drives the SE pins of the scan flops
+and the clock gates through its own buffer tree from the port buffer.
+
+The 34 chains on ``clk`` can hold 20,400 flops. The placement of record has
+20,273 on ``clk``. The netlist synthesized after the bank unit's rework has
+21,033, so its chains hold 618 or 619 flops each and the floorplan check
+fails on them (``runs/place-chains.rst``). Either 633 flops must leave the
+``clk`` domain, or the interface must give ``clk`` two more chains.
+
+Placement
+---------
+
+The flow keeps a database after each stage, and each stage starts from the
+one before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - database
+     - work
+   * - floorplan
+     - ``1_floorplan.odb``
+     - outline, tracks, macros, keep-outs, pins, regions, taps
+   * - power grid
+     - ``2_pdn.odb``
+     - straps and vias, whole-grid check
+   * - scan swap
+     - ``3_scan.odb``
+     - scan flops in place of the flip-flops
+   * - global placement
+     - ``4_gpl.odb``
+     - timing and routing driven, at a target density of 0.65
+   * - stitch
+     - ``5_stitch.odb``
+     - the 36 chains
+   * - resize
+     - ``6_resize.odb``
+     - port buffers, slew and load repair, tie cells, setup repair
+   * - detailed placement
+     - ``7_dpl.odb``, ``hie_placed.def``, ``hie_placed.v``
+     - legalization, setup repair on the legal placement, timing annealing,
+       mirroring
+
+The layout reads ``constraints/func.sdc`` and then ``flow/place.sdc``, which
+gives ``scan_en`` a multicycle of 10 ``clk`` periods. The layout leaves
+``scan_en`` free so that the shift paths get hold repair, but it changes only
+between shift and capture, at the 100 MHz shift rate. Setup is timed at SS
+and hold at FF, with 5% derates, 30 ps of setup uncertainty and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result of ``runs/place-legalized.rst``
+     - value
+   * - setup WNS, TNS at SS
+     - +35.4 ps, 0
+   * - hold WNS, TNS at FF
+     - -6.8 ps, -10.1 ps
+   * - standard cells
+     - 102,976, with 18,303 taps besides, 9.1% SLVT
+   * - trial global route
+     - no edge over its real capacity
+
+Global placement is not repeatable from run to run, and a second run of the
+same inputs ended at +43.5 ps.
+
+Checks
+------
+
+``flow/check_floorplan.py`` holds the placed DEF and the flow's settings to
+these targets. ``make check-floorplan`` runs it on the placed design and on
+``tests/cases/floorplan_bad``, a small DEF that breaks 15 of the 16 checks and
+must fail exactly those.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+   * - ``outline``
+     - die width 1.0 to 1.25 times its height, as planned
+   * - ``start_utilization``, ``placed_utilization``
+     - 50 to 54% from the netlist, at most 62% placed
+   * - ``placed``
+     - every instance placed
+   * - ``macro_count``, ``macro_placement``
+     - 9 + 9 + 1 SRAMs and the sensor, R0 or MY, fixed, inside the core, on
+       the site grid, not overlapping
+   * - ``sensor_position``, ``sensor_keepout``, ``sensor_blockages``
+     - within 25 um of the bank array's centre, no cell within 4 um, the
+       placement blockage and M1 to M5 routing blockages in place
+   * - ``pin_sides``, ``bus_pins_between_straps``
+     - every pin on its interface's edge and layer, as planned, and the bus
+       pins clear of the M7 straps
+   * - ``signal_layers``
+     - signal routing layers and pins within M1 to M7
+   * - ``supply_grid``
+     - both nets on M1 and M5 to M9, pins on M9, an M7 strap at least every
+       10.5 um
+   * - ``scan_coverage``, ``scan_chains``, ``scan_enable_tree``
+     - every flop scanned but the reset synchronizers, 36 chains of at most
+       600 flops each on their own clock, from ``scan_in[i]`` to
+       ``scan_out[i]``, none ending on a synchronizer's first stage, and
+       every SE pin behind ``scan_en`` with at most 64 loads on its port net
