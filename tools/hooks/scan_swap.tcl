@@ -1,0 +1,1 @@
+check_run {clocked timed power_grid}
