@@ -393,6 +393,13 @@ beat by beat, counted in ``ERRORS.STALE`` and flagged in ``IRQ_STATUS.STALE``.
 A return whose beat count disagrees with its ``rec_len`` is handled as the
 length says: the return ends at ``rec_last`` and the comparison fails.
 
+A probe id and record address can both repeat across a core reset, when a
+command after the reset probes the same record under the same id as one
+before it. Whichever of the two returns arrives first is then taken, which is
+harmless because both carry the same record, and the other is drained.
+``ERRORS.STALE`` therefore counts the returns lost to the reset, not
+necessarily the older ones.
+
 The stored key equals the command's key when both lengths are equal and every
 byte within the length is equal. When they differ, the signature match was
 false and the lookup continues with the next match of the chain. ``rec_ready``
@@ -519,6 +526,12 @@ spilled mark and sets ``IRQ_STATUS.FILL_DONE``. An image whose
 ascending order, or whose chain needs more pool buckets than are reserved,
 ends the fill with ``IRQ_STATUS.FILL_ERROR``; the range stays spilled, and the
 buckets written so far stay written.
+
+A fill that firmware started but whose first beat was not yet taken when
+``rst_n`` came is forgotten by the engine, while the DMA may still hold its
+first beat at the port. Firmware must cancel the DMA's fill transfer after a
+core reset before it starts another fill, or the old transfer is taken as
+the new one.
 
 Only one range can be spilled at a time. A spill command while a range is
 spilled, or a fill command while none is, is refused with
@@ -760,6 +773,10 @@ Requests that meet
      - served in the order of their first beats, one after the other; a
        later command starts its lookup only after the earlier one's response
        has been handed to the response register
+   * - command to the spilled range behind an older command of its bank
+       bucket
+     - answered ``spilled`` only after the older command has finished, so
+       responses of one bank bucket stay in order
    * - different keys, same pool bucket
      - a pool bucket belongs to exactly one chain, so this is the case above
    * - chain tail append

@@ -258,7 +258,17 @@ key compares the stored address with the expected old address before it
 writes.
 
 An entry retires when its response is loaded into the response register. A
-record return for a retired entry is stale and is drained.
+record return for a retired entry is stale and is drained. An entry can be
+taken again only once its registered valid bit is 0, never in its retire
+cycle; together with the two measures above this keeps a waiter from
+linking to a reused entry. Only one command at a time sits in the register
+between ``hash_fields`` and the tracker, and the compare links only to
+entries that have already been compared, so an entry that holds its first
+beat but has no hash yet is never a predecessor. A command answered
+``spilled`` still waits behind older commands of its bank bucket.
+
+The cycle-level model (``doc/models.rst``) showed that either R9 measure
+alone is enough and that removing both deadlocks the tracker; both are kept.
 
 Spill and fill
 --------------
