@@ -814,8 +814,9 @@ after power-up.
 Scan
 ----
 
-``scan_en``, ``scan_in[35:0]`` and ``scan_out[35:0]`` shift at 100 MHz. In the
-RTL the scan outputs are tied low. The chains are stitched in the layout, 34
-on ``clk``, one on ``hclk`` and one on ``sns_clk``, at most 600 flops each.
+``scan_en``, ``scan_in[39:0]`` and ``scan_out[39:0]`` shift at 100 MHz. In the
+RTL the scan outputs are tied low. The chains are stitched in the layout, 38
+on ``clk`` (bits 0 to 37), one on ``hclk`` (bit 38) and one on ``sns_clk``
+(bit 39), at most 600 flops each.
 Reset synchronizers are not scanned. ``scan_en`` is held low in functional
 use.

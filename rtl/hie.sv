@@ -64,9 +64,9 @@ module hie
 
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [35:0]  scan_in,
+  input  logic [39:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [35:0]  scan_out
+  output logic [39:0]  scan_out
 );
 
   // chains are stitched in the layout

@@ -59,8 +59,8 @@ module hie_tb;
   logic [264:0] tbus_in = '0;
   logic [264:0] tbus_out;
   logic scan_en = 1'b0;
-  logic [35:0] scan_in = '0;
-  logic [35:0] scan_out;
+  logic [39:0] scan_in = '0;
+  logic [39:0] scan_out;
 
   hie dut (
     .clk(clk),

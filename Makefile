@@ -1,0 +1,60 @@
+SHELL = /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+
+.DEFAULT_GOAL := synth
+
+include tools/synth.mk
+include tools/pnr.mk
+-include model/model.mk
+
+SIGNOFF = signoff run signoff/hie.toml
+
+.PHONY: check-function check-early signoff ci clean
+
+# RTL and testbench against the specification's rules, mutants included
+check-function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff-ci-function
+
+# constraints and taps on the placed design
+check-early: $(PLACED_DEF)
+	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff-ci-early
+
+signoff: $(FINAL_DEF)
+	$(SIGNOFF) --out build/signoff-full
+
+# CI runs each step in its own make, with its log under build/ci. The RTL
+# checks run beside the flow, and the three checks of the placed design run
+# side by side. A step whose prerequisite failed is skipped, which fails the
+# run as well.
+CI_STEPS = check-function synth place equiv-place check-early check-floorplan
+
+ci:
+	@rm -rf build/ci
+	@mkdir -p build/ci
+	@$(MAKE) --no-print-directory -k -j 4 $(CI_STEPS:%=build/ci/%.done) || true
+	@passed=0; failed=0; skipped=0; \
+	for step in $(CI_STEPS); do \
+	    if [[ -e build/ci/$$step.passed ]]; then passed=$$((passed + 1)); \
+	    elif [[ -e build/ci/$$step.failed ]]; then failed=$$((failed + 1)); \
+	    else skipped=$$((skipped + 1)); echo "ci: $$step skipped"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed, $$skipped skipped"; \
+	[[ $$failed -eq 0 && $$skipped -eq 0 ]]
+
+build/ci/place.done: build/ci/synth.done
+build/ci/equiv-place.done build/ci/check-early.done build/ci/check-floorplan.done: build/ci/place.done
+
+build/ci/%.done:
+	@echo "ci: $* started"
+	@start=$$SECONDS; \
+	if $(MAKE) --no-print-directory $* > build/ci/$*.log 2>&1; then \
+	    touch build/ci/$*.passed $@; \
+	    echo "ci: $* passed in $$((SECONDS - start)) s"; tail -n 12 build/ci/$*.log | sed 's/^/    /'; \
+	else \
+	    touch build/ci/$*.failed; \
+	    echo "ci: $* FAILED after $$((SECONDS - start)) s, from build/ci/$*.log:"; tail -n 40 build/ci/$*.log | sed 's/^/    /'; \
+	    exit 1; \
+	fi
+
+clean:
+	rm -rf build/ci build/synth build/equiv build/signoff-ci-function build/signoff-ci-early build/signoff-full

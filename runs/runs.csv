@@ -1,0 +1,12 @@
+run,stage,tracker_depth,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
+synth-depth48,synthesis,48,0.003,0.0,,,,16676,106657,synth-tracker-depth.rst
+synth-depth32,synthesis,32,0.006,0.0,,,,13114,84800,synth-tracker-depth.rst
+place-first,detailed placement,32,-0.284,-120.055,-0.006,0,,,,place-first.rst
+place-regions-strips,detailed placement,32,-1.031,-1233.660,0.003,,,,,place-regions.rst
+place-regions-pins,detailed placement,32,-0.476,-37.734,,,,,,place-regions.rst
+place-repair,detailed placement,32,-0.021,-0.021,0.010,0,,16505,102461,place-repair.rst
+place-a,detailed placement,32,-0.159,-14.720,-0.010,0,,,,place-legalized.rst
+place-b,detailed placement,32,-0.147,-0.347,-0.007,0,,,,place-legalized.rst
+place-c,detailed placement,32,0.035,0.0,-0.007,0,,16564,102976,place-legalized.rst
+place-chains,detailed placement,32,0.050,0.0,-0.004,0,,17009,104445,place-chains.rst
+ci-depth32,synthesis,32,0.003,0.0,,,,13522,86602,constraints-first-placement.rst

@@ -1,0 +1,91 @@
+include = "signoff/hie.limits.toml"
+design = "design.json"
+patience = 2
+
+[files]
+synth = "build/synth/hie.v"
+def = "build/pnr/hie_placed.def"
+gds = "build/pnr/hie.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# every port is driven by a BUFx2 and loads 5 fF; in shift mode every port
+# keeps at least the tightest functional budget outside, as do the scan ports
+# in functional mode
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "thermal_sensor"
+lef = "macros/thermal_sensor/thermal_sensor.lef"
+lib = { slow = "macros/thermal_sensor/thermal_sensor_ss.lib", typical = "macros/thermal_sensor/thermal_sensor_tt.lib", fast = "macros/thermal_sensor/thermal_sensor_ff.lib" }
+model = ["macros/thermal_sensor/thermal_sensor.v"]
+
+# reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn", "sns_rst_n"]
+reason = "asynchronous pins, each sampled only by the two plain flops of its domain's reset_sync"
+
+# core and AHB domains, in the register bridge and the interrupt
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_bridge.ack", "u_bridge.armed", "u_csr.irq"]
+reason = "four-phase request and acknowledge levels of the bridge, the core's armed level and the interrupt level, each into a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_write", "u_bridge.hold_addr", "u_bridge.hold_wdata", "u_bridge.answer_error", "u_bridge.answer_rdata"]
+reason = "request fields held while the request is high, and the answer held while the acknowledge is high; each is loaded under its synchronized level"
+
+# sensor and AHB domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sensor_if.code_toggle", "u_sensor_if.trim_toggle", "u_sensor_if.trim_seen", "u_sensor_reset.rst_out_n"]
+reason = "code and trim toggles, the trim acknowledge and the sensor domain's reset, each into a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sensor_if.code_hold", "u_sensor_if.trim_hold"]
+reason = "code and trim held from one toggle to the next and loaded on the synchronized toggle"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement; the RTL declares the ports and ties scan_out low"
+
+# the workload's mixed phase gives the activity for power
+[power]
+workload = "test=workload"
+from_ns = "mix_start_ns"
+to_ns = "mix_end_ns"
