@@ -144,6 +144,50 @@ Units
      - ``sram_2048x39``, ``sram_256x128``, ``sram_256x256``,
        ``clock_gate``, ``sync_2ff``, ``reset_sync``
 
+Size
+----
+
+``TRACKER_DEPTH`` is 32. Each entry costs about 1,370 cells and 331 flops, and
+the rest of the design about 41,000 cells, so every depth from 32 to 64 lies
+well above the estimate of 50,000 cells, and 32 comes nearest. The
+synthesized netlist of the 32-entry design has 86,602 cells, 21,264 of them
+flops, and 13,522 um2 of standard cells at the SS corner, about twice the
+first estimate of 6,000 to 7,500 um2 (``runs/synth-tracker-depth.rst``).
+The depth also keeps the flops on ``clk`` within the 38 scan chains of 600.
+
+Floorplan
+---------
+
+The height of the block is set by one bank column, a ``fakeram7_2048x39``
+with its ``fakeram_256x128`` directly above, 252.48 um on the row grid. The
+core area is the macro and sensor area (46,268 um2) plus the standard-cell
+area of the synthesized netlist, taken at 52% utilization, about 114,500 um2.
+With strips of 23 um north and south the die would be 1.28 times wider than
+high, over the limit of 1.25, so the strips grow to about 28 um and the core
+is 367.2 x 313.2 um (die 371.52 x 317.52 um, width 1.17 times the height).
+From west to east the bands are the west strip (18 um: command and response
+ports, CRC), the west banks (banks 0 to 3 as two pairs of columns facing each
+other across a 14 um channel), the centre (pool column, key buffer, tracker,
+sensor, AHB and CSR), the east banks (banks 4 to 7) and the east strip
+(18 um: probe, record, spill and fill ports). The sensor is centred on the
+bank array with a 4 um halo and an M1 to M5 routing blockage.
+``floorplan.rst`` gives every size, the power grid, the clock entry points
+and the scan chains, with the runs that measured them.
+
+Clocking
+--------
+
+``clk`` enters at the centre of the south edge, and its tree also clocks the
+SRAM macros, whose clock pins hang on the register tree rather than on a
+separate macro tree. ``hclk`` and ``hresetn`` enter on the north edge beside
+the AHB block, and ``sns_clk`` and ``sns_rst_n`` on the south edge near the
+centre. Between edges 0 and 7 of the hit pipeline every register-to-register
+path must meet 1 ns at SS with 30 ps of uncertainty and 5% derate on cells
+and nets (10% on the SRAM and sensor views, which are typical only), which
+leaves about 0.9 ns of logic and wire. The SRAM's clock-to-output of 0.24 ns
+with its derate and its 0.05 ns setup make the edge 4 to 5 path, bucket row
+to pointer address, the tightest on the hit path.
+
 Hit pipeline
 ------------
 
