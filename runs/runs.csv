@@ -10,3 +10,4 @@ place-b,detailed placement,32,-0.147,-0.347,-0.007,0,,,,place-legalized.rst
 place-c,detailed placement,32,0.035,0.0,-0.007,0,,16564,102976,place-legalized.rst
 place-chains,detailed placement,32,0.050,0.0,-0.004,0,,17009,104445,place-chains.rst
 ci-depth32,synthesis,32,0.003,0.0,,,,13522,86602,constraints-first-placement.rst
+place-40-chains,detailed placement,32,0.0385,0.0,-0.0039,0,,17046,105473,place-40-chains.rst
