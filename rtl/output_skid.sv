@@ -1,5 +1,6 @@
 module output_skid #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int CONTROL = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -30,9 +31,24 @@ module output_skid #(
   always_ff @(posedge clk) begin
     if (~out_valid | out_ready) begin
       if (skid_valid) begin
-        out_data <= skid_data;
+        out_data[WIDTH-CONTROL-1:0] <= skid_data[WIDTH-CONTROL-1:0];
       end else if (take) begin
-        out_data <= in_data;
+        out_data[WIDTH-CONTROL-1:0] <= in_data[WIDTH-CONTROL-1:0];
+      end
+    end
+  end
+
+  // the top CONTROL bits are port flags, which must be known from reset on
+  if (CONTROL > 0) begin : g_control
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_data[WIDTH-1:WIDTH-CONTROL] <= '0;
+      end else if (~out_valid | out_ready) begin
+        if (skid_valid) begin
+          out_data[WIDTH-1:WIDTH-CONTROL] <= skid_data[WIDTH-1:WIDTH-CONTROL];
+        end else if (take) begin
+          out_data[WIDTH-1:WIDTH-CONTROL] <= in_data[WIDTH-1:WIDTH-CONTROL];
+        end
       end
     end
   end

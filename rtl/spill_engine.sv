@@ -148,7 +148,7 @@ module spill_engine
 
   assign push = (state == STREAM) & space;
 
-  output_skid #(.WIDTH(130)) u_spill_out (
+  output_skid #(.WIDTH(130), .CONTROL(2)) u_spill_out (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (state == STREAM),
