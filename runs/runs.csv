@@ -11,3 +11,12 @@ place-c,detailed placement,32,0.035,0.0,-0.007,0,,16564,102976,place-legalized.r
 place-chains,detailed placement,32,0.050,0.0,-0.004,0,,17009,104445,place-chains.rst
 ci-depth32,synthesis,32,0.003,0.0,,,,13522,86602,constraints-first-placement.rst
 place-40-chains,detailed placement,32,0.0385,0.0,-0.0039,0,,17046,105473,place-40-chains.rst
+own-place,detailed placement,32,0.0385,0.0,-0.0039,0,,17046,105473,flow-negative-checks.rst
+neg-unconstrained,floorplan (stopped),32,,,,,,,,flow-negative-checks.rst
+neg-no-match,floorplan (stopped),32,,,,,,,,flow-negative-checks.rst
+neg-macro-r90,floorplan (stopped),32,,,,,,,,flow-negative-checks.rst
+neg-macro-r180,floorplan (stopped),32,,,,,,,,flow-negative-checks.rst
+neg-macro-grid,floorplan (stopped),32,,,,,,,,flow-negative-checks.rst
+neg-supply-pin,floorplan (stopped),32,,,,,,,,flow-negative-checks.rst
+neg-supply-grid,power grid (stopped),32,,,,,,,,flow-negative-checks.rst
+neg-supply-float,power grid (stopped),32,,,,,,,,flow-negative-checks.rst

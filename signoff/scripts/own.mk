@@ -1,0 +1,59 @@
+# the project's own sign-off scripts, on one layout
+OWN_NETLIST ?= $(PNR_DIR)/hie_placed.v
+OWN_DEF ?= $(PNR_DIR)/hie_placed.def
+OWN_SIGNOFF ?= build/signoff-full
+OWN_DIR ?= build/own-checks
+OWN_VIEWS = --platform $(PLATFORM_DIR) --sensor-lef $(SENSOR_LEF)
+
+OWN_CHECKS = scan_flush xprop_reset slvt_share utilization clock_tree port_registers sensor
+
+own_scan_flush = python3 signoff/scripts/scan_flush.py --netlist $(OWN_NETLIST) $(OWN_VIEWS) --work $(OWN_DIR)/scan_flush
+own_xprop_reset = python3 tools/sim/xprop_reset.py --out $(OWN_DIR)/xprop_reset
+own_slvt_share = python3 signoff/scripts/slvt_share.py --netlist $(OWN_NETLIST)
+own_utilization = python3 signoff/scripts/utilization.py --def $(OWN_DEF) $(OWN_VIEWS)
+own_clock_tree = python3 signoff/scripts/clock_tree.py --signoff $(OWN_SIGNOFF)
+own_port_registers = python3 signoff/scripts/port_registers.py --def $(OWN_DEF) $(OWN_VIEWS)
+own_sensor = python3 signoff/scripts/sensor.py --def $(OWN_DEF) $(OWN_VIEWS) --signoff $(OWN_SIGNOFF)
+
+# each bad case, and a line that its check must print on it
+CASES = tests/cases
+bad_scan_flush = python3 signoff/scripts/scan_flush.py --netlist $(CASES)/scan_flush_bad/hie.v $(OWN_VIEWS) \
+	--settings $(CASES)/scan_flush_bad/settings.toml --design $(CASES)/scan_flush_bad/design.json \
+	--work $(OWN_DIR)/bad/scan_flush --jobs 1
+expect_scan_flush = FAIL at shift 3: scan_out\[1\]
+bad_xprop_reset = python3 tools/sim/xprop_reset.py --out $(OWN_DIR)/bad/xprop_reset \
+	--patch $(CASES)/xprop_bad/clear_done_reset.patch
+expect_xprop_reset = unknown rec_ready
+bad_slvt_share = python3 signoff/scripts/slvt_share.py --netlist $(CASES)/slvt_bad/hie.v
+expect_slvt_share = 75.00% SLVT
+bad_utilization = python3 signoff/scripts/utilization.py --def $(CASES)/layout_bad/hie_bad.def $(OWN_VIEWS)
+expect_utilization = 97.4% of the core
+bad_clock_tree = python3 signoff/scripts/clock_tree.py --signoff $(CASES)/layout_bad/signoff
+expect_clock_tree = clk skew 80.0 ps at SS
+bad_port_registers = python3 signoff/scripts/port_registers.py --def $(CASES)/layout_bad/hie_bad.def $(OWN_VIEWS)
+expect_port_registers = rsp_valid: response_valid lies 370.6 um
+bad_sensor = python3 signoff/scripts/sensor.py --def $(CASES)/layout_bad/hie_bad.def $(OWN_VIEWS) \
+	--signoff $(CASES)/layout_bad/signoff
+expect_sensor = sensor: FAIL, position clearance wiring ir_drop
+
+.PHONY: own-checks own-checks-bad
+
+# every check runs, each with its log, and the target fails if any of them did
+own-checks:
+	@mkdir -p $(OWN_DIR)
+	@failed=""; \
+	$(foreach check,$(OWN_CHECKS),echo "own: $(check)"; \
+	    if $(own_$(check)) > $(OWN_DIR)/$(check).log 2>&1; then tail -n 1 $(OWN_DIR)/$(check).log; \
+	    else tail -n 12 $(OWN_DIR)/$(check).log; failed="$$failed $(check)"; fi;) \
+	if [[ -n "$$failed" ]]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+# every check on its bad case must fail with its expected line
+own-checks-bad:
+	@mkdir -p $(OWN_DIR)/bad
+	@wrong=""; \
+	$(foreach check,$(OWN_CHECKS),\
+	    if $(bad_$(check)) > $(OWN_DIR)/bad/$(check).log 2>&1; then wrong="$$wrong $(check)"; \
+	    elif ! grep -q -e '$(expect_$(check))' $(OWN_DIR)/bad/$(check).log; then wrong="$$wrong $(check)"; \
+	    else echo "own: $(check) rejects its bad case"; fi;) \
+	if [[ -n "$$wrong" ]]; then echo "own checks that pass a bad case or fail it for another reason:$$wrong"; exit 1; fi
