@@ -86,6 +86,7 @@
       "+test=pool",
       "+test=errors",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=tracker",
       "+test=registers",
       "+test=vectors"

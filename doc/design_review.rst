@@ -28,7 +28,8 @@ First review
      - The first beat of each key is held in its tracker entry and the
        buffer holds beats 1 to 7, two to a row. A key of b beats then costs
        at most b accesses, and a one-beat key none.
-     - workload run, figures ``bench_short_key_cycles_per_cmd`` and
+     - ``workload``: all-hit streams, figures
+       ``bench_short_key_cycles_per_cmd`` and
        ``bench_long_key_bytes_per_cycle``
    * - R2
      - A ready input registered at the pin lets a probe leave twice when
@@ -38,7 +39,8 @@ First review
      - Outputs come from flops. A ready input only enables the loads of its
        output register and skid register in the same cycle. Inputs land in
        skid pairs whose ready is a flop.
-     - random valid and ready run, every beat counted exactly once
+     - ``random +seed=1``: random and toggling ready on every
+       stream, every beat counted exactly once
    * - R3
      - After a core reset an entry id is reused for a new probe while the
        record of an old probe with the same id is still on its way. The old
@@ -48,7 +50,8 @@ First review
      - The record return echoes the record address. A return is taken only
        when id and address match a waiting probe; all others are drained
        and counted.
-     - core reset run with late returns of pre-reset probes
+     - ``reset_core``: held record returns,
+       ``same_probe_across_reset``, and the message model
    * - R4
      - A core reset in mid-command leaves the remaining beats at the port,
        and the next beat is decoded as a first beat with an undefined
@@ -56,8 +59,8 @@ First review
      - major
      - First-beat flags on the command and fill streams. After a reset,
        beats are dropped until a flagged one.
-     - core reset run in mid-command and mid-fill, with a command in the
-       first cycle that ``cmd_ready`` is high
+     - ``reset_core``: cut 8-beat command with its tail in the first
+       ready cycle, cut fill
    * - R5
      - A range check in the cycle of the spill mark sees the range
        unmarked, the drain test finds no entry, and the walk images the
@@ -65,7 +68,8 @@ First review
      - major
      - A command counts as in flight from its range check on, including the
        register between the check and the tracker.
-     - spill run with the mark on the cycle of a range check; message model
+     - ``spill``: marked windows, ``mark_sweep``, and the message
+       model
    * - R6
      - A spilled range needs 30 pool buckets, other puts take the whole
        pool, and the fill has nowhere to put its chains.
@@ -73,21 +77,21 @@ First review
      - Spill reports its pool bucket count. Fill reserves that many before
        ``fil_ready`` rises, or is refused with an interrupt and the range
        stays spilled.
-     - pool exhaustion then fill run
+     - ``pool``: fill refused while the pool is short
    * - R7
      - M6 and M8 straps are both horizontal and never meet, so the grid
        below M7 with every SRAM and the sensor floats.
      - major
      - Vertical M7 straps, one pair about every 10 um, at the kit's cut
        pitch; the through-bus runs between them.
-     - sign-off grid and ir checks; the sensor IR script
+     - sign-off grid and IR checks, and the sensor IR script
    * - R8
      - Row 0 of a 128-byte key is ready six cycles before the last beat,
        but its buffer address is only known when the entry is allocated.
      - minor
      - The entry is taken at the first beat, with ``cmd_ready`` low while
        none is free.
-     - 128-byte keys with the tracker nearly full
+     - ``tracker``: 128-byte keys as entries free
    * - R9
      - A waiter that links behind an entry in the cycle before that entry
        retires, and waits for a retire event, never starts, and every later
@@ -95,15 +99,15 @@ First review
      - minor
      - The compare ignores entries retiring in that cycle, and a waiter
        tests its predecessor's valid level every cycle.
-     - same-bucket run timed so that the older command retires on the
-       compare cycle; pipeline model
+     - ``chains``: same-bucket pairs, ``retire_on_compare``, and the
+       pipeline model
    * - R10
      - The first-bucket hit uses all 8 cycles of its limit, counted
        handshake to handshake, so no stage can be added on that path.
      - minor
      - Latency is specified handshake to handshake, and edges 0 to 7 are
        closed to added stages.
-     - workload figures ``bench_hit_latency_cycles`` and
+     - ``workload``: figures ``bench_hit_latency_cycles`` and
        ``bench_hop_latency_cycles``
 
 Second review
@@ -127,7 +131,7 @@ Second review
      - A relocate carries its expected old address in an extra beat. The
        pointer changes only if the slot still holds that address; else the
        answer is ``stale`` and nothing changes.
-     - relocate run with a stale expected address; message model
+     - ``chains``: ``late_relocate``, and the message model
    * - R12
      - A spill range that tests a hash bit outside the bank and bucket
        fields splits a bucket, whose image can then be neither moved whole
@@ -135,7 +139,8 @@ Second review
      - major
      - The range mask and value apply to ``{bank, bucket}`` only, so a chain
        is wholly inside or outside a range.
-     - spill and fill runs
+     - ``spill``: ``shared_bucket_ranges``, and ``chains``:
+       ``every_bank``
    * - R13
      - Pool buckets emptied by deletes are never returned, so the pool runs
        out; freeing one while another command walks the chain lets that
@@ -144,7 +149,8 @@ Second review
      - Commands to one bank bucket are serialized, so one command at most
        walks a chain. A delete that empties a pool bucket writes its link
        into the predecessor and then frees it.
-     - pool reuse after deletes; pipeline model with two pool buckets
+     - ``pool``: the whole pool taken again after deletes, and
+       ``chains``: ``tail_unlink_race``, and the pipeline model
    * - R14
      - After a core reset, commands are accepted under the default hash
        before firmware restores the seed and offsets, and are later looked
@@ -153,7 +159,8 @@ Second review
      - ``CTRL.ENABLE`` is cleared by the core reset. ``cmd_ready`` and
        ``fil_ready`` stay low until it is set, and the hash settings are
        locked while it is set.
-     - core reset run; register run
+     - ``reset_core``: late enable, ``reset_before_enable``, and
+       ``registers``: hash settings locked
    * - R15
      - A reset released through an asynchronously cleared synchronizer
        reaches synchronous-reset flops in different cycles, so a response
@@ -162,7 +169,8 @@ Second review
      - Each reset pin is synchronized for assertion and release by two
        plain flops, and the result is timed as an ordinary path. A reset
        pulse lasts at least three periods of its clock.
-     - reset runs; sign-off crossings and timing
+     - ``reset_core``: ``reset_with_words_waiting``, and the sign-off
+       crossings and timing
    * - R16
      - A core reset during a fill lets the remaining images of that fill
        enter later as new data, each with its own first flag.
@@ -170,4 +178,4 @@ Second review
      - ``fil_first`` marks the first beat of a whole fill only, and
        ``fil_ready`` rises only for a started fill, which drops beats until
        its first flag.
-     - core reset in mid-fill
+     - ``reset_core``: cut fill, ``reset_before_fill_beat``

@@ -152,8 +152,10 @@ which is answered ``bad length``, and starts a new command. Beats with
 ``cmd_first`` low while no command is open are dropped, which is how the tail
 of a command cut by ``rst_n`` is discarded.
 
-The engine takes a tracker entry on the first beat of each command. While none
-is free, the first beat waits and ``cmd_ready`` falls. ``cmd_ready`` is low
+The engine takes a tracker entry on the first beat of each command. The
+tracker has 32 entries (``TRACKER_DEPTH``), so at most 32 commands are in
+flight, and the first beats of up to two more wait in the input registers.
+While no entry is free, the first beat waits and ``cmd_ready`` falls. ``cmd_ready`` is low
 while ``rst_n`` holds the core in reset, during the bucket clear that follows,
 and while ``CTRL.ENABLE`` is 0.
 

@@ -6,16 +6,17 @@ Verification of hie
 ``interface.rst`` alone. Every response, probe and spill image is predicted by
 an index model inside the testbench, and the hash and the command semantics of
 that model are cross-checked against the reference model ``model/hie_ref.py``
-through generated vectors. The testbench has twelve runs, each selected by
-plusargs, and every run ends with ``BENCH PASS`` or ``BENCH FAIL``.
+through generated vectors. The testbench has one run for each entry of
+``bench.plusargs`` in ``design.json``, each selected by ``+test``, and every
+run ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 Testbench
 ---------
 
-The design stands once as ``dut`` with its default ``TRACKER_DEPTH``. The
-testbench drives and watches every port from its own agents, which are listed
-below. All agents of the ``clk`` domain live in one clocked process, so that
-their order within a cycle is fixed.
+The design stands once as ``dut`` with its default ``TRACKER_DEPTH`` of 32.
+The testbench drives and watches every port from its own agents, which are
+listed below. All agents of the ``clk`` domain live in one clocked process, so
+that their order within a cycle is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,8 @@ their order within a cycle is fixed.
        so a beat taken for a header shows in its response
    * - response monitor
      - ``rsp_*``
-     - random ready, scoreboard by tag
+     - random ready, scoreboard by tag, and the cycle in which each response
+       first shows at the port
    * - probe monitor
      - ``prb_*``
      - random ready, matches each probe to the command that must have issued it
@@ -46,7 +48,8 @@ their order within a cycle is fixed.
    * - DMA model
      - ``fil_*``
      - replays captured images as a fill, with random gaps, ``fil_first`` on
-       the first beat only, and optionally beats without ``fil_first`` ahead
+       the first beat only, and optionally beats without ``fil_first`` ahead;
+       cancels its transfer on request
    * - AHB master
      - ``ahb_*``
      - single transfers, random ``ahb_burst`` and ``ahb_prot``, idle cycles
@@ -90,6 +93,11 @@ around them:
   puts of new keys whose signatures appear nowhere in their chain, so they
   need no probe.
 
+A record return from before a core reset that arrives while a probe of the
+same id and address waits is taken by the flash model as that probe's
+record, and the probe's own return then counts as the stale one, as the
+specification requires.
+
 Keys with a wanted bank, bucket and signature are made by solving the first
 eight key bytes over GF(2): the CRC is affine in the key, so each key bit
 flips a fixed set of hash bits. This builds overflow chains, false signature
@@ -118,19 +126,24 @@ Checks
        after all its probes and their records
    * - stream rules
      - a beat, once valid, is held until taken on ``rsp``, ``prb`` and
-       ``spl``; no control output is unknown after reset
+       ``spl``; a waiting beat may be withdrawn by the core reset but never
+       changes while its valid stays high; no control output is unknown after
+       reset
    * - resets
      - from the fourth ``clk`` edge after ``rst_n`` falls to 256 edges after
        it rises, every ready and valid output is low and no transfer occurs;
-       ``cmd_ready`` is low while ``CTRL.ENABLE`` is 0 and ``fil_ready`` while
-       no fill was started; the AHB slave shows ``ahb_readyout`` high and OKAY
-       in its reset
+       ``cmd_ready`` and ``fil_ready`` are low while ``CTRL.ENABLE`` is 0, and
+       ``fil_ready`` while no fill was started; the AHB slave shows
+       ``ahb_readyout`` high and OKAY in its reset
    * - spill image
      - every beat, ``spl_first`` and ``spl_last`` equal to the model's image;
        ``SPILL_RESULT`` counts
    * - registers
      - ``OCCUPANCY`` (slots and pool buckets) and ``ERRORS`` (stale returns,
        bad lengths) equal the model at every quiet point
+   * - tracker
+     - at least 32 commands hold a probe at once, the tracker depth of this
+       build
    * - through-bus
      - ``tbus_out`` equals ``tbus_in`` of two edges earlier, in every run
 
@@ -140,6 +153,9 @@ watchdog ends every run at 150 us of simulated time (``+watchdog_us``).
 
 Runs
 ----
+
+Each run is a sequence of steps. A step that is a task of its own is named
+here by that task.
 
 .. list-table::
    :header-rows: 1
@@ -152,10 +168,14 @@ Runs
    * - ``+test=reset_core``
      - ``rst_n`` in the fourth beat of an 8-beat command while lookups wait
        for their records; AHB core accesses (ERROR) and a sensor access (OKAY)
-       during the reset; tail of the cut command in the first ready cycle; held record
-       returns sent when their ids are reused; a second reset with the first
-       beat of a command waiting and ``CTRL.ENABLE`` set late; a third in the
-       middle of a fill, then a new spill and a fill behind the old fill's tail
+       during the reset; tail of the cut command in the first ready cycle;
+       held record returns sent when their ids are reused; a second reset
+       with the first beat of a command waiting and ``CTRL.ENABLE`` set late;
+       a third in the middle of a fill, after which no key of the cut fill is
+       found, then a new spill and a fill behind the old fill's tail;
+       ``same_probe_across_reset``, ``reset_with_words_waiting``,
+       ``reset_before_enable``, ``reset_before_fill_beat`` and
+       ``reset_under_access`` (below)
    * - ``+test=reset_side``
      - ``hresetn`` with a core read in flight and a read in the first cycle
        after it, with a write in flight, and with a write in the first cycle;
@@ -164,27 +184,34 @@ Runs
    * - ``+test=chains``
      - a chain of four pool buckets with look-alike keys, same-key and
        same-bucket bursts, the retire sweep, deletes that empty pool buckets,
-       relocates; ``HASH_FIELDS`` with a bank field that wraps from bit 63
+       relocates; ``HASH_FIELDS`` with a bank field that wraps from bit 63;
+       ``late_relocate``, ``every_bank``, ``tail_unlink_race`` and
+       ``retire_on_compare`` (below)
    * - ``+test=spill``
      - four spill and fill rounds of 8 and 256 bank buckets with commands
        streaming into the range while it is marked, a spill while spilled, a
-       fill while none is, and a fill that needs more pool buckets than it
-       reserved
+       fill while none is, a fill that needs more pool buckets than it
+       reserved, a spill command while a fill runs; ``shared_bucket_ranges``
+       and ``mark_sweep`` (below)
    * - ``+test=pool``
      - the threshold interrupt, every pool bucket taken, ``full``, a fill
        refused for want of pool buckets, a fill whose reservation puts cannot
-       take, reuse of a freed pool bucket
+       take, reuse of a freed pool bucket, then the pool buckets of twelve
+       chains emptied by deletes and the whole pool of 255 taken again
+       (``OCCUPANCY`` reads 255, and the next put to a full chain is ``full``)
    * - ``+test=errors``
-     - every kind of bad length, stale and unexpected record returns, returns
-       whose beat count disagrees with their length, ``ERRORS`` clear, a fill
-       out of order followed by the right one
-   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - every kind of bad length, commands of 17 and 24 beats, stale and
+       unexpected record returns, returns whose beat count disagrees with
+       their length (also 17 to 19 beats), ``ERRORS`` clear, a fill out of
+       order followed by the right one
+   * - ``+test=random +seed=1``
      - six phases of random traffic with random valid and ready on all six
        streams, ready toggling every cycle in some phases, malformed commands,
        stale returns, and a spill and fill of a hot bucket
    * - ``+test=tracker``
-     - lookups held until the tracker refuses more, then 128-byte keys entering
-       as entries free one at a time
+     - lookups, each in a bank bucket of its own, held until the tracker
+       refuses more, which must be at least 32 with a probe out, then 128-byte
+       keys entering as entries free one at a time
    * - ``+test=registers``
      - reset values, read and write masks, reserved bits, read-only registers,
        ERROR responses, cycles that are no transfer, the enable lock of the hash
@@ -193,6 +220,125 @@ Runs
    * - ``+test=vectors``
      - hash vectors and a command sequence with its spill image, all from the
        reference model
+
+Directed steps
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run
+     - contents
+   * - ``same_probe_across_reset``
+     - ``reset_core``
+     - A get of a 40-byte key probes its record, ``rst_n`` pulses with the
+       return held in flash, and the key is put again at the same record
+       address. The same get then probes under the same id, and flash sends
+       the old return first. The get must answer ``hit`` before its own
+       return has left flash, and ``ERRORS.STALE`` must read 1 and
+       ``IRQ_STATUS.STALE`` be set once both returns are in.
+   * - ``reset_with_words_waiting``
+     - ``reset_core``
+     - ``rst_n`` pulses while a response and a probe wait at their ports with
+       ready low. Both must fall with the reset, and for 300 cycles after
+       ``CTRL.ENABLE`` nothing may leave. The keys are then put and found again
+       under reused tags.
+   * - ``reset_before_enable``
+     - ``reset_core``
+     - A put is offered from the start of the bucket clear, hashed for the
+       hash settings that firmware restores. It must not be taken before
+       ``CTRL.ENABLE`` is set. Seed and field writes after that must read back
+       unchanged, and a get of the key must find it.
+   * - ``reset_before_fill_beat``
+     - ``reset_core``
+     - With ``CTRL.ENABLE`` at 0, firmware starts a fill and the DMA presents
+       its first beat, which must not be taken (``STATUS`` reads 0xB). After
+       a core reset the DMA cancels its transfer. No key of the range is then
+       found, and a new spill and fill of the range with other keys must
+       restore exactly the new keys.
+   * - ``reset_under_access``
+     - ``reset_core``
+     - A read of ``ID`` meets ``rst_n`` 0, 3, 6 and 9 cycles after it is
+       started. Each read must end with ERROR or with the right data.
+   * - ``late_relocate``
+     - ``chains``
+     - A key is put at A and then at C, and a relocate expecting A arrives
+       last, back to back and after a pause. It must answer ``stale`` with
+       the pointer at C and leave it, and a get must return C.
+   * - ``every_bank``
+     - ``chains``
+     - One bucket row of every bank is filled with eight keys of their own
+       signatures, and a second row with eight keys of one signature and word
+       counts 0 to 7 in random slots. Every key and a look-alike of each of
+       the second set are looked up. Nine puts of new keys then go back to
+       back into each full bucket, the first and the ninth each appending one
+       pool bucket while the next command of the bucket is already waiting.
+       Pool lookups are then held behind a stalled probe port, every chain is
+       read back, spilled with mask 0x0FF and filled again.
+   * - ``tail_unlink_race``
+     - ``chains``
+     - A delete empties the tail pool bucket of a chain while puts into four
+       other full buckets take pool buckets, started 0 to 28 cycles after the
+       delete in eight rounds. Look-alikes of the new keys must then miss in
+       the emptied chain without a probe, and every chain must read back.
+   * - ``retire_on_compare``
+     - ``chains``
+     - Pairs of commands of one bucket, the older a miss or a hit, the newer
+       sent 0 to 15 cycles after it with every sink ready. A response that
+       enters an empty port retires its command at the edge that loads it,
+       one edge before it shows, and a command's same-bucket compare is made
+       three edges after its last beat is taken (edge 3 of the hit pipeline
+       in ``plan.rst``). The run fails unless some pair has the older
+       response loaded exactly on the newer command's compare edge.
+   * - ``shared_bucket_ranges``
+     - ``spill``
+     - Ranges with masks 0x505 and 0x0F3, whose bits are not contiguous. Three
+       bank buckets inside each range and their neighbours outside hold 11
+       keys each. While the range is spilled every key inside answers
+       ``spilled`` and every key outside is found. After the fill every key
+       is found.
+   * - ``mark_sweep``
+     - ``spill``
+     - The spill command is written at a fixed time after an ``hclk`` edge
+       while one-beat puts into a range of 32 bank buckets stream in, one
+       range check a cycle, starting one cycle later in each of four rounds.
+       The last check before the mark and the first after it must be one
+       cycle apart, and the image must hold exactly the served puts. Single
+       puts, alone in a one-bucket range, are then placed so that their range
+       checks fall on the five cycles around the last check before the mark.
+       Each must be served or answered ``spilled`` as its cycle says, the run
+       fails unless the last check before the mark and the first after it
+       were both met, and a served put must be in the image.
+
+Protocol models
+---------------
+
+``models.rst`` asks for these testbench tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model case
+     - run and step
+   * - core reset with a probe outstanding, the same get under the same id
+       and address, old return first
+     - ``reset_core``, ``same_probe_across_reset``
+   * - core reset while a started fill's first beat waits, the DMA cancelling,
+       then spill and fill again
+     - ``reset_core``, ``reset_before_fill_beat``
+   * - spilled mark in the cycle of a range check (R5)
+     - ``spill``, ``mark_sweep``
+   * - older command of a bucket retiring in the cycle of the newer one's
+       compare (R9)
+     - ``chains``, ``retire_on_compare``
+   * - two puts of different keys to a bank bucket whose chain is full
+     - ``chains``, ``every_bank``
+   * - delete that empties the tail pool bucket while another bank bucket
+       takes pool buckets
+     - ``chains``, ``tail_unlink_race``
+   * - returns whose ids are reused after a core reset (R3)
+     - ``reset_core``, held record returns
 
 Review findings
 ---------------
@@ -206,21 +352,20 @@ Review findings
      - ``workload``: the figures ``short_key_cycles_per_cmd`` and
        ``long_key_bytes_per_cycle`` over all-hit streams of 1 to 8 beats
    * - R2 registered ready inputs
-     - ``random`` (both seeds): random and toggling ready on ``rsp``, ``prb``
-       and ``spl`` with the hold check; a repeated or lost probe fails the
-       probe check or leaves a command without its response
+     - ``random``: random and toggling ready on ``rsp``, ``prb`` and ``spl``
+       with the hold check; a repeated or lost probe fails the probe check or
+       leaves a command without its response
    * - R3 stale record after a reset
      - ``reset_core``: the returns of probes issued before the reset are held
        and each is sent just before the record of a new probe with the same
        id; the run fails if no id was reused; ``ERRORS.STALE`` and
-       ``IRQ_STATUS.STALE``
+       ``IRQ_STATUS.STALE``; ``same_probe_across_reset`` for the same id and
+       address
    * - R4 tail of a cut command or fill
      - ``reset_core``: the rest of an 8-beat command is offered in the first
        ready cycle, and the rest of a cut fill ahead of the next fill
    * - R5 range check on the mark cycle
-     - ``spill``: commands stream back to back into the range while the spill
-       is written, at four phases; the answers must switch once from served to
-       ``spilled``, and the image must hold exactly the served commands
+     - ``spill``: the marked windows of the four rounds, and ``mark_sweep``
    * - R6 fill with the pool short
      - ``pool``: fill refused with no beat taken, range still spilled, then a
        fill whose reservation a put cannot take
@@ -231,10 +376,29 @@ Review findings
    * - R9 retire on the compare cycle
      - ``chains``: pairs of same-bucket commands with the second sent 0 to 11
        cycles after the first, and pairs held behind a stalled response for 0
-       to 13 cycles; each must finish within 600 cycles
+       to 13 cycles, each finished within 600 cycles; ``retire_on_compare``
+       for the exact cycle
    * - R10 hit and hop latency
      - ``workload``: the figures ``hit_latency_cycles`` and
        ``hop_latency_cycles``
+   * - R11 relocate behind a newer put
+     - ``chains``: ``late_relocate``, and relocates with a wrong expected
+       address in the bursts and at the end of the run
+   * - R12 ranges over ``{bank, bucket}``
+     - ``spill``: ``shared_bucket_ranges``; ``chains``: ``every_bank`` (mask
+       0x0FF); ``registers``: bucket 17 of every bank
+   * - R13 pool buckets freed by deletes
+     - ``pool``: the whole pool taken again after deletes; ``chains``:
+       deletes that empty the middle and the tail pool bucket, and
+       ``tail_unlink_race``
+   * - R14 commands before the hash settings
+     - ``reset_core``: the late enable and ``reset_before_enable``;
+       ``registers``: the enable lock of the hash settings
+   * - R15 reset release across flops
+     - ``reset_core``: ``reset_with_words_waiting``; the reset window and
+       hold checks of every run
+   * - R16 tail of a fill after a core reset
+     - ``reset_core``: the cut fill and ``reset_before_fill_beat``
 
 Goal figures
 ------------
@@ -308,71 +472,249 @@ Running
 -------
 
 The sign-off command builds the testbench with Verilator and runs each entry
-of ``bench.plusargs`` in ``design.json``. ``make bench-4state`` runs the same
-entries four-state in the simulator (``tools/sim``). For a run by hand with
-Verilator, the clock gate cell needs a model, which the sign-off command
-supplies::
+of ``bench.plusargs`` in ``design.json``. ``python3 tools/sim/run_bench.py
+--out DIR`` runs the same entries four-state in the simulator (the
+``bench-4state`` target of ``tools/sim/sim.mk``). For a run by hand with
+Verilator, the file list is the kit's sequential cell models (for the clock
+gate cell), the RTL of ``design.json`` with
+``macros/thermal_sensor/thermal_sensor.v`` in place of the sensor stub,
+``tb/models/*.sv``, then the two testbench files::
 
-   verilator --binary --timing --top-module hie_tb -f FILES -o hie_tb
-   obj_dir/hie_tb +test=spill +period_ns=1.0
+   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+     --timescale 1ns/1ps -f FILES --top-module hie_tb -Mdir build/bench/obj
+   build/bench/obj/Vhie_tb +test=spill +period_ns=1
 
 Results
 -------
 
-The twelve runs on the RTL, with the testbench's own SRAM models and the
-sensor model, took these wall-clock times:
+The runs on the RTL, with the testbench's own SRAM models and the sensor
+model, took these times, measured while other jobs kept the machine's load
+average near 12. The Verilator times are those of the runs in the sign-off
+command's bench check, which took 58 s with its build. The four-state times
+are those of the simulator, its build included.
 
 .. list-table::
    :header-rows: 1
 
    * - run
+     - simulated time
      - Verilator
      - simulator, four states
    * - ``workload``
-     - pass, 0.63 s
-     - pass, 1.4 s
+     - 21 us
+     - pass, 0.86 s
+     - pass, 2.0 s
    * - ``reset_core``
-     - pass, 0.13 s
-     - pass, 0.6 s
-   * - ``reset_side``
-     - fail, 0.06 s
-     - fail, 0.4 s
-   * - ``chains``
-     - pass, 0.41 s
+     - 13 us
+     - pass, 0.51 s
      - pass, 0.9 s
+   * - ``reset_side``
+     - 2 us
+     - pass, 0.07 s
+     - pass, 0.6 s
+   * - ``chains``
+     - 28 us
+     - pass, 0.84 s
+     - pass, 2.2 s
    * - ``spill``
-     - pass, 0.74 s
-     - pass, 1.3 s
+     - 41 us
+     - pass, 0.97 s
+     - pass, 2.0 s
    * - ``pool``
-     - pass, 0.75 s
-     - pass, 1.4 s
+     - 42 us
+     - pass, 1.60 s
+     - pass, 2.1 s
    * - ``errors``
-     - pass, 0.09 s
+     - 3 us
+     - pass, 0.19 s
      - pass, 0.5 s
    * - ``random +seed=1``
-     - pass, 0.73 s
-     - pass, 1.1 s
-   * - ``random +seed=2``
-     - pass, 0.32 s
-     - pass, 1.5 s
+     - 24 us
+     - pass, 0.53 s
+     - pass, 1.4 s
    * - ``tracker``
-     - pass, 0.09 s
-     - pass, 0.3 s
+     - 2 us
+     - pass, 0.13 s
+     - pass, 0.4 s
    * - ``registers``
-     - pass, 0.16 s
-     - pass, 0.5 s
+     - 7 us
+     - pass, 0.24 s
+     - pass, 0.6 s
    * - ``vectors``
-     - pass, 0.09 s
-     - pass, 0.5 s
+     - 3 us
+     - pass, 0.17 s
+     - pass, 0.4 s
 
-``reset_side`` fails at its first sensor check: a read of ``SENSOR_CODE``
-during ``sns_rst_n`` completes with ERROR, where the specification has it
-read with ``valid`` 0. Run on past that error (``+keep_going``), the rest of
-the run finds no other fault. The figures were ``short_key_cycles_per_cmd`` 2.000,
-``long_key_bytes_per_cycle`` 16.000, ``hit_latency_cycles`` 8 and
-``hop_latency_cycles`` 2, all within their goals. The Verilator build of the
-testbench with the RTL takes about 40 s.
+The eleven runs above took 6.1 s together in Verilator and 13.1 s in the
+simulator. A twelfth run, ``random +seed=2``, repeats the random run with a
+second seed; seeds 2 to 9 of that run passed in Verilator. The figures were ``short_key_cycles_per_cmd`` 2,
+``long_key_bytes_per_cycle`` 16, ``hit_latency_cycles`` 8 and
+``hop_latency_cycles`` 2, all within their goals.
 
-The mutant check of the sign-off command, run on the eleven passing runs,
-passed with 3 survivors among 30 mutants drawn over all modules and 6 among
-20 in control logic.
+Fault check
+~~~~~~~~~~~
+
+Each directed step and each added check was run once against a scratch copy
+of the RTL with one fault, switched on by a plusarg, and once without it. The
+copy is not kept. A step inside a longer run was reached with
+``+keep_going``, or with the fault switched on only from the step's start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step or check
+     - fault
+     - first error reported
+   * - ``same_probe_across_reset``
+     - a drained return with the id and address of the last taken one is
+       not counted
+     - ``ERRORS`` reads 0, expected 1
+   * - ``reset_with_words_waiting``
+     - ``rsp_valid`` kept through the core reset
+     - valid high during core reset
+   * - hold check under reset
+     - the response word cleared one cycle before its valid
+     - response changed while its valid stayed high
+   * - ``reset_before_enable``
+     - ``cmd_ready`` not gated by ``CTRL.ENABLE``
+     - ``cmd_ready`` high while ``CTRL.ENABLE`` is 0
+   * - ``reset_before_enable``
+     - seed writes taken while enabled
+     - seed low reads the value written while enabled
+   * - ``reset_before_fill_beat``
+     - ``fil_ready`` not gated by ``CTRL.ENABLE``
+     - ``fil_ready`` high while ``CTRL.ENABLE`` is 0
+   * - ``reset_before_fill_beat``
+     - spill engine state kept through the core reset
+     - ``fil_ready`` high with no fill started
+   * - ``reset_under_access``
+     - an access waiting for the core is not ended when the core enters
+       reset
+     - AHB access never completed
+   * - cut fill in ``reset_core``
+     - bucket clear skipped from this step on
+     - probe that no command in flight expects, for a key of the cut fill
+   * - ``late_relocate``
+     - the expected old address ignored
+     - ``relocated`` where ``stale`` was expected
+   * - ``every_bank``
+     - no same-bucket hold
+     - response overtook the older command of its bank bucket
+   * - ``every_bank``
+     - a pool candidate dropped while the probe port is busy
+     - time-out with commands in flight
+   * - ``tail_unlink_race``
+     - an emptied pool bucket freed without the unlink
+     - probe that no command in flight expects
+   * - ``retire_on_compare``
+     - the compare counts a retiring entry and the waiter waits for a
+       retire event
+     - no response within 600 cycles
+   * - ``shared_bucket_ranges``
+     - the walk counts through the masked bits
+     - ``IRQ_STATUS.SPILL_DONE`` never set
+   * - ``mark_sweep``
+     - the drain ignores the register after the range check, with no settle
+       cycle
+     - image of the single put checked on the mark lacks its key
+   * - spill command during a fill
+     - not refused outside idle
+     - ``IRQ_STATUS.CMD_ERROR`` never set
+   * - whole pool after deletes
+     - buckets freed by the tracker not returned
+     - ``OCCUPANCY`` reads 255 pool buckets, expected 181
+   * - commands of 17 and 24 beats
+     - the beat counter wraps
+     - a 24-beat command answered ``miss``
+   * - returns of 17 to 19 beats
+     - a saturated beat counter ends the compare as a match
+     - ``hit`` where ``miss`` was expected
+   * - tracker depth
+     - mutant 104 (one entry never allocated)
+     - 31 commands held a probe
+
+Mutants
+~~~~~~~
+
+The mutant check of the sign-off command, run on the eleven runs, passed
+with 30 of 30 mutants caught among those drawn over all modules (two more were
+set aside by its rule for RAM pins and scan mode) and 17 of 20 in control
+logic. The run before the directed steps above left eight survivors, which
+were answered as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - answer
+   * - 23
+     - enable of the bank 1 pointer macro stuck at 1
+     - ``every_bank``: the link write of an append then also writes the
+       pointer of slot 0, and the get of that key probes the wrong record
+   * - 30
+     - first-match index of bank 4
+     - ``every_bank``: a key alone in slot 4 or 6 of its row is read from the
+       wrong slot
+   * - 94, 103
+     - next-match search of bank 6
+     - ``every_bank``: one signature under every word count makes the search
+       go through every slot of the row
+   * - 104
+     - tracker entry 5 taken with every allocation but its own
+     - ``tracker``: only 31 commands hold a probe
+   * - 98
+     - bank number of a fill's pointer writes not loaded again
+     - none possible, see below
+   * - 101
+     - held trim reloaded in every ``hclk`` cycle
+     - none possible, see below
+   * - 107
+     - every beat of a command fed to the CRC, not only key beats
+     - none possible, see below
+
+No port can show the last three:
+
+- Mutant 98 drops the load of the request's bank number in the fill's
+  pointer step. The row write that starts every image has already loaded the
+  same number, and nothing changes it in between, so no request changes.
+- Mutant 101 reloads the held trim with the written trim in every ``hclk``
+  cycle and turns the toggle every cycle, so the sensor takes the same trim,
+  only sooner. The specification bounds that time from above only, and a
+  simulation has no metastability to show the broken hold of the crossing.
+- Mutant 107 lets beats after the last key beat update the CRC state. The
+  hash register loads only on the last key beat and every first beat restarts
+  the state from the seed, so no hash changes.
+
+Coverage
+~~~~~~~~
+
+The coverage check of the sign-off command, run on the eleven runs, reached
+99.1% of lines (1864 of 1880) and 99.0% of branches (724 of 731). No
+exclusion is configured, because an exclusion matches the text of a line, and
+each line below, or another line of the same text, also holds covered points.
+The points not reached are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - reason
+   * - ``ahb_bridge.sv`` line 85
+     - A new request while the acknowledge of a request dropped by
+       ``hresetn`` is still high. It needs a pulse near the shortest length at
+       one phase. A trial sweep of the shortest pulse over six phases of a core
+       read did not reach it and was not kept.
+   * - ``bank_unit.sv`` line 535, ``pool_unit.sv`` line 727,
+       ``spill_engine.sv`` line 488
+     - the default item of a state case, where every state code has its own
+       item
+   * - ``order_tracker.sv`` line 413
+     - The full arm after an insert. The bank and pool units answer an insert
+       only with inserted or tail full.
+   * - ``pool_unit.sv`` line 342
+     - A row write from the spill engine. It sends row writes to the banks
+       only, and a fill places pool rows by allocation.
+   * - ``spill_engine.sv`` line 418
+     - A refused allocation during a fill. A pool image is allocated only
+       while the fill's reservation has a bucket left.

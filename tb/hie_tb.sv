@@ -279,6 +279,7 @@ module hie_tb;
     longint last_cycle = -1;
     longint probe_cycle = -1;
     longint rsp_cycle = -1;
+    longint shown_cycle = -1;
     bit has_check;
     int check_status;
     logic [38:0] check_ptr;
@@ -829,6 +830,8 @@ module hie_tb;
   int return_beat_index = 0;
   bit probe_busy [64];
   int reuse_count = 0;
+  int taken_across_reset = 0;
+  bit long_returns = 0;
   bit hold_stale_returns = 0;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF;
 
@@ -994,11 +997,29 @@ module hie_tb;
     flash_pending.push_back(r);
   endfunction
 
+  // A return from before a core reset that meets a waiting probe of the same
+  // id and address is that probe's record, and the probe's own return, still
+  // in flash, is the one to be drained.
+  function automatic bit take_for_live_probe(ret_c old);
+    if (!old.pre_reset || old.stale || !probe_busy[old.id])
+      return 0;
+    foreach (flash_pending[index])
+      if (!flash_pending[index].stale && !flash_pending[index].pre_reset &&
+          flash_pending[index].id == old.id && flash_pending[index].address == old.address) begin
+        flash_pending[index].pre_reset = 1;
+        flash_pending[index].owner.probes_open--;
+        probe_busy[old.id] = 0;
+        taken_across_reset++;
+        return 1;
+      end
+    return 0;
+  endfunction
+
   function automatic void on_record_beat();
     return_beat_index++;
     if (return_beat_index == current_return.beats) begin
       if (current_return.stale || current_return.pre_reset) begin
-        if (stale_done < 16'hFFFF)
+        if (!take_for_live_probe(current_return) && stale_done < 16'hFFFF)
           stale_done++;
       end else begin
         probe_busy[current_return.id] = 0;
@@ -1029,7 +1050,9 @@ module hie_tb;
       current_return.data = model.flash_key[int'(current_return.address)];
       current_return.beats = key_beats(current_return.length);
       if (current_return.corrupt)
-        current_return.beats = (current_return.beats == 1 || chance(S_REC, 50)) ? current_return.beats + 1 : current_return.beats - 1;
+        current_return.beats = long_returns ? 16 + urange(S_REC, 1, 3) :
+                               (current_return.beats == 1 || chance(S_REC, 50)) ? current_return.beats + 1 :
+                               current_return.beats - 1;
     end
   endfunction
 
@@ -1154,6 +1177,7 @@ module hie_tb;
     bit fil_fire;
     bit quiet;
     bit hold_ok;
+    bit rsp_new;
 
     cyc++;
     if (rst_n !== 1'b1) begin
@@ -1192,6 +1216,13 @@ module hie_tb;
         if (rsp_valid !== 1'b0 || prb_valid !== 1'b0 || spl_valid !== 1'b0)
           fail("valid high during core reset or bucket clear");
       end
+      // a reset may withdraw a waiting word, but never change it under a high valid
+      if (prev_rsp_stall && rsp_valid === 1'b1 && rsp_data !== prev_rsp_data)
+        fail("response changed while its valid stayed high");
+      if (prev_prb_stall && prb_valid === 1'b1 && prb_data !== prev_prb_data)
+        fail("probe changed while its valid stayed high");
+      if (prev_spl_stall && spl_valid === 1'b1 && {spl_last, spl_first, spl_data} !== prev_spl)
+        fail("spill beat changed while its valid stayed high");
       if (hold_ok) begin
         if (prev_rsp_stall && (rsp_valid !== 1'b1 || rsp_data !== prev_rsp_data))
           fail("response withdrawn or changed before it was taken");
@@ -1203,10 +1234,13 @@ module hie_tb;
           fail("cmd_ready high while CTRL.ENABLE is 0");
         if (fil_ready === 1'b1 && !fill_window)
           fail("fil_ready high with no fill started");
+        if (fil_ready === 1'b1 && !enable_requested && cyc > enable_drop_cycle)
+          fail("fil_ready high while CTRL.ENABLE is 0");
         if (fil_ready === 1'b1 && fill_refuse_expect)
           fail("fil_ready high for a refused fill");
       end
     end
+    rsp_new = rsp_valid === 1'b1 && !prev_rsp_stall;
     prev_rsp_stall = rsp_valid === 1'b1 && rsp_ready !== 1'b1;
     prev_prb_stall = prb_valid === 1'b1 && prb_ready !== 1'b1;
     prev_spl_stall = spl_valid === 1'b1 && spl_ready !== 1'b1;
@@ -1216,6 +1250,9 @@ module hie_tb;
 
     // monitors
     if (reset_seen && !quiet) begin
+      if (rsp_new && by_tag[rsp_data[63:58]] != null)
+        if (by_tag[rsp_data[63:58]].shown_cycle < 0)
+          by_tag[rsp_data[63:58]].shown_cycle = cyc;
       if (rec_fire && current_return != null)
         on_record_beat();
       if (prb_fire)
@@ -2229,6 +2266,272 @@ module hie_tb;
       rst_n = 1'b1;
     endtask
 
+    task automatic wait_probe(cmd_c c, int limit, string what);
+      longint start;
+      start = cyc;
+      while (c.probes_seen == 0) begin
+        @(posedge clk);
+        if (cyc - start > limit) begin
+          fail($sformatf("%s: no probe within %0d cycles: %s", what, limit, c.text()));
+          bench_fail_now();
+        end
+      end
+    endtask
+
+    task automatic restart_core(logic [63:0] seed, int low_cycles);
+      core_reset_pulse(low_cycles);
+      wait_clear();
+      configure(seed, FIELDS_RESET);
+      enable();
+    endtask
+
+    function automatic int home_with(logic [1023:0] key, int length, logic [63:0] seed, logic [23:0] fields);
+      logic [63:0] hash_value;
+      hash_value = key_hash(seed, length, key);
+      return field_bank(hash_value, fields) * 256 + field_bucket(hash_value, fields);
+    endfunction
+
+    // core register read met by a core reset
+    task automatic reset_under_access(logic [63:0] seed);
+      logic [31:0] data;
+      int resp;
+      for (int delay = 0; delay < 12; delay += 3) begin
+        wait_idle();
+        fork
+          ahb_access(0, R_ID, '0, 3'd2, data, resp);
+          begin
+            wait_cycles(delay);
+            core_reset_pulse(5);
+          end
+        join
+        if (resp != AHB_ERROR && (resp != AHB_OKAY || data !== ID_VALUE))
+          fail($sformatf("ID read met by a core reset %0d cycles in answered %0d with %h", delay, resp, data));
+        wait_clear();
+        configure(seed, FIELDS_RESET);
+        enable();
+      end
+    endtask
+
+    // same probe id and address across a core reset
+    task automatic same_probe_across_reset(logic [63:0] seed);
+      cmd_c earlier;
+      cmd_c again;
+      cmd_c c;
+      logic [1023:0] key;
+      logic [29:0] address;
+      int length;
+      int id;
+      int waiting;
+
+      wait_idle();
+      length = 40;
+      key = model.random_key(length);
+      put(key, length);
+      wait_idle();
+      prb_ready_pct = 100;
+      rec_gap_pct = 0;
+      flash_delay_min = 400;
+      flash_delay_max = 400;
+      hold_stale_returns = 1;
+      taken_across_reset = 0;
+      earlier = model.make_cmd(OP_GET, key, length);
+      issue(earlier);
+      wait_probe(earlier, 400, "get before the core reset");
+      id = earlier.probe_id;
+      address = earlier.exp_probes[0][29:0];
+      restart_core(seed, 5);
+
+      // same key at the same record address, then the same get
+      c = model.make_cmd(OP_PUT, key, length);
+      c.address = address;
+      issue(c);
+      wait_idle();
+      flash_delay_min = 300;
+      flash_delay_max = 300;
+      again = model.make_cmd(OP_GET, key, length);
+      issue(again);
+      wait_done(again, 2000, "get under the probe id of a return from before the core reset");
+      if (again.probe_id != id || again.exp_probes[0][29:0] != address)
+        fail($sformatf("bench: the get after the core reset probed %h under id %0d, not %h under id %0d",
+                       again.exp_probes[0][29:0], again.probe_id, address, id));
+      waiting = 0;
+      foreach (flash_pending[index])
+        if (flash_pending[index].id == id && flash_pending[index].address == address)
+          waiting++;
+      if (taken_across_reset != 1 || waiting != 1)
+        fail("the get after the core reset did not take the older return of its probe id and address");
+      release_pre_reset();
+      hold_stale_returns = 0;
+      while (flash_pending.size() != 0 || current_return != null)
+        @(posedge clk);
+      wait_cycles(20);
+      reg_expect(R_ERRORS, 32'hFFFF, 32'h1, "ERRORS.STALE once both returns of one probe id and address are in");
+      reg_expect(R_IRQ_STATUS, 32'h1 << IRQ_STALE, 32'h1 << IRQ_STALE, "IRQ_STATUS.STALE after the second return");
+      check_counts("after the returns of one probe id and address");
+      clear_irq(32'h1 << IRQ_STALE);
+    endtask
+
+    // core reset while a response and a probe wait at their ports
+    task automatic reset_with_words_waiting(logic [63:0] seed);
+      key_c stored [$];
+      logic [1023:0] key;
+      longint start;
+      int length;
+
+      wait_idle();
+      flash_delay_min = 0;
+      flash_delay_max = 4;
+      for (int index = 0; index < 6; index++) begin
+        length = random_length(S_TEST);
+        key = model.random_key(length);
+        put(key, length);
+        stored.push_back(new_entry(key, length));
+      end
+      wait_idle();
+      rsp_ready_pct = 0;
+      get(model.random_key(12), 12);
+      start = cyc;
+      while (rsp_valid !== 1'b1) begin
+        @(posedge clk);
+        if (cyc - start > 2000) begin
+          fail("bench: no response waiting");
+          bench_fail_now();
+        end
+      end
+      prb_ready_pct = 0;
+      foreach (stored[index])
+        get(stored[index].key, stored[index].length);
+      while (prb_valid !== 1'b1) begin
+        @(posedge clk);
+        if (cyc - start > 2000) begin
+          fail("bench: no response and probe waiting together");
+          bench_fail_now();
+        end
+      end
+      wait_cycles(6);
+      restart_core(seed, 4);
+      rsp_ready_pct = 100;
+      prb_ready_pct = 100;
+
+      // nothing of the dropped commands may follow
+      wait_cycles(300);
+      foreach (stored[index]) begin
+        put(stored[index].key, stored[index].length);
+        get(stored[index].key, stored[index].length);
+      end
+      wait_idle();
+      check_counts("after a core reset with a response and a probe waiting");
+    endtask
+
+    // command held through a core reset until CTRL.ENABLE
+    task automatic reset_before_enable(logic [63:0] seed);
+      cmd_c held;
+      logic [63:0] restored;
+      logic [23:0] fields;
+      logic [1023:0] key;
+
+      wait_idle();
+      restored = rnd64(S_TEST);
+      fields = 24'h05_2B3D;
+      core_reset_pulse(6);
+      model.cfg_seed = restored;
+      model.cfg_fields = fields;
+      key = model.random_key(20);
+      while (model.home_of(key, 20) == home_with(key, 20, '0, FIELDS_RESET))
+        key = model.random_key(20);
+      held = model.make_cmd(OP_PUT, key, 20);
+      issue(held);
+      wait_clear();
+      configure(restored, fields);
+      wait_cycles(40);
+      if (first_ready_cycle >= 0 || held.first_cycle >= 0)
+        fail("command taken after the core reset before CTRL.ENABLE was set");
+      enable();
+      wait_done(held, 2000, "command held through the core reset");
+      reg_write(R_SEED_LO, ~restored[31:0]);
+      reg_write(R_SEED_HI, ~restored[63:32]);
+      reg_write(R_HASH_FIELDS, {8'd0, FIELDS_RESET});
+      reg_expect(R_SEED_LO, '1, restored[31:0], "seed low written while enabled after the core reset");
+      reg_expect(R_SEED_HI, '1, restored[63:32], "seed high written while enabled after the core reset");
+      reg_expect(R_HASH_FIELDS, '1, {8'd0, fields}, "HASH_FIELDS written while enabled after the core reset");
+      get(key, 20);
+      for (int index = 0; index < 8; index++) begin
+        key = model.random_key(24);
+        put(key, 24);
+        get(key, 24);
+      end
+      wait_idle();
+      check_counts("after commands held through the core reset");
+    endtask
+
+    // core reset with a started fill's first beat waiting at the port
+    task automatic reset_before_fill_beat(logic [63:0] seed);
+      key_c old_keys [$];
+      key_c new_keys [$];
+      logic [10:0] mask;
+      logic [10:0] value;
+      logic [1023:0] key;
+      longint start;
+      int length;
+
+      wait_idle();
+      mask = 11'h7FE;
+      value = 11'(urange(S_TEST, 0, 2047)) & mask;
+      for (int index = 0; index < 14; index++) begin
+        length = random_length(S_TEST);
+        key = key_in(length, int'(value) + ((index < 10) ? 0 : 1), -1);
+        put(key, length);
+        old_keys.push_back(new_entry(key, length));
+      end
+      wait_idle();
+      spill(mask, value, "spill before the fill cut ahead of its first beat");
+      reg_write(R_CTRL, 32'h0);
+      enable_requested = 0;
+      enable_drop_cycle = cyc + 8;
+      fil_gap_pct = 0;
+      queue_fill(saved_images, 0);
+      fill_start(saved_pool);
+      start = cyc;
+      while (fil_valid !== 1'b1) begin
+        @(posedge clk);
+        if (cyc - start > 200) begin
+          fail("bench: the first fill beat was never presented");
+          bench_fail_now();
+        end
+      end
+      wait_cycles(60);
+      reg_expect(R_STATUS, 32'hF, 32'hB, "STATUS with a fill started while CTRL.ENABLE is 0");
+      if (fill_taken != 0)
+        fail("fill beat taken while CTRL.ENABLE is 0");
+      core_reset_pulse(5);
+      flush_fill();
+      wait_clear();
+      configure(seed, FIELDS_RESET);
+      enable();
+      foreach (old_keys[index])
+        get(old_keys[index].key, old_keys[index].length);
+      wait_idle();
+      check_counts("after the core reset ahead of the first fill beat");
+
+      // new spill and fill of the range
+      for (int index = 0; index < 12; index++) begin
+        length = random_length(S_TEST);
+        key = key_in(length, int'(value) + index % 2, -1);
+        put(key, length);
+        new_keys.push_back(new_entry(key, length));
+      end
+      wait_idle();
+      spill(mask, value, "spill after the cancelled fill");
+      fil_gap_pct = 20;
+      fill(saved_images, saved_pool, 0, "fill after the cancelled fill");
+      foreach (new_keys[index])
+        get(new_keys[index].key, new_keys[index].length);
+      foreach (old_keys[index])
+        get(old_keys[index].key, old_keys[index].length);
+      wait_idle();
+      check_counts("after the fill that followed the cancelled one");
+    endtask
+
     task automatic run_reset_core();
       key_c entry;
       cmd_c c;
@@ -2242,6 +2545,7 @@ module hie_tb;
       logic [10:0] value;
       logic [63:0] seed;
       key_c range_keys [$];
+      key_c cut_keys [$];
 
       seed = rnd64(S_TEST);
       power_up(seed, FIELDS_RESET);
@@ -2356,7 +2660,9 @@ module hie_tb;
       for (int index = 0; index < 22; index++) begin
         home = int'(value) + ((index < 12) ? 0 : urange(S_TEST, 1, 3));
         length = random_length(S_TEST);
-        put(key_in(length, home, -1), length);
+        key = key_in(length, home, -1);
+        put(key, length);
+        cut_keys.push_back(new_entry(key, length));
       end
       wait_idle();
       spill(mask, value, "spill before the fill cut by the core reset");
@@ -2373,6 +2679,14 @@ module hie_tb;
       wait_clear();
       configure(seed, FIELDS_RESET);
       enable();
+
+      // nothing of the cut fill is left, and its tail waits at the port
+      if (fil_valid !== 1'b1 || fill_q.size() == 0)
+        fail("bench: the tail of the cut fill is not held at the port");
+      foreach (cut_keys[index])
+        get(cut_keys[index].key, cut_keys[index].length);
+      wait_idle();
+      check_counts("after the core reset in mid-fill");
       for (int index = 0; index < 12; index++) begin
         home = int'(value) + urange(S_TEST, 0, 3);
         length = random_length(S_TEST);
@@ -2386,8 +2700,16 @@ module hie_tb;
       fill(saved_images, saved_pool, 0, "fill behind the tail of the cut fill");
       foreach (range_keys[index])
         get(range_keys[index].key, range_keys[index].length);
+      foreach (cut_keys[index])
+        get(cut_keys[index].key, cut_keys[index].length);
       wait_idle();
       check_counts("after the fill following the core reset");
+
+      same_probe_across_reset(seed);
+      reset_with_words_waiting(seed);
+      reset_before_enable(seed);
+      reset_before_fill_beat(seed);
+      reset_under_access(seed);
     endtask
 
     task automatic background_traffic();
@@ -2538,6 +2860,229 @@ module hie_tb;
       wait_cycles(50);
       wait_idle();
       check_counts("after the AHB and sensor resets");
+    endtask
+
+    function automatic bit row_empty(int row);
+      for (int bank = 0; bank < 8; bank++)
+        if (!model.bucket_empty(bank * 256 + row))
+          return 0;
+      return 1;
+    endfunction
+
+    // one bucket row in every bank
+    task automatic every_bank();
+      key_c lone [$];
+      key_c alike [$];
+      int words [$];
+      int row;
+      int twin;
+      int home;
+      int node;
+      int address;
+      int ready_before;
+      int sig;
+      int length;
+      logic [1023:0] key;
+
+      row = urange(S_TEST, 0, 255);
+      while (!row_empty(row))
+        row = urange(S_TEST, 0, 255);
+      twin = urange(S_TEST, 0, 255);
+      while (twin == row || !row_empty(twin))
+        twin = urange(S_TEST, 0, 255);
+      for (int bank = 0; bank < 8; bank++) begin
+        home = bank * 256 + row;
+        for (int slot = 0; slot < 8; slot++) begin
+          length = urange(S_TEST, 4, 40);
+          key = lone_key(length, home);
+          put(key, length);
+          lone.push_back(new_entry(key, length));
+        end
+        home = bank * 256 + twin;
+        sig = urange(S_KEY, 0, 16383);
+        words.delete();
+        for (int count = 0; count < 8; count++)
+          words.push_back(count);
+        words.shuffle();
+        foreach (words[slot]) begin
+          length = (words[slot] == 0) ? 4 : 4 * words[slot] + urange(S_TEST, 1, 4);
+          key = key_in(length, home, sig);
+          put(key, length);
+          alike.push_back(new_entry(key, length));
+        end
+      end
+      wait_idle();
+      lone.shuffle();
+      foreach (lone[index])
+        get(lone[index].key, lone[index].length);
+      alike.shuffle();
+      foreach (alike[index]) begin
+        get(alike[index].key, alike[index].length);
+        key = key_in(alike[index].length, model.home_of(alike[index].key, alike[index].length),
+                     model.sig_of(alike[index].key, alike[index].length));
+        get(key, alike[index].length);
+      end
+      wait_idle();
+      check_counts("with a full bucket in every bank");
+
+      // nine puts into each full bucket, the first and the ninth appending
+      for (int bank = 0; bank < 8; bank++)
+        for (int count = 0; count < 9; count++) begin
+          length = urange(S_TEST, 4, 40);
+          put(lone_key(length, bank * 256 + row), length);
+        end
+      wait_idle();
+      check_counts("after nine puts into each full bucket");
+
+      // pool lookups behind a stalled probe port
+      ready_before = prb_ready_pct;
+      prb_ready_pct = 0;
+      for (int bank = 0; bank < 8; bank++) begin
+        node = model.chain_node(bank * 256 + row, 1);
+        address = int'(model.pointers[node][0][29:0]);
+        get(model.flash_key[address], model.flash_length[address]);
+      end
+      wait_cycles(200);
+      prb_ready_pct = ready_before;
+      wait_idle();
+      for (int bank = 0; bank < 8; bank++) begin
+        if (model.chain_length(bank * 256 + row) != 3)
+          fail("bench: nine puts did not make a chain of two pool buckets");
+        get_chain(bank * 256 + row);
+      end
+      wait_idle();
+      spill(11'h0FF, 11'(row), "image of one bucket row of every bank");
+      fill(saved_images, saved_pool, 0, "fill of one bucket row of every bank");
+      for (int bank = 0; bank < 8; bank++)
+        get_chain(bank * 256 + row);
+      wait_idle();
+      check_counts("after the bucket row of every bank");
+    endtask
+
+    // tail pool bucket emptied while other chains allocate
+    task automatic tail_unlink_race();
+      int home;
+      int others [4];
+      key_c tail;
+      key_c added [$];
+      logic [1023:0] key;
+      int length;
+
+      flash_delay_min = 0;
+      flash_delay_max = 0;
+      rec_gap_pct = 0;
+      prb_ready_pct = 100;
+      rsp_ready_pct = 100;
+      for (int round = 0; round < 8; round++) begin
+        home = model.free_bucket_outside('0, '0);
+        for (int count = 0; count < 9; count++) begin
+          length = urange(S_TEST, 4, 40);
+          key = lone_key(length, home);
+          put(key, length);
+          tail = new_entry(key, length);
+        end
+        foreach (others[index]) begin
+          others[index] = model.free_bucket_outside('0, '0);
+          for (int count = 0; count < 8; count++) begin
+            length = urange(S_TEST, 4, 40);
+            put(lone_key(length, others[index]), length);
+          end
+        end
+        wait_idle();
+        delete_key(tail.key, tail.length);
+        wait_cycles(4 * round);
+        added.delete();
+        foreach (others[index]) begin
+          length = urange(S_TEST, 4, 40);
+          key = lone_key(length, others[index]);
+          put(key, length);
+          added.push_back(new_entry(key, length));
+        end
+        wait_idle();
+        check_counts($sformatf("after the tail unlink of round %0d", round));
+        if (model.chain_length(home) != 1)
+          fail("bench: the emptied tail is still in the model chain");
+        foreach (added[index])
+          get(key_in(added[index].length, home, model.sig_of(added[index].key, added[index].length)),
+              added[index].length);
+        get_chain(home);
+        foreach (others[index])
+          get_chain(others[index]);
+        wait_idle();
+      end
+    endtask
+
+    // older command of a bucket retiring on the newer one's compare
+    // A response that enters an empty port retires its command at the edge that
+    // loads it, and a command is compared three edges after its last beat.
+    task automatic retire_on_compare();
+      cmd_c first;
+      cmd_c second;
+      key_c pair [3];
+      int base;
+      int offset;
+      int exact;
+      logic [1023:0] key;
+
+      shape_fast();
+      send_depth = 4;
+      base = model.free_bucket_outside('0, '0);
+      key = lone_key(8, base);
+      put(key, 8);
+      pair[0] = new_entry(key, 8);
+      pair[1] = new_entry(lone_key(8, base), 8);
+      pair[2] = new_entry(lone_key(24, base), 24);
+      wait_idle();
+      exact = 0;
+      for (int round = 0; round < 2; round++)
+        for (int gap = 0; gap < 16; gap++) begin
+          wait_idle();
+          wait_cycles(4);
+          first = model.make_cmd(OP_GET, pair[1 - round].key, pair[1 - round].length);
+          issue(first);
+          while (!first.all_sent)
+            @(posedge clk);
+          wait_cycles(gap);
+          second = model.make_cmd((gap % 3 == 0) ? OP_PUT : OP_GET, pair[1 + gap % 2].key, pair[1 + gap % 2].length);
+          issue(second);
+          wait_done(first, 600, "older command retiring on the compare cycle");
+          wait_done(second, 600, "newer command compared on the retire cycle");
+          offset = int'(first.shown_cycle - 1 - second.last_cycle);
+          if (offset == 3)
+            exact++;
+          if (second.op == OP_PUT) begin
+            delete_key(pair[1 + gap % 2].key, pair[1 + gap % 2].length);
+            wait_idle();
+          end
+        end
+      $display("older command retired in the compare cycle of the newer one in %0d pairs", exact);
+      if (exact == 0)
+        fail("bench: no pair retired the older command in the compare cycle of the newer one");
+    endtask
+
+    // relocate arriving after a newer put of its key
+    task automatic late_relocate();
+      cmd_c first;
+      cmd_c mover;
+      logic [1023:0] key;
+      int length;
+
+      for (int round = 0; round < 6; round++) begin
+        length = urange(S_TEST, 4, 128);
+        key = model.random_key(length);
+        first = model.make_cmd(OP_PUT, key, length);
+        issue(first);
+        if (round % 2 == 0)
+          wait_idle();
+        put(key, length);
+        mover = model.make_cmd(OP_RELOCATE, key, length);
+        mover.expected = first.address;
+        issue(mover);
+        if (mover.exp_status != ST_STALE)
+          fail("bench: a relocate behind a newer put is not expected stale");
+        get(key, length);
+      end
+      wait_idle();
     endtask
 
     // chains, false matches, same-bucket traffic
@@ -2710,6 +3255,10 @@ module hie_tb;
       end
       relocate(model.random_key(30), 30, 1);
       wait_idle();
+      late_relocate();
+      every_bank();
+      tail_unlink_race();
+      retire_on_compare();
       check_counts("after the chain run");
     endtask
 
@@ -2733,6 +3282,192 @@ module hie_tb;
         window_cmds.push_back(c);
         catalogue.push_back(new_entry(key, 8));
       end
+    endtask
+
+    // split masks with keys sharing bank buckets
+    task automatic shared_bucket_ranges();
+      key_c spilled_keys [$];
+      key_c other_keys [$];
+      logic [10:0] mask;
+      logic [10:0] value;
+      logic [1023:0] key;
+      cmd_c c;
+      int homes [$];
+      int home;
+      int length;
+
+      for (int round = 0; round < 2; round++) begin
+        mask = (round == 0) ? 11'h505 : 11'h0F3;
+        value = 11'(urange(S_TEST, 0, 2047)) & mask;
+        spilled_keys.delete();
+        other_keys.delete();
+        homes.delete();
+        for (int count = 0; count < 3; count++) begin
+          home = urange(S_TEST, 0, 2047);
+          while (!in_range(home, mask, value))
+            home = urange(S_TEST, 0, 2047);
+          homes.push_back(home);
+          homes.push_back(int'(11'(home) ^ (mask & ~(mask - 11'd1))));
+        end
+        foreach (homes[index])
+          for (int count = 0; count < 11; count++) begin
+            length = random_length(S_TEST);
+            key = key_in(length, homes[index], -1);
+            put(key, length);
+            if (in_range(homes[index], mask, value))
+              spilled_keys.push_back(new_entry(key, length));
+            else
+              other_keys.push_back(new_entry(key, length));
+          end
+        wait_idle();
+        spill(mask, value, $sformatf("spill of a range with mask %h", mask));
+        foreach (spilled_keys[index]) begin
+          c = model.make_cmd(OP_GET, spilled_keys[index].key, spilled_keys[index].length);
+          issue(c);
+          if (c.exp_status != ST_SPILLED)
+            fail("bench: a key of a spilled bucket is not expected spilled");
+        end
+        foreach (other_keys[index])
+          get(other_keys[index].key, other_keys[index].length);
+        wait_idle();
+        fill(saved_images, saved_pool, urange(S_TEST, 0, 2), $sformatf("fill of a range with mask %h", mask));
+        foreach (spilled_keys[index])
+          get(spilled_keys[index].key, spilled_keys[index].length);
+        foreach (other_keys[index])
+          get(other_keys[index].key, other_keys[index].length);
+        wait_idle();
+        check_counts($sformatf("after the range with mask %h", mask));
+      end
+    endtask
+
+    // The mark lands at a fixed time after an hclk edge, while the stream starts
+    // a cycle later in each round and checks a range every cycle until the
+    // tracker is full. Single puts, alone in their range, are then checked on
+    // the cycles around the last check before the mark.
+    task automatic mark_sweep();
+      cmd_c window_cmds [$];
+      cmd_c single;
+      logic [10:0] mask;
+      logic [10:0] value;
+      longint edge_zero;
+      int normal;
+      int spilled;
+      int served_check;
+      int spilled_check;
+      int mark_check;
+      int check;
+      int lead;
+      int home;
+      bit seen_spilled;
+      bit met_mark;
+      bit met_next;
+
+      mask = 11'h7E0;
+      value = 11'(urange(S_TEST, 0, 2047)) & mask;
+      rsp_ready_pct = 100;
+      prb_ready_pct = 100;
+      spl_ready_pct = 100;
+      mark_check = -1;
+      for (int round = 0; round < 4; round++) begin
+        wait_idle();
+        window_cmds.delete();
+        window_sigs.delete();
+        cmd_gap_pct = 0;
+        reg_write(R_SPILL_RANGE, {5'd0, value, 5'd0, mask});
+        @(posedge hclk);
+        edge_zero = cyc;
+        fork
+          begin
+            wait_cycles(round);
+            window_open = 1;
+            window_stream(mask, value, window_cmds);
+          end
+          begin
+            wait_cycles(8);
+            spill_capture.delete();
+            spill_expect = 1;
+            reg_write(R_SPILL_CMD, 32'h1);
+            model.range_spilled = 1;
+            model.range_mask = mask;
+            model.range_value = value;
+            wait_cycles(10);
+            window_open = 0;
+          end
+        join
+        spill_finish($sformatf("spill of mark sweep round %0d", round));
+        seen_spilled = 0;
+        normal = 0;
+        spilled = 0;
+        served_check = -1;
+        spilled_check = -1;
+        foreach (window_cmds[index]) begin
+          if (window_cmds[index].status_seen == ST_SPILLED) begin
+            if (!seen_spilled)
+              spilled_check = int'(window_cmds[index].last_cycle - edge_zero) + 2;
+            seen_spilled = 1;
+            spilled++;
+          end else begin
+            normal++;
+            served_check = int'(window_cmds[index].last_cycle - edge_zero) + 2;
+            if (seen_spilled)
+              fail($sformatf("command %0d of the mark sweep served after a younger one was answered spilled",
+                             window_cmds[index].serial));
+          end
+        end
+        $display("mark sweep round %0d: %0d served, %0d spilled, last check before the mark at %0d, next at %0d",
+                 round, normal, spilled, served_check, spilled_check);
+        if (normal == 0 || spilled == 0)
+          fail("bench: the mark sweep window did not straddle the mark");
+        else if (spilled_check - served_check != 1)
+          fail("bench: the range checks of the mark sweep were not one cycle apart at the mark");
+        if (mark_check < 0)
+          mark_check = served_check;
+        fill(saved_images, saved_pool, 0, $sformatf("fill of mark sweep round %0d", round));
+      end
+
+      // single puts alone in a one-bucket range
+      home = model.free_bucket_outside('0, '0);
+      lead = -1;
+      met_mark = 0;
+      met_next = 0;
+      for (int round = 0; round < 6; round++) begin
+        wait_idle();
+        reg_write(R_SPILL_RANGE, {5'd0, 11'(home), 5'd0, 11'h7FF});
+        @(posedge hclk);
+        edge_zero = cyc;
+        fork
+          begin
+            wait_cycles((round == 0) ? 0 : mark_check - lead + round - 2);
+            single = model.make_cmd(OP_PUT, lone_key(8, home), 8);
+            single.deferred = 1;
+            issue(single);
+          end
+          begin
+            wait_cycles(8);
+            spill_capture.delete();
+            spill_expect = 1;
+            reg_write(R_SPILL_CMD, 32'h1);
+            model.range_spilled = 1;
+            model.range_mask = 11'h7FF;
+            model.range_value = 11'(home);
+          end
+        join
+        spill_finish($sformatf("spill of single put round %0d", round));
+        check = int'(single.last_cycle - edge_zero) + 2;
+        if (round == 0)
+          lead = check;
+        $display("single put checked at %0d, mark after %0d: %s", check, mark_check, status_name(single.status_seen));
+        if ((single.status_seen == ST_SPILLED) != (check > mark_check))
+          fail($sformatf("single put checked at %0d answered %s, against the mark after %0d", check,
+                         status_name(single.status_seen), mark_check));
+        met_mark |= check == mark_check;
+        met_next |= check == mark_check + 1;
+        fill(saved_images, saved_pool, 0, $sformatf("fill of single put round %0d", round));
+      end
+      if (!met_mark || !met_next)
+        fail("bench: no single put was checked in the cycles on both sides of the mark");
+      cmd_gap_pct = 10;
+      check_counts("after the mark sweep");
     endtask
 
     task automatic run_spill();
@@ -2885,11 +3620,31 @@ module hie_tb;
       reg_expect(R_STATUS, 32'hE, 32'h2, "STATUS after a fill error");
       get(range_keys[0].key, range_keys[0].length);
       wait_idle();
+
+      // a spill command while the fill runs
+      fill_hold = 1;
+      queue_fill(saved_images, 0);
+      fill_start(saved_pool);
+      reg_write(R_SPILL_CMD, 32'h1);
+      wait_irq(IRQ_CMD_ERROR, 2000, data);
+      clear_irq(32'h1 << IRQ_CMD_ERROR);
+      reg_expect(R_STATUS, 32'hF, 32'hB, "STATUS after a spill command during a fill");
+      fill_hold = 0;
+      fill_finish(saved_images, "fill after the fill error");
+      foreach (range_keys[index])
+        get(range_keys[index].key, range_keys[index].length);
+      wait_idle();
+
+      shared_bucket_ranges();
+      mark_sweep();
+      check_counts("after the spill run");
     endtask
 
     // pool exhaustion
     task automatic run_pool();
       int targets [$];
+      int addresses [$];
+      int node;
       key_c range_keys [$];
       logic [1023:0] key;
       logic [10:0] mask;
@@ -3041,6 +3796,42 @@ module hie_tb;
       end
       wait_idle();
       check_counts("after reusing a freed pool bucket");
+
+      // pool buckets emptied by deletes are taken again up to the whole pool
+      for (int index = 0; index < 12; index++) begin
+        addresses.delete();
+        for (int position = 1; position < model.chain_length(targets[index]); position++) begin
+          node = model.chain_node(targets[index], position);
+          for (int slot = 0; slot < 8; slot++)
+            if (model.occupied[node][slot])
+              addresses.push_back(int'(model.pointers[node][slot][29:0]));
+        end
+        foreach (addresses[position])
+          delete_key(model.flash_key[addresses[position]], model.flash_length[addresses[position]]);
+      end
+      wait_idle();
+      check_counts("after emptying the pool buckets of twelve chains");
+      $display("%0d pool buckets free after the deletes", POOL_BUCKETS - model.pool_used());
+      if (model.pool_used() > POOL_BUCKETS - 40)
+        fail("bench: the deletes freed fewer than 40 pool buckets");
+      while (model.free_nodes.size() > 0)
+        foreach (targets[index]) begin
+          length = urange(S_TEST, 4, 16);
+          issue_put(key_in(length, targets[index], -1), length);
+          if (model.free_nodes.size() == 0)
+            break;
+        end
+      wait_idle();
+      check_counts("with the pool taken again after the deletes");
+      reg_expect(R_OCCUPANCY, 32'h00FF_0000, 32'h00FF_0000, "OCCUPANCY with every pool bucket taken again");
+      full_home = targets[0];
+      while (model.chain_has_free(full_home))
+        put(key_in(10, full_home, -1), 10);
+      c = model.make_cmd(OP_PUT, key_in(10, full_home, -1), 10);
+      issue(c);
+      if (c.exp_status != ST_FULL)
+        fail("bench: a put into a full chain with the pool taken is not expected full");
+      wait_idle();
     endtask
 
     // malformed commands and stale returns
@@ -3080,6 +3871,14 @@ module hie_tb;
       wait_idle();
       check_counts("after malformed commands");
 
+      // more beats than the longest key has
+      for (int count = 0; count < 2; count++) begin
+        c = model.make_cmd(OP_GET, model.random_key(128), 128);
+        c.bad = 1;
+        c.beat_count = count ? 24 : 17;
+        issue(c);
+      end
+
       // stale and unexpected record returns
       reg_write(R_IRQ_ENABLE, 32'h1 << IRQ_STALE);
       flash_delay_min = 30;
@@ -3107,6 +3906,14 @@ module hie_tb;
         get(catalogue[index].key, catalogue[index].length);
       end
       wait_idle();
+      long_returns = 1;
+      for (int index = 42; index < 45; index++) begin
+        c = model.make_cmd(OP_GET, catalogue[index].key, catalogue[index].length);
+        c.want_corrupt = 1;
+        issue(c);
+      end
+      wait_idle();
+      long_returns = 0;
       check_counts("after malformed returns");
       reg_write(R_ERRORS, rnd(S_TEST));
       stale_done = 0;
@@ -3190,6 +3997,9 @@ module hie_tb;
       int length;
       int quiet_cycles;
       int held;
+      int probing;
+      int home;
+      bit held_homes [int];
 
       power_up(rnd64(S_TEST), FIELDS_RESET);
       shape_fast();
@@ -3206,11 +4016,15 @@ module hie_tb;
       end
       wait_idle();
 
-      // fill the tracker with lookups waiting for their records
+      // fill the tracker with lookups of their own bank buckets waiting for their records
       flash_hold = 1;
       send_depth = 2;
       quiet_cycles = 0;
       for (int index = 0; index < 80 && free_tags.size() > 14; index++) begin
+        home = model.home_of(short_keys[index].key, short_keys[index].length);
+        if (held_homes.exists(home))
+          continue;
+        held_homes[home] = 1;
         get(short_keys[index].key, short_keys[index].length);
         quiet_cycles = 0;
         while (quiet_cycles < 40 && send_q.size() != 0) begin
@@ -3221,9 +4035,15 @@ module hie_tb;
           break;
       end
       held = inflight.size() - send_q.size();
-      $display("tracker held %0d commands when cmd_ready stayed low", held);
+      probing = 0;
+      foreach (inflight[index])
+        if (inflight[index].probes_seen != 0)
+          probing++;
+      $display("tracker held %0d commands, %0d of them with a probe out, when cmd_ready stayed low", held, probing);
       if (quiet_cycles < 40)
-        $display("the bench ran out of tags before the tracker was full");
+        fail("bench: tags ran out before the tracker refused a command");
+      if (probing < 32)
+        fail($sformatf("only %0d commands held a probe at once, where the tracker has 32 entries", probing));
 
       // long keys enter one by one as entries free
       prb_ready_pct = 50;
