@@ -5,15 +5,21 @@ FLOW_HOME ?= /opt/orfs/flow
 
 include tools/synth.mk
 include tools/pnr.mk
--include model/model.mk
+include model/model.mk
+include tools/sim/sim.mk
+include signoff/scripts/own.mk
 
 SIGNOFF = signoff run signoff/hie.toml
 
-.PHONY: check-function check-early signoff ci clean
+.PHONY: reference-model check-function check-early signoff ci clean
 
-# RTL and testbench against the specification's rules, mutants included
+# the reference model's own tests (CRC check value, hand-worked index cases)
+reference-model:
+	cd model && python3 -m unittest -v test_hie_ref
+
+# RTL and testbench against the specification's rules, mutants and coverage included
 check-function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff-ci-function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-ci-function
 
 # constraints and taps on the placed design
 check-early: $(PLACED_DEF)
@@ -26,7 +32,7 @@ signoff: $(FINAL_DEF)
 # checks run beside the flow, and the three checks of the placed design run
 # side by side. A step whose prerequisite failed is skipped, which fails the
 # run as well.
-CI_STEPS = check-function synth place equiv-place check-early check-floorplan
+CI_STEPS = reference-model check-function synth place equiv-place check-early check-floorplan
 
 ci:
 	@rm -rf build/ci
