@@ -36,16 +36,17 @@ of the record, fill and response ports lie too far from their pins
 ## Targets
 
 Figures come from the run named in the last column. Unless that column says
-otherwise, they were measured at commit 79ecfbb (`make ci` on a clean clone).
+otherwise, they were measured at commit 46b8fdc by `make ci` on a clean clone,
+and the layout picture shows that run's placed design.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at SS, placed, ideal clocks, 5% OCV, 30 ps | setup WNS >= -50 ps (placement goal) | +48.3 ps, TNS 0 | `make ci`, place |
 | hold at FF, placed, ideal clocks | repaired after the tree | -2.4 ps | `make ci`, place |
-| short-key commands | <= 2.0 cycles a command | 2.000 | bench workload, 0eaea1e |
-| long keys | >= 16 key bytes a cycle | 16.000 | bench workload, 0eaea1e |
-| hit latency | <= 8 cycles | 8 | bench workload, 0eaea1e |
-| hop latency | <= 3 cycles a hop | 2 | bench workload, 0eaea1e |
+| short-key commands | <= 2.0 cycles a command | 2.000 | `make ci`, bench workload |
+| long keys | >= 16 key bytes a cycle | 16.000 | `make ci`, bench workload |
+| hit latency | <= 8 cycles | 8 | `make ci`, bench workload |
+| hop latency | <= 3 cycles a hop | 2 | `make ci`, bench workload |
 | cells | about 50,000 (estimate) | 86,369 synthesized, 32 tracker entries | `make ci`, synth |
 | SLVT share | <= 25% of cells | 4.9% synthesized, 7.7% placed | synth; `runs/flow-negative-checks.rst` (own-place) |
 | outline | rectangle, width 1.0 to 1.25 times height | 373.9 x 315.4 um die, 1.19 | `make ci`, check-floorplan |
@@ -54,8 +55,8 @@ otherwise, they were measured at commit 79ecfbb (`make ci` on a clean clone).
 | sensor | within 25 um of the bank array's centre | 0.25 um, 4 um clear | `make ci`, check-floorplan |
 | signal layers | M1 to M7 | placed only, not routed | open |
 | static IR drop | 2% per rail, 1% at the sensor pins | not measured | open |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | `make ci`, check-function |
-| coverage | 90% of lines and branches | 99.1% lines, 99.0% branches | `runs` of 0eaea1e, `doc/verification.rst` |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (three survivors that no port shows, `doc/verification.rst`) | `make ci`, check-function |
+| coverage | 90% of lines and branches | 99.1% lines, 99.0% branches | coverage check at 0eaea1e (`doc/verification.rst`); passed again in `make ci` |
 
 `TRACKER_DEPTH` is 32, the accepted depth nearest 50,000 cells
 (`runs/synth-tracker-depth.rst`): 32 entries synthesize to about 85,000
