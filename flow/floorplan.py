@@ -179,7 +179,7 @@ class Plan:
         # each pair is two columns across one channel, pins inward
         channel = snap_up(bands["channel"], grid_x)
         pair_w = snap_up(column_w, grid_x) + channel + column_w
-        bank_band = 2 * snap_up(pair_w, grid_x)
+        bank_band = 2 * snap_up(pair_w + macro_settings["back_gap"], grid_x)
         west_strip = snap_up(bands["west_strip"], grid_x)
         fixed_w = west_strip + 2 * bank_band + bands["east_strip"]
 
@@ -269,6 +269,7 @@ class Plan:
     def place_macros(self, found):
         macro_settings = self.settings["macros"]
         grid_x = self.settings["outline"]["grid_x"]
+        grid_y = self.settings["outline"]["grid_y"]
 
         def names(bank):
             return {"pointer": found[("pointer", bank)], "bucket": found[("bucket", bank)]}
@@ -279,13 +280,13 @@ class Plan:
                 self.place_column(names(left_bank), x, pins_east=True)
                 right_x = snap_up(x + self.column_w + self.channel, grid_x, self.core[0])
                 self.place_column(names(right_bank), right_x, pins_east=False)
-                x = snap_up(right_x + self.column_w, grid_x, self.core[0])
+                x = snap_up(right_x + self.column_w + macro_settings["back_gap"], grid_x, self.core[0])
 
         # pool column backs onto the west banks, key buffer onto the east banks
         centre_x0, centre_x1 = self.bands["centre"]
         self.place_column(names("pool"), centre_x0, pins_east=True)
         key_w = self.sizes[macro_settings["key"]][0]
-        key_x = snap_down(centre_x1 - key_w, grid_x, self.core[0])
+        key_x = snap_down(centre_x1 - key_w - macro_settings["key_gap"], grid_x, self.core[0])
         self.macros.append({"name": found[("key", None)], "master": macro_settings["key"], "x": key_x, "y": self.stack_bottom, "orient": "R0"})
 
         # sensor at the centre of the bank array
@@ -297,7 +298,7 @@ class Plan:
         array_x1 = max(m["x"] + self.sizes[m["master"]][0] for m in banks)
         self.array_centre = ((array_x0 + array_x1) / 2, (self.stack_bottom + self.stack_top) / 2)
         sensor_x = snap_down(self.array_centre[0] - sensor_w / 2, grid_x, self.core[0])
-        sensor_y = snap_down(self.array_centre[1] - sensor_h / 2, 0.27, self.core[1])
+        sensor_y = snap_down(self.array_centre[1] - sensor_h / 2, grid_y, self.core[1])
         self.sensor = {"name": sensor["instance"], "master": sensor["master"], "x": sensor_x, "y": sensor_y, "orient": "R0"}
         self.macros.append(self.sensor)
         offset = math.dist(self.array_centre, (sensor_x + sensor_w / 2, sensor_y + sensor_h / 2))
