@@ -36,13 +36,13 @@ of the record, fill and response ports lie too far from their pins
 ## Targets
 
 Figures come from the run named in the last column. Unless that column says
-otherwise, they were measured at commit 46b8fdc by `make ci` on a clean clone,
-and the layout picture shows that run's placed design.
+otherwise, they were measured at commit 830b4f4 by `make ci` on a clean clone, and the layout
+picture shows that run's placed design.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, placed, ideal clocks, 5% OCV, 30 ps | setup WNS >= -50 ps (placement goal) | +48.3 ps, TNS 0 | `make ci`, place |
-| hold at FF, placed, ideal clocks | repaired after the tree | -2.4 ps | `make ci`, place |
+| core clock at SS, placed, ideal clocks, 5% OCV, 30 ps | setup WNS >= -50 ps (placement goal) | +47.6 ps, TNS 0 | `make ci`, place |
+| hold at FF, placed, ideal clocks | repaired after the tree | -3.6 ps | `make ci`, place |
 | short-key commands | <= 2.0 cycles a command | 2.000 | `make ci`, bench workload |
 | long keys | >= 16 key bytes a cycle | 16.000 | `make ci`, bench workload |
 | hit latency | <= 8 cycles | 8 | `make ci`, bench workload |
@@ -52,7 +52,7 @@ and the layout picture shows that run's placed design.
 | outline | rectangle, width 1.0 to 1.25 times height | 373.9 x 315.4 um die, 1.19 | `make ci`, check-floorplan |
 | starting utilization | 52% | 52.0%, placed 55.1% | `make ci`, check-floorplan |
 | scan chains | <= 600 flops, one clock each | 40 chains, at most 554 flops | `make ci`, check-floorplan |
-| sensor | within 25 um of the bank array's centre | 0.25 um, 4 um clear | `make ci`, check-floorplan |
+| sensor | within 25 um of the bank array's centre | 1.60 um, 4 um clear | `make ci`, check-floorplan |
 | signal layers | M1 to M7 | placed only, not routed | open |
 | static IR drop | 2% per rail, 1% at the sensor pins | not measured | open |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (three survivors that no port shows, `doc/verification.rst`) | `make ci`, check-function |
