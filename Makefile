@@ -25,8 +25,13 @@ check-function:
 check-early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff-ci-early
 
-signoff: $(FINAL_DEF)
-	$(SIGNOFF) --out build/signoff-full
+# From a clean checkout to GDS, then the sign-off command and the project's
+# own checks on the same layout. The own checks read the command's report, so
+# they run after it whatever its verdict, and the target fails if either did.
+signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
+	$(SIGNOFF) --out build/signoff-full; echo $$? > build/signoff-full.status
+	$(MAKE) --no-print-directory own-checks OWN_NETLIST=$(FINAL_NETLIST) OWN_DEF=$(FINAL_DEF) OWN_SIGNOFF=build/signoff-full
+	test "$$(cat build/signoff-full.status)" = 0
 
 # CI runs each step in its own make, with its log under build/ci. The RTL
 # checks run beside the flow, and the three checks of the placed design run

@@ -441,3 +441,153 @@ must fail exactly those.
        600 flops each on their own clock, from ``scan_in[i]`` to
        ``scan_out[i]``, none ending on a synchronizer's first stage, and
        every SE pin behind ``scan_en`` with at most 64 loads on its port net
+
+Clock tree
+----------
+
+The tree is built on the detailed placement by ``flow/clock_tree.tcl`` and
+repaired by ``flow/tree_repair.tcl``. Each clock gets its own tree from its
+port, and the tree runs through the 100 clock gates, which it balances
+against the ungated registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+   * - tree cells
+     - ``BUFx4f``, ``BUFx6f``, ``BUFx8``, ``BUFx12f`` in LVT
+   * - root cell
+     - ``BUFx16f`` in LVT
+   * - leaf clusters
+     - at most 24 sinks within 40 um
+   * - distance between tree cells
+     - at most 80 um
+   * - skew limit
+     - 30 ps, routing reserve included
+   * - slew aim at the clock pins
+     - 60 ps at SS
+   * - wire estimate
+     - M5 for leaf nets, and trunks by the layers that they will be routed
+       on
+
+LVT cells are used to keep the insertion delay low, and with it the share of
+the 5% derates that clock reconvergence does not give back. Larger cells and
+clusters cut the latency by 80 ps at the tree stage but left setup 160 ps and
+hold 280 ps worse after the global-route repair (``runs/route-clock-tree.rst``).
+
+The SRAM and sensor clock pins stay on their nets while the tree is built.
+The tree builder puts a ``BUFx8`` within 2 um of each such pin and balances it
+with the registers. At the tree stage of the layout of record the SRAM clock
+pins arrive at 437 to 457 ps at SS without derates, and the registers at 434
+to 457 ps, with slews of 31 to 45 ps at the SRAM pins. Taking the pins off before the tree and
+hanging them on leaves afterwards doubled those slews.
+``reports/clock_tree.rpt`` lists each macro clock pin's arrival and slew.
+
+Once the tree stands, ``clock_tree_built`` is set and the constraints are
+read again, so that the port budgets count from the mean clock arrival at the
+registers. Every later stage reads the constraints with the clocks propagated
+and reads them once more after its parasitics are estimated.
+
+The repair after the tree runs ``repair_design`` on the new clock nets, setup
+repair at SS and hold repair at SS and FF with a margin of 15 ps, then
+legalizes and repeats both repairs once. It ends by checking the ``scan_en``
+tree: every SE pin must be reached through buffers from the port, with at most
+64 loads on any net of the tree.
+
+Routing
+-------
+
+Global routing (``flow/global_route.tcl``) keeps signals on M2 to M7 and clock
+trunks on M4 to M7, with a capacity adjustment of 0.25 on every layer. The
+design is then repaired on the global-route parasitics, setup first and hold
+with a margin of 10 ps, legalized and routed again incrementally. Area is
+priced lower in this repair than in placement, because the core is little
+over half full. The
+congestion reports stay in ``reports/congestion_route.rpt`` and
+``reports/congestion_repaired.rpt``.
+
+Detailed routing (``flow/detail_route.tcl``) uses M2 to M7, with M1 for pin
+access only, so that no signal or clock wire reaches M8 or M9, which belong
+to the grid. The top layer is the specification's M7. The routed design is
+then repaired once more on extracted parasitics, with margins of 5 ps for
+setup and hold, and the nets that the repair changed are routed again. Markers
+that the router leaves stay in ``reports/route_drc.rpt``, and the final stage
+fails on any.
+
+The layout of record is described in ``runs/route-first.rst``. Before the
+sensor went onto the 2.16 um grid and the back-to-back macros 0.072 um apart,
+the router left 26 markers on those fixed shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS (ps)
+     - hold WNS at FF (ps)
+     - router markers
+   * - repair after the tree, placement estimates
+     - -8.5
+     - -4.2
+     -
+   * - global route and repair
+     - -87.0
+     - -12.8
+     -
+   * - routed, extracted
+     - -25.2
+     - -2.4
+     - 0
+   * - repaired after routing, final
+     - +6.1
+     - +10.7
+     - 0
+
+Fill and final database
+-----------------------
+
+``flow/fill.tcl`` closes every gap in the rows with ``FILLER`` and
+``FILLERxp5`` cells and keeps the taps where they are. Each gap takes the
+threshold flavour of the cells beside it, so the fillers of all three
+flavours are offered. The stage then checks that the cells of each row height
+cover the rows from end to end. Decap cells are not used, because cells added
+after routing can break spacing to the wires. The fillers number about 1.5
+million, because the kit's largest filler is two sites wide.
+
+``flow/final.tcl`` checks the placement and the ``scan_en`` tree, and writes
+``13_final.odb``, ``hie_final.def`` and ``hie_final.v`` before any
+extraction, because extraction drops the router's patches. The netlist leaves
+out taps and fillers. The stage then extracts the routed wires and writes the
+setup, hold and limit reports under ``reports/final_*``.
+
+GDS and hand-off views
+----------------------
+
+``flow/gds_merge.py`` streams ``hie_final.def`` to ``hie.gds`` in KLayout, with
+the platform's layer map and the cell layouts of the three threshold flavours.
+The SRAMs and the sensor have no layout in the platform and stay empty cells
+placed at their DEF positions. The stream fails on any other cell without a
+layout and on any cell that is placed nowhere.
+
+``make views`` collects what chip integration needs in ``build/pnr/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``hie.gds``
+     - the merged layout
+   * - ``hie.lef``
+     - the abstract, with every layer in use blocked over the die
+   * - ``hie_ss.lib``, ``hie_tt.lib``, ``hie_ff.lib``
+     - timing models, each written in a session with only that corner's
+       libraries, from constraints without ``set_driving_cell``
+   * - ``hie_ss.spef``, ``hie_tt.spef``, ``hie_ff.spef``
+     - parasitics of the routed design, every net extracted exactly in that
+       corner's session with the kit's one set of extraction rules (the three
+       files differ on about 3,700 of their 10.4 million lines)
+   * - ``hie.v``
+     - the final netlist without taps and fillers
+   * - ``func.sdc``, ``hie.sdc``, ``shift.sdc``
+     - the constraints of both modes

@@ -4,7 +4,7 @@ patience = 2
 
 [files]
 synth = "build/synth/hie.v"
-def = "build/pnr/hie_placed.def"
+def = "build/pnr/hie_final.def"
 gds = "build/pnr/hie.gds"
 
 [[mode]]

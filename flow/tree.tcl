@@ -1,0 +1,120 @@
+source $pnr/floorplan/scan_settings.tcl
+
+# setRC.tcl prices clock wires at 51 ohm/um, nearly three times what M5 has,
+# so every stage that reads it sets them back to M5
+proc set_clock_wire_rc {} {
+    set_wire_rc -clock -layer M5
+}
+
+proc read_port_constraints {} {
+    foreach sdc $::env(PNR_SDC) {
+        read_sdc $sdc
+    }
+}
+
+# a stage behind the tree: propagated clocks, and the port budgets read again
+# once the wires are estimated, so that they count from the mean arrival that
+# the wires give
+proc open_tree_stage {name estimate} {
+    set ::clock_tree_built 1
+    open_stage $name
+    set_propagated_clock [all_clocks]
+    set_clock_wire_rc
+    if {$estimate ne ""} {
+        estimate_parasitics $estimate
+        read_port_constraints
+        set_propagated_clock [all_clocks]
+    }
+}
+
+proc is_repeater_cell {inst} {
+    return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# nets behind a net through buffers and inverters, the net itself first
+proc buffered_nets {net} {
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [is_repeater_cell $inst]} {
+                set next [output_net $inst]
+                if {$next ne "NULL"} {
+                    lappend nets $next
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# skew, latency and cells of each tree
+proc report_tree {file} {
+    file mkdir [file dirname $file]
+    set report [open $file w]
+    foreach port {clk hclk sns_clk} {
+        set buffers 0
+        set nets [buffered_nets [[[ord::get_db_block] findBTerm $port] getNet]]
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    incr buffers
+                }
+            }
+        }
+        puts $report "$port: [llength $nets] nets, $buffers buffers ahead of the gates and registers"
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [string map {[ \\[ ] \\]} [$inst getName]]
+        foreach pin [get_pins -of_objects [get_cells $name] -filter "is_clock==1"] {
+            puts $report [format "%-44s arrival %6.1f ps, slew %5.1f ps" [get_full_name $pin] \
+                [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
+        }
+    }
+    close $report
+    report_clock_skew >> $file
+    report_clock_latency >> $file
+}
+
+# scan_en reaches every SE pin through buffers, and no net of its tree has
+# more loads than the floorplan allows
+proc check_scan_enable {limit} {
+    set block [ord::get_db_block]
+    set nets [buffered_nets [[$block findBTerm $::scan_enable] getNet]]
+    set reached 0
+    set widest 0
+    foreach net $nets {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+                if {[[$iterm getMTerm] getName] eq "SE"} {
+                    incr reached
+                }
+            }
+        }
+        set widest [expr {max($widest, $loads)}]
+    }
+    set needing 0
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SE] ne "NULL"} {
+            incr needing
+        }
+    }
+    puts "scan: $::scan_enable reaches $reached of $needing SE pins over [expr {[llength $nets] - 1}] buffers, at most $widest loads a net"
+    if {$reached != $needing || $widest > $limit} {
+        error "the $::scan_enable tree misses SE pins or has a net over $limit loads"
+    }
+}
