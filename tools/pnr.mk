@@ -21,8 +21,10 @@ PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST)
 	SENSOR_LIB_SS=$(SENSOR_DIR)/thermal_sensor_ss.lib SENSOR_LIB_FF=$(SENSOR_DIR)/thermal_sensor_ff.lib \
 	PLACE_DENSITY=$(PLACE_DENSITY) HOOK_DIR=tools/hooks
 
-# every stage also depends on the shared set-up, the constraints and the hooks
-PNR_COMMON = flow/common.tcl $(PNR_SDC) constraints/hie.sdc $(wildcard tools/hooks/*.tcl)
+# every stage also depends on the shared set-up, the constraints and the
+# placement hooks; the stages after placement add their own hooks
+PLACE_HOOKS = $(addprefix tools/hooks/,floorplan.tcl pdn.tcl scan_swap.tcl global_place.tcl scan_stitch.tcl resize.tcl detail_place.tcl report.tcl)
+PNR_COMMON = flow/common.tcl $(PNR_SDC) constraints/hie.sdc $(PLACE_HOOKS)
 
 # one stage: laypnr on flow/STAGE.tcl, stopping on any constraint that matches
 # nothing, any gap that check_setup finds and anything else it would guess
@@ -89,3 +91,98 @@ check-floorplan-case:
 	python3 flow/check_floorplan.py --def tests/cases/floorplan_bad/hie_bad.def --platform $(PLATFORM_DIR) \
 	    --sensor-lef $(SENSOR_LEF) --floorplan tests/cases/floorplan_bad/floorplan.json --flow-dir flow \
 	    --expect-fail tests/cases/floorplan_bad/expected.txt
+
+# clock tree to GDS. Routing runs on more threads than the other stages.
+ROUTE_THREADS ?= 8
+FINAL_DEF = $(PNR_DIR)/hie_final.def
+FINAL_NETLIST = $(PNR_DIR)/hie_final.v
+FINAL_GDS = $(PNR_DIR)/hie.gds
+VIEW_DIR = $(PNR_DIR)/views
+TREE_COMMON = flow/tree.tcl $(PNR_COMMON)
+
+.PHONY: clock-tree route final gds views
+
+clock-tree: $(PNR_DIR)/9_repair.odb
+route: $(PNR_DIR)/11_route.odb
+final: $(PNR_DIR)/13_final.odb
+gds: $(FINAL_GDS)
+
+$(PNR_DIR)/8_cts.odb: flow/clock_tree.tcl tools/hooks/clock_tree.tcl tools/hooks/clock_tree_options.tcl $(PNR_DIR)/7_dpl.odb $(TREE_COMMON)
+	$(call pnr_stage,clock_tree)
+
+$(PNR_DIR)/9_repair.odb: flow/tree_repair.tcl tools/hooks/tree_repair.tcl $(PNR_DIR)/8_cts.odb $(TREE_COMMON)
+	$(call pnr_stage,tree_repair)
+
+$(PNR_DIR)/10_grt.odb: flow/global_route.tcl tools/hooks/global_route.tcl tools/hooks/global_route_options.tcl $(PNR_DIR)/9_repair.odb $(TREE_COMMON)
+	$(call pnr_stage,global_route)
+
+# The router reads the kit's density rules for M5 and Pad but has no step
+# that holds them (DRT-9890); fill, not routing, answers to them. The kit has
+# no antenna rules, which the repair after routing reports as ANT-9700.
+$(PNR_DIR)/11_route.odb: private PNR_THREADS = $(ROUTE_THREADS)
+$(PNR_DIR)/11_route.odb: private PNR_ALLOW := $(PNR_ALLOW),DRT-9890,ANT-9700
+$(PNR_DIR)/12_fill.odb $(PNR_DIR)/13_final.odb: private PNR_ALLOW := $(PNR_ALLOW),DRT-9890
+$(PNR_DIR)/11_route.odb: flow/detail_route.tcl tools/hooks/detail_route.tcl tools/hooks/detail_route_repair.tcl $(PNR_DIR)/10_grt.odb $(TREE_COMMON)
+	$(call pnr_stage,detail_route)
+
+$(PNR_DIR)/12_fill.odb: flow/fill.tcl tools/hooks/fill.tcl $(PNR_DIR)/11_route.odb $(TREE_COMMON)
+	$(call pnr_stage,fill)
+
+$(PNR_DIR)/13_final.odb: flow/final.tcl tools/hooks/final.tcl tools/hooks/final_reports.tcl $(PNR_DIR)/12_fill.odb $(TREE_COMMON)
+	$(call pnr_stage,final)
+	cat $(PNR_DIR)/reports/final_summary.txt
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(PNR_DIR)/13_final.odb
+
+# the cells' own layouts from the platform; the SRAMs and the sensor have none
+# and stay empty cells
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(PNR_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef) \
+	$(foreach ram,$(RAMS),$(PLATFORM_DIR)/lef/$(ram).lef) $(abspath $(SENSOR_LEF))
+GDS_CELLS = $(foreach vt,$(PNR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+
+$(FINAL_GDS): flow/gds_merge.py $(FINAL_DEF) $(PNR_DIR)/13_final.odb
+	klayout -zz -r flow/gds_merge.py -rd def_path=$(FINAL_DEF) -rd out_path=$@.tmp -rd top_name=hie \
+	    -rd tech_path=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_paths="$(GDS_LEFS)" -rd cell_paths="$(GDS_CELLS)" \
+	    -rd empty_pattern='fakeram.*|thermal_sensor' > $(PNR_DIR)/logs/gds.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/logs/gds.log; exit 1; }
+	mv $@.tmp $@
+	grep '^gds:' $(PNR_DIR)/logs/gds.log
+
+# hand-off views, one corner a session. The model's constraints are the
+# committed ones less set_driving_cell, which write_timing_model would count
+# into every arc. The model leaves out the exceptions between clocks
+# (LPN-0006), so it times the crossings tighter than the block does.
+VIEW_CORNERS = ss tt ff
+VIEW_SDC = $(VIEW_DIR)/model_sdc/func.sdc $(VIEW_DIR)/model_sdc/hie.sdc
+VIEWS = $(VIEW_DIR)/hie.gds $(VIEW_DIR)/hie.lef $(VIEW_DIR)/hie.v \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/hie_$(corner).lib $(VIEW_DIR)/hie_$(corner).spef) \
+	$(addprefix $(VIEW_DIR)/,func.sdc hie.sdc shift.sdc)
+
+views: $(VIEWS)
+	ls -l $(VIEW_DIR)
+
+$(VIEW_DIR)/model_sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(VIEW_DIR)/hie_%.lib $(VIEW_DIR)/hie_%.spef: flow/views.tcl tools/hooks/views.tcl $(PNR_DIR)/13_final.odb $(VIEW_SDC)
+	@mkdir -p $(PNR_DIR)/logs
+	env $(PNR_ENV) SENSOR_LIB_TT=$(SENSOR_DIR)/thermal_sensor_tt.lib VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) \
+	    VIEW_SDC="$(VIEW_SDC)" $(LAYPNR) -threads $(PNR_THREADS) --no-guess --allow $(PNR_ALLOW),LPN-0006 \
+	    -exit flow/views.tcl > $(PNR_DIR)/logs/views_$*.log 2>&1 \
+	    || { tail -n 30 $(PNR_DIR)/logs/views_$*.log; exit 1; }
+
+$(VIEW_DIR)/hie.lef: $(VIEW_DIR)/hie_ss.lib
+
+$(VIEW_DIR)/hie.gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	ln -f $< $@
+
+$(VIEW_DIR)/hie.v: $(FINAL_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@

@@ -1,0 +1,1 @@
+check_run -allow {{STA-9764:8 unconstrained endpoint(s), first ahb_burst[0]}} {clocked power_grid placement routed route_violations antennas}

@@ -1,0 +1,1 @@
+set_opt_config -area_per_period 20
