@@ -4,7 +4,7 @@ Clock tree settings and the macro clock pins
 These runs built the clock tree on detailed placements of the 32-entry
 netlist, each from one ``7_dpl.odb`` so that only the tree differed. The
 tree stage takes about 30 s on four threads, and the repair after it about
-three minutes. The figures for the tree come from laypnr's own summary
+three minutes. The figures for the tree come from the layout tool's own summary
 (``CTS-0901`` and ``CTS-0928``) on placement estimates.
 
 Tree cells and clusters
@@ -116,7 +116,7 @@ then the pins were left on:
      - on the west banks the nearest free leaf lay up to 60 um from the pin,
        slew up to 128 ps, 39 clock pins over 60 ps, skew 156 ps
    * - left on their nets
-     - laypnr's tree builder gives each macro a BUFx8 within 2 um of the
+     - the tree builder gives each macro a BUFx8 within 2 um of the
        pin, arrival 385 to 398 ps against 356 to 384 ps at the registers,
        slew 35.7 to 37.5 ps
 
