@@ -17,10 +17,14 @@ review in `doc/design_review.rst`, and the project's own sign-off scripts in
 
 ## Status
 
-The design is synthesized and placed at full size. It is not signed off:
-there is no routed layout in the committed flow yet, so every layout, timing,
-power and deck check of the sign-off command is open, and each stands in
-`signoff/pending` with its reason.
+The design is synthesized and placed at full size, and the committed flow
+goes on through clock tree, routing, fill and GDS to the hand-off views. The
+first routed layout closed with no router marker, at -25.2 ps of setup at SS
+and -2.4 ps of hold at FF by the flow's own extraction
+(`runs/route-first.rst`). It is not signed off: no whole sign-off run has read
+a routed layout yet, so every layout, timing, power and deck check of the
+sign-off command is open, and each stands in `signoff/pending` with its
+reason.
 
 Closed: the specification, the Murphi models (no error), the RTL of every
 unit at full size, the testbench with its four goal figures, mutants and
@@ -28,7 +32,7 @@ coverage, the constraints of both modes, synthesis, placement with setup met
 at SS before the clock tree, scan chains within their limit, equivalence of
 the placed netlist with the RTL, and the early sign-off of the placed design.
 
-Open: clock tree, routing, GDS and the whole sign-off run; the port registers
+Open: timing closure of the routed layout and the whole sign-off run; the port registers
 of the record, fill and response ports lie too far from their pins
 (`port_registers`, 321 pairs); the cell count is well above the estimate of
 50,000 at every accepted tracker depth.
@@ -53,7 +57,7 @@ picture shows that run's placed design.
 | starting utilization | 52% | 52.0%, placed 55.1% | `make ci`, check-floorplan |
 | scan chains | <= 600 flops, one clock each | 40 chains, at most 554 flops | `make ci`, check-floorplan |
 | sensor | within 25 um of the bank array's centre | 1.60 um, 4 um clear | `make ci`, check-floorplan |
-| signal layers | M1 to M7 | placed only, not routed | open |
+| signal layers | M1 to M7 | M2 to M7, M1 for pin access, first routed layout | `runs/route-first.rst` |
 | static IR drop | 2% per rail, 1% at the sensor pins | not measured | open |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (three survivors that no port shows, `doc/verification.rst`) | `make ci`, check-function |
 | coverage | 90% of lines and branches | 99.1% lines, 99.0% branches | coverage check at 0eaea1e (`doc/verification.rst`); passed again in `make ci` |
