@@ -35,7 +35,9 @@ the placed netlist with the RTL, and the early sign-off of the placed design.
 Open: timing closure of the routed layout and the whole sign-off run; the port registers
 of the record, fill and response ports lie too far from their pins
 (`port_registers`, 321 pairs); the cell count is well above the estimate of
-50,000 at every accepted tracker depth.
+50,000 at every accepted tracker depth. Known weaknesses: a fill retried after
+a fill error leaks the pool buckets that the failed fill had linked, and a
+corrupted chain that loops would keep a walk running; neither is tested.
 
 ## Targets
 
