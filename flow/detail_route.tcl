@@ -4,8 +4,8 @@ open_tree_stage 10_grt -global_routing
 file mkdir $pnr/reports
 
 # signals on M2 to M7 with M1 for pin access; the grid owns M8 and M9
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $pnr/reports/route_drc.rpt -verbose 1
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $pnr/reports/route_drc.rpt -verbose 1
 
 # repair on extracted wires, routing again what the repair changed
 set route_setup_margin 5

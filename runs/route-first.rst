@@ -112,7 +112,7 @@ the channels of banks 2 and 3, over the pool column and beside the key
 buffer. The final layout has 128,299 standard cells besides 18,375 taps and
 1,538,907 fillers, 19,201 um2 of cells and taps, 12.9% SLVT, and 2.14 m of
 signal wire, none of it on M1. Its GDS (``make gds``) holds 296 cells, of
-which the three SRAMs and the sensor are empty, and takes 337 MB.
+which the three SRAM masters and the sensor are empty, and takes 337 MB.
 
 Worst paths
 -----------
@@ -196,4 +196,76 @@ picosecond:
 The routed DEF also passes all 16 checks of ``flow/check_floorplan.py``, at
 57.0% placed utilization without the fillers.
 
-Not checked here: IR drop, DRC and LVS of the GDS, and timing in shift mode.
+Sign-off on the routed layout
+-----------------------------
+
+The sign-off command ran ``--only slack,electrical,clocks,routing`` on this
+layout, from a copy of the configuration whose ``[files]`` named this run's DEF
+and GDS. Slack and limits pass in both modes at all three corners. Each of
+these checks fails only on its row in ``signoff/pending``, which nothing fails
+under any more:
+
+::
+
+    FAIL  electrical   13 of 14 items passed, 4708 s
+            fail pending/*: nothing fails under the pending row hie:electrical: remove the row
+    FAIL  slack        36 of 37 items passed, 4710 s
+            fail pending/*: nothing fails under the pending row hie:slack: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup WNS SS / TT / FF (ps)
+     - hold WNS SS / TT / FF (ps)
+   * - ``func``
+     - +16.1 / +169.9 / +255.1
+     - +26.7 / +16.5 / +9.3
+   * - ``shift``
+     - +9016 / +9170 / +9255
+     - +26.7 / +16.5 / +9.3
+
+The worst setup end at SS is ``rst_n`` into ``u_core_reset.capture`` under its
+bound of one period, and the worst hold end at FF is the scan shift path from
+``u_tracker.g_entry[6].header_q[26]`` to ``g_entry[4].header_q[26]``.
+
+The routing check fails. The command runs the open router's own checker in
+strips of the die, and the first four strips held 32, 46, 100 and 254
+markers. The same checker over the whole die, on the same 2.428 um grid,
+found 515 markers on 274 nets, nearly all of them on one net each:
+
+::
+
+    121 Lef58EolKeepOut M2      28 Metal Spacing M3       26 Lef58SpacingEndOfLine M3
+    113 Lef58EolKeepOut M3      28 Corner Spacing M2      18 Min Width M5
+     32 Lef58EolKeepOut M4      27 Lef58EolKeepOut M6
+
+    violation type: Metal Spacing
+        srcs: net:_014291_
+        bbox = (17.9280, 249.8090) - (17.9460, 249.8170) on Layer M3
+      + ROUTED M3 ( 17937 249795 ) ( * 249831 )          (a 36 nm jog between two VIA23)
+
+The layout's own router and its check of the final database find none, and
+report every one of these rules as held. Two ways round it were tried and
+neither finished:
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - result
+   * - the 274 nets rerouted by the open router, their wires taken off
+     - stopped after 17 minutes of pin access at pins that the other wires
+       had left without an access point (``DRT-1231``)
+   * - the whole design routed by the open router from the global routes
+     - the first pass took 37 minutes on eight threads and left 85,267
+       markers, and the run was stopped in the second at 21.7 GB
+
+Not checked here: IR drop, DRC and LVS of the GDS, and the verdicts of the
+clock and routing checks. The command runs its tasks one at a time on this
+layout, and its audit of the constraints against the paths took 65 minutes
+on one thread for the functional mode at SS alone, so the run had not ended
+when this record was written. A session of the flow on the final database, on
+extracted wires puts the ``clk`` register arrivals at 430 to 569 ps at SS
+(late, with derates), 1,393 of 21,054 registers more than 30 ps from the
+mean, and the largest clock pin slew at 78 ps at SS.
