@@ -1,6 +1,6 @@
 include = "signoff/hie.limits.toml"
 design = "design.json"
-patience = 2
+patience = 3
 
 [files]
 synth = "build/synth/hie.v"
