@@ -89,3 +89,14 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 workload = "test=workload"
 from_ns = "mix_start_ns"
 to_ns = "mix_end_ns"
+
+# ports that the interface reserves or ignores (doc/interface.rst)
+[[allow]]
+what = "constant_output"
+names = ["prb_data[44]", "prb_data[45]", "prb_data[46]", "prb_data[47]", "prb_data[48]", "prb_data[49]", "prb_data[50]", "prb_data[51]", "prb_data[52]", "prb_data[53]", "prb_data[54]", "prb_data[55]", "prb_data[56]", "prb_data[57]", "prb_data[58]", "prb_data[59]", "prb_data[60]", "prb_data[61]", "prb_data[62]", "prb_data[63]"]
+reason = "bits 63:44 of the probe request are reserved and driven 0 (doc/interface.rst, Probe requests)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot", "ahb_trans[0]"]
+reason = "the register slave answers single word transfers and takes no protection or burst hint; ahb_trans[1] alone tells an active transfer (doc/interface.rst, AHB-Lite)"
