@@ -155,6 +155,20 @@ flops, and 13,522 um2 of standard cells at the SS corner, about twice the
 first estimate of 6,000 to 7,500 um2 (``runs/synth-tracker-depth.rst``).
 The depth also keeps the flops on ``clk`` within the 38 scan chains of 600.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 02e7b56, the last commit that changed ``rtl/``.
+The first whole sign-off run, ``make signoff`` on a clean checkout of commit
+cc895ef, found nothing in the RTL to change: the bench, mutants, coverage,
+gate-level simulation of the final netlist, the equivalence of the final
+netlist with the synthesized one and with the RTL, and the crossings all
+passed (``runs/signoff-first.rst``). From the freeze on, a change to ``rtl/``
+needs a reason from a report, a review or a failing test, and its commit
+names that reason. The two known weaknesses of the README (a fill retried
+after a fill error, a looping chain) are review findings of that kind and
+stay open until one of them is taken up.
+
 Floorplan
 ---------
 

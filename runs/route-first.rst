@@ -229,6 +229,15 @@ The worst setup end at SS is ``rst_n`` into ``u_core_reset.capture`` under its
 bound of one period, and the worst hold end at FF is the scan shift path from
 ``u_tracker.g_entry[6].header_q[26]`` to ``g_entry[4].header_q[26]``.
 
+Correction, from the first whole sign-off run (``runs/signoff-first.rst``):
+on the same layout, rebuilt from a clean checkout, the routing check passed
+with 0 violations, 0 opens and 0 shorts. The strip reports quoted below are
+the check's raw material: it also ran strips on a second grid, and its
+verdict leaves out the bare checker's false markers at the edges of its
+tiles, as the sign-off command's help on the layout checks says. The
+paragraphs below were written from the raw reports of a run that was stopped
+before its verdict, and overstate the routing check's result.
+
 The routing check fails. The command runs the open router's own checker in
 strips of the die, and the first four strips held 32, 46, 100 and 254
 markers. The same checker over the whole die, on the same 2.428 um grid,

@@ -26,3 +26,4 @@ route-floorplan-committed,detailed route,32,-0.044,,0.010,0,26,,,route-first.rst
 route-first,final (extracted),32,-0.0252,-0.197,-0.0024,0,0,18814,123547,route-first.rst
 route-repaired,final (extracted),32,0.0061,0.0,0.0107,0,0,19201,128299,route-first.rst
 route-signoff,sign-off slack and routing check,32,0.0161,0.0,0.0093,0,515,19201,128299,route-first.rst
+signoff-first,whole sign-off (make signoff on a clean clone of cc895ef),32,0.0121,0.0,0.0093,0,0,18665,128299,signoff-first.rst

@@ -17,52 +17,68 @@ review in `doc/design_review.rst`, and the project's own sign-off scripts in
 
 ## Status
 
-The design is synthesized and placed at full size, and the committed flow
-goes on through clock tree, routing, fill and GDS to the hand-off views. The
-first routed layout closed with no router marker, at -25.2 ps of setup at SS
-and -2.4 ps of hold at FF by the flow's own extraction
-(`runs/route-first.rst`). It is not signed off: no whole sign-off run has read
-a routed layout yet, so every layout, timing, power and deck check of the
-sign-off command is open, and each stands in `signoff/pending` with its
-reason.
+Figures below come from the first whole sign-off run, `make signoff` on a
+clean clone of commit cc895ef (`runs/signoff-first.rst`), unless a row names
+another run. The RTL is frozen at commit 02e7b56 (`doc/plan.rst`, RTL
+freeze): from there on an RTL change needs a reason from a report, a review
+or a failing test.
 
-Closed: the specification, the Murphi models (no error), the RTL of every
-unit at full size, the testbench with its four goal figures, mutants and
-coverage, the constraints of both modes, synthesis, placement with setup met
-at SS before the clock tree, scan chains within their limit, equivalence of
-the placed netlist with the RTL, and the early sign-off of the placed design.
+The committed flow rebuilds the routed layout from a clean checkout to the
+same figures each time: setup +6.1 ps at SS and hold +10.7 ps at FF by the
+flow's extraction, and +12.1 ps and +9.3 ps by the sign-off timing of every
+mode at every corner.
 
-Open: timing closure of the routed layout and the whole sign-off run; the port registers
-of the record, fill and response ports lie too far from their pins
-(`port_registers`, 321 pairs); the cell count is well above the estimate of
-50,000 at every accepted tracker depth. Known weaknesses: a fill retried after
-a fill error leaks the pool buckets that the failed fill had linked, and a
-corrupted chain that loops would keep a walk running; neither is tested.
+The first whole sign-off run ended SIGNOFF FAIL with 20 checks passed and
+nine failed. Seven of the nine (antenna, power, ir, drc, lvs, parasitics,
+clocks) passed every item and failed only on rows that `signoff/pending`
+still held for them, now removed; `structure` failed on the reserved probe
+bits and the ignored AHB inputs, now listed under `[[allow]]` and passed by
+`signoff run --only structure` on the same netlist; `routing` passed every
+item (0 violations, opens and shorts) and failed only on its pending row.
+No sign-off check is open. The run is not yet repeated on the commit that
+holds these fixes, so the design is not signed off.
+
+Closed: the specification, the Murphi models (no error), the RTL (frozen),
+the testbench with its four goal figures, mutants and coverage, synthesis,
+scan, placement, clock tree, routing, fill, GDS and the make targets of the
+hand-off views; the
+function, logic, layout, deck and timing checks of the sign-off command on the
+routed layout.
+
+Open, each in `signoff/pending` with its figure: the clock tree's skew (123.6 ps at SS against the 50 ps of `clock_tree`) and
+insertion (530.4 ps against 400); 263 port-register pairs farther apart than `port_registers` allows, the
+fill port worst (299.4 um against 192.9); 19 signal wires on M4 over the sensor's outline (`sensor`), at least
+one of them the wire of the sensor's own pin. Known
+weaknesses: a fill retried after a fill error leaks the pool buckets that the
+failed fill had linked, and a corrupted chain that loops would keep a walk
+running; neither is tested. The cell count is well above the estimate of
+50,000 at every accepted tracker depth (`runs/synth-tracker-depth.rst`).
 
 ## Targets
 
-Figures come from the run named in the last column. Unless that column says
-otherwise, they were measured at commit 830b4f4 by `make ci` on a clean clone, and the layout
-picture shows that run's placed design.
+Figures come from the run named in the last column: `make signoff` is the
+whole sign-off run on a clean clone of cc895ef (`runs/signoff-first.rst`),
+`make ci` the CI run on a clean clone of c9ca472. The layout picture shows
+the placed design of commit 830b4f4.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, placed, ideal clocks, 5% OCV, 30 ps | setup WNS >= -50 ps (placement goal) | +47.6 ps, TNS 0 | `make ci`, place |
-| hold at FF, placed, ideal clocks | repaired after the tree | -3.6 ps | `make ci`, place |
-| short-key commands | <= 2.0 cycles a command | 2.000 | `make ci`, bench workload |
-| long keys | >= 16 key bytes a cycle | 16.000 | `make ci`, bench workload |
-| hit latency | <= 8 cycles | 8 | `make ci`, bench workload |
-| hop latency | <= 3 cycles a hop | 2 | `make ci`, bench workload |
-| cells | about 50,000 (estimate) | 86,369 synthesized, 32 tracker entries | `make ci`, synth |
-| SLVT share | <= 25% of cells | 4.9% synthesized, 7.7% placed | synth; `runs/flow-negative-checks.rst` (own-place) |
-| outline | rectangle, width 1.0 to 1.25 times height | 373.9 x 315.4 um die, 1.19 | `make ci`, check-floorplan |
-| starting utilization | 52% | 52.0%, placed 55.1% | `make ci`, check-floorplan |
+| core clock at SS, routed, 5% OCV, 30 ps | setup slack >= 0 in both modes | +16.1 ps, TNS 0 | `make signoff`, slack |
+| hold at FF, routed | hold slack >= 0 in both modes | +9.3 ps | `make signoff`, slack |
+| short-key commands | <= 2.0 cycles a command | 2.000 | `make signoff`, bench |
+| long keys | >= 16 key bytes a cycle | 16.000 | `make signoff`, bench |
+| hit latency | <= 8 cycles | 8 | `make signoff`, bench |
+| hop latency | <= 3 cycles a hop | 2 | `make signoff`, bench |
+| cells | about 50,000 (estimate) | 86,369 synthesized, 128,299 routed (fill and taps aside), 32 tracker entries | `make signoff`, synthesis and size |
+| SLVT share | <= 25% of cells | 12.87% of 128,299 routed cells | `make signoff`, own check slvt_share |
+| outline | rectangle, width 1.0 to 1.25 times height | 373.9 x 315.4 um die, 1.19 | `make signoff`, floorplan |
+| starting utilization | 52% | 52.0%, routed 57% | `make signoff`, floorplan and placement |
 | scan chains | <= 600 flops, one clock each | 40 chains, at most 554 flops | `make ci`, check-floorplan |
 | sensor | within 25 um of the bank array's centre | 1.60 um, 4 um clear | `make ci`, check-floorplan |
-| signal layers | M1 to M7 | M2 to M7, M1 for pin access, first routed layout | `runs/route-first.rst` |
-| static IR drop | 2% per rail, 1% at the sensor pins | not measured | open |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (three survivors that no port shows, `doc/verification.rst`) | `make ci`, check-function |
-| coverage | 90% of lines and branches | 99.1% lines, 99.0% branches | coverage check at 0eaea1e (`doc/verification.rst`); passed again in `make ci` |
+| signal layers | M1 to M7 | M2 to M7, M1 for pin access | `make signoff`, routing |
+| static IR drop | 2% per rail, 1% at the sensor pins | 1.58% (11.1 mV) static, 0.51% at the sensor pins | `make signoff`, ir and own check sensor |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (three survivors that no port shows, `doc/verification.rst`) | `make signoff`, mutants |
+| coverage | 90% of lines and branches | 99.1% lines, 99.0% branches, no exclusions | `make signoff`, coverage; also in every `make ci` |
 
 `TRACKER_DEPTH` is 32, the accepted depth nearest 50,000 cells
 (`runs/synth-tracker-depth.rst`): 32 entries synthesize to about 85,000
