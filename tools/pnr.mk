@@ -37,7 +37,7 @@ define pnr_stage
 	@grep -h -E '^scan:|LPN-0001' $(PNR_DIR)/logs/$(1).log || true
 endef
 
-.PHONY: floorplan place layout-picture check-floorplan check-floorplan-case
+.PHONY: floorplan place layout-picture layout-picture-routed check-floorplan check-floorplan-case
 
 floorplan: $(PNR_DIR)/2_pdn.odb
 place: $(PNR_DIR)/reports/summary.txt
@@ -186,3 +186,12 @@ $(VIEW_DIR)/hie.v: $(FINAL_NETLIST)
 $(VIEW_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# the routed design, every signal layer shown, from the final DEF
+ROUTED_PICTURE = doc/layout_routed.png
+layout-picture-routed: $(FINAL_DEF) flow/picture.tcl
+	env PLATFORM_DIR=$(PLATFORM_DIR) SENSOR_LEF=$(SENSOR_LEF) PICTURE_DEF=$(FINAL_DEF) \
+	    PICTURE_PNG=$(abspath $(ROUTED_PICTURE)) PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	    timeout 900 openroad -no_splash -gui flow/picture.tcl > $(PNR_DIR)/logs/picture_routed.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/logs/picture_routed.log; exit 1; }
+	ls -l $(ROUTED_PICTURE)
