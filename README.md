@@ -8,6 +8,12 @@ thermal and supply sensor.
 
 ![placed layout](doc/layout.png)
 
+![routed layout](doc/layout_routed.png)
+
+The first picture is the placed design of commit 830b4f4; the second is the
+routed design of the first whole sign-off run (clean clone of cc895ef), every
+signal layer shown, drawn by `make layout-picture-routed` from its final DEF.
+
 The ports, registers and outcomes are specified in `doc/interface.rst`, and
 the structure, sizes and clocking in `doc/plan.rst`. The floorplan, power grid
 and scan chains are in `doc/floorplan.rst`, the testbench and its runs in
@@ -58,8 +64,7 @@ running; neither is tested. The cell count is well above the estimate of
 
 Figures come from the run named in the last column: `make signoff` is the
 whole sign-off run on a clean clone of cc895ef (`runs/signoff-first.rst`),
-`make ci` the CI run on a clean clone of c9ca472. The layout picture shows
-the placed design of commit 830b4f4.
+`make ci` the CI run on a clean clone of 4f29d58.
 
 | target | limit | measured | run |
 |---|---|---|---|
