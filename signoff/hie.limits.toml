@@ -106,3 +106,9 @@ max = 8
 [[goal]]
 figure = "bench_hop_latency_cycles"
 max = 3
+
+# outline at 52% starting utilization of the frozen RTL: die 373.896 x 315.36 um,
+# rounded up by less than one placement row
+[[goal]]
+figure = "die_area_um2"
+max = 118000

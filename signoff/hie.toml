@@ -2,10 +2,15 @@ include = "signoff/hie.limits.toml"
 design = "design.json"
 patience = 3
 
+# -D pnr=FOLDER judges a layout built in another folder
+[vars]
+synth = "build/synth"
+pnr = "build/pnr"
+
 [files]
-synth = "build/synth/hie.v"
-def = "build/pnr/hie_final.def"
-gds = "build/pnr/hie.gds"
+synth = "$synth/hie.v"
+def = "$pnr/hie_final.def"
+gds = "$pnr/hie.gds"
 
 [[mode]]
 name = "func"
