@@ -243,10 +243,15 @@ and makes four checks, with the sizes of ``flow/floorplan.toml``:
 - its centre lies within 25 um of the centre of the box around the sixteen
   bank macros, the pool left out;
 - no other instance overlaps its outline grown by 4 um;
-- on a routed DEF, no signal wire or via on M1 to M5 overlaps its outline,
-  except the wires of its own pins within the 0.3 um pin strip at its west
-  edge; on a DEF without routing, routing blockages on M1 to M5 cover it, the
-  pin strip left open on M4;
+- on a routed DEF, every metal shape of a signal net on M1 to M5 that
+  overlaps its outline is named with its net. The shapes are the net's wires
+  at their width (a non-default rule's width where the net has one), its
+  patches and the metal of its vias, from the DEF's via definitions or the
+  technology LEF. A shape is set apart only when its part over the outline
+  lies within a pin shape of the sensor on the same layer, that pin is on the
+  same net, and the wire ends (or the via or patch stands) on that pin shape.
+  Any other shape fails the check. On a DEF without routing, routing blockages
+  on M1 to M5 cover the outline, the pin strip left open on M4;
 - the static drop at its ``VDD`` and ``VSS`` pins, from ``ir/VDD.voltage.csv``
   and ``ir/VSS.voltage.csv`` of the sign-off run's folder, is at most 1% of the
   supply. The supply is the worst drop in mV over the worst drop in percent,
@@ -296,6 +301,13 @@ repeats.
      - sensor off the array, a cell in its halo, an M3 wire over it, 1.5%
        drop on ``VDD``
      - all four checks fail
+   * - ``sensor.py``
+     - ``sensor_wiring_bad``, written by its ``make_case.py``
+     - sensor on the array centre with a clear halo and 0.14% drop; the
+       ``trim[0]`` wire ends on its pin, the ``code[0]`` wire runs 0.07 um
+       past the end of its pin, and other nets cross on M5, land a via
+       3 nm over the south edge and leave a patch 10 nm over the west edge
+     - wiring alone fails, naming the four nets; ``trim_0`` is set apart
 
 Results
 -------

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Write the LEF and the Liberty views of the thermal sensor from its datasheet figures."""
+"""Write the LEF, Liberty and stub views of the thermal sensor from its datasheet figures."""
 
+import re
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
@@ -33,8 +34,10 @@ SUPPLY_WIDTH = 0.240
 SUPPLY_TRACKS = [("VDD", 83), ("VSS", 177), ("VDD", 271), ("VSS", 364)]
 
 # signal pins from south to north along the west edge, with a free slot on
-# either side of the clock
+# either side of the clock; the floorplan places the sensor in R0, so the
+# west edge faces the logic that drives and samples it
 PIN_SLOTS = [f"trim[{i}]" for i in range(6)] + [None, "clk", None] + [f"code[{i}]" for i in range(12)]
+BUSES = {"clk": ("input", None), "trim": ("input", 6), "code": ("output", 12)}
 
 CODE_DELAY_PS = 2000.0
 TRIM_SETUP_PS = 1000.0
@@ -66,6 +69,60 @@ def pin_centres():
         if name:
             centres[name] = M4_OFFSET + M4_PITCH * (PIN_FIRST_TRACK + PIN_SLOT_TRACKS * slot)
     return centres
+
+
+def pin_rect(centre):
+    return (0.0, centre - M4_WIDTH / 2, PIN_LENGTH, centre + M4_WIDTH / 2)
+
+
+def check_pins():
+    """Every signal pin touches the west edge, lies on an M4 track and stays inside the outline."""
+    for name, centre in pin_centres().items():
+        x0, y0, x1, y1 = pin_rect(centre)
+        track = (centre - M4_OFFSET) / M4_PITCH
+        if abs(track - round(track)) > 1e-9:
+            raise SystemExit(f"make_views: {name} is off the M4 tracks")
+        if x0 != 0.0:
+            raise SystemExit(f"make_views: {name} does not reach the west edge")
+        if y0 < 0 or y1 > HEIGHT or x1 > WIDTH:
+            raise SystemExit(f"make_views: {name} leaves the outline")
+    ports = {}
+    for name in pin_centres():
+        bus = re.sub(r"\[\d+\]", "", name)
+        ports[bus] = ports.get(bus, 0) + 1
+    if ports != {name: width or 1 for name, (_, width) in BUSES.items()}:
+        raise SystemExit(f"make_views: pins {ports} against buses {BUSES}")
+
+
+def declarations():
+    lines = []
+    for name, (direction, width) in BUSES.items():
+        bits = f"[{width - 1}:0]" if width else ""
+        lines.append((direction, bits, name))
+    return lines
+
+
+def stub():
+    ports = declarations()
+    body = ",\n".join(f"  {direction:<6} wire {bits:<7}{name}" for direction, bits, name in ports)
+    return f"""/* {GENERATED} */
+/* verilator lint_off DECLFILENAME */
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off UNDRIVEN */
+module thermal_sensor (
+{body}
+);
+endmodule
+"""
+
+
+def check_model(path):
+    """The behavioural model, which is written by hand, has the same ports as the views."""
+    text = path.read_text()
+    found = [(direction, bits, name) for direction, bits, name in
+             re.findall(r"\b(input|output)\s+(?:wire|reg)\s+(\[\d+:0\])?\s*(\w+)", text)]
+    if sorted(found, key=lambda port: port[2]) != sorted(declarations(), key=lambda port: port[2]):
+        raise SystemExit(f"make_views: {path.name} declares {found}, the views {declarations()}")
 
 
 def supply_stripes():
@@ -109,7 +166,7 @@ def lef():
             f"    USE {use} ;",
             "    PORT",
             "      LAYER M4 ;",
-            rect(0.0, centre - M4_WIDTH / 2, PIN_LENGTH, centre + M4_WIDTH / 2),
+            rect(*pin_rect(centre)),
             "    END",
             f"  END {name}",
         ]
@@ -285,9 +342,12 @@ library (thermal_sensor_{corner}) {{
 
 
 def main():
+    check_pins()
+    check_model(HERE / "thermal_sensor.v")
     (HERE / "thermal_sensor.lef").write_text(lef())
     for corner in CORNERS:
         (HERE / f"thermal_sensor_{corner}.lib").write_text(liberty(corner))
+    (HERE / "thermal_sensor_stub.v").write_text(stub())
 
 
 if __name__ == "__main__":

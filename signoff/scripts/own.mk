@@ -32,8 +32,14 @@ bad_clock_tree = python3 signoff/scripts/clock_tree.py --signoff $(CASES)/layout
 expect_clock_tree = clk skew 80.0 ps at SS
 bad_port_registers = python3 signoff/scripts/port_registers.py --def $(CASES)/layout_bad/hie_bad.def $(OWN_VIEWS)
 expect_port_registers = rsp_valid: response_valid lies 370.6 um
-bad_sensor = python3 signoff/scripts/sensor.py --def $(CASES)/layout_bad/hie_bad.def $(OWN_VIEWS) \
-	--signoff $(CASES)/layout_bad/signoff
+# the sensor has a second case, with only its wiring wrong, which must fail on wiring alone
+# and set its one pin wire apart
+bad_sensor = ( python3 signoff/scripts/sensor.py --def $(CASES)/layout_bad/hie_bad.def $(OWN_VIEWS) \
+	--signoff $(CASES)/layout_bad/signoff && exit 0; \
+	python3 signoff/scripts/sensor.py --def $(CASES)/sensor_wiring_bad/hie_bad.def $(OWN_VIEWS) \
+	--signoff $(CASES)/sensor_wiring_bad/signoff > $(OWN_DIR)/bad/sensor_wiring.log; \
+	cat $(OWN_DIR)/bad/sensor_wiring.log; ! { grep -q -x 'sensor: FAIL, wiring' $(OWN_DIR)/bad/sensor_wiring.log && \
+	grep -q ', 1 only on their own pins, 4 on other shapes' $(OWN_DIR)/bad/sensor_wiring.log; } )
 expect_sensor = sensor: FAIL, position clearance wiring ir_drop
 
 .PHONY: own-checks own-checks-bad

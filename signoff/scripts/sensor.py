@@ -10,7 +10,9 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from views import Unreadable, component_box, overlaps, platform_lefs, read_def, read_lef, read_toml
+from views import Unreadable, component_box, open_text, overlaps, platform_lefs, read_def, read_lef, read_toml
+
+ORIENTS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 
 
 def grow(box, amount):
@@ -19,6 +21,264 @@ def grow(box, amount):
 
 def covers(outer, inner):
     return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
+
+
+def inside(box, point):
+    return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+
+
+def clip(box, window):
+    return (max(box[0], window[0]), max(box[1], window[1]), min(box[2], window[2]), min(box[3], window[3]))
+
+
+def um(value, units):
+    return f"{value / units:.3f}"
+
+
+def turn(rect, orient):
+    """A rectangle about the origin in one of the eight DEF orientations."""
+    x0, y0, x1, y1 = rect
+    corners = {
+        "N": ((x0, y0), (x1, y1)), "S": ((-x0, -y0), (-x1, -y1)),
+        "W": ((-y0, x0), (-y1, x1)), "E": ((y0, -x0), (y1, -x1)),
+        "FN": ((-x0, y0), (-x1, y1)), "FS": ((x0, -y0), (x1, -y1)),
+        "FW": ((-y0, -x0), (-y1, -x1)), "FE": ((y0, x0), (y1, x1)),
+    }[orient]
+    (a, b), (c, d) = corners
+    return (min(a, c), min(b, d), max(a, c), max(b, d))
+
+
+# geometry of vias, pins and wire widths
+
+def read_lef_shapes(paths, units):
+    """Metal rectangles of the LEF vias, the port rectangles of each macro pin in database units, and the routing layers."""
+    vias = {}
+    pins = {}
+    metals = set()
+    for path in paths:
+        via = macro = pin = layer = None
+        with open_text(path) as stream:
+            for line in stream:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                key = words[0]
+                if key == "LAYER" and via is None and macro is None and len(words) == 2:
+                    layer = words[1]
+                elif key == "TYPE" and via is None and macro is None and layer is not None:
+                    if words[1] == "ROUTING":
+                        metals.add(layer)
+                elif key == "VIA" and macro is None:
+                    via, layer = words[1], None
+                    vias[via] = []
+                elif key == "MACRO":
+                    macro = words[1]
+                elif macro is not None and key == "PIN":
+                    pin = words[1]
+                    pins.setdefault(macro, {})[pin] = []
+                elif key == "LAYER" and (via is not None or pin is not None):
+                    layer = words[1]
+                elif key == "RECT" and layer is not None and (via is not None or pin is not None):
+                    values = [float(value) for value in words[-4:]]
+                    box = (round(min(values[0], values[2]) * units), round(min(values[1], values[3]) * units),
+                           round(max(values[0], values[2]) * units), round(max(values[1], values[3]) * units))
+                    if via is not None:
+                        vias[via].append((layer, box))
+                    else:
+                        pins[macro][pin].append((layer, box))
+                elif key == "END" and len(words) > 1:
+                    if words[1] == via:
+                        via = layer = None
+                    elif pin is not None and words[1] == pin:
+                        pin = layer = None
+                    elif words[1] == macro:
+                        macro = None
+                elif key in ("OBS", "PORT") and pin is None:
+                    layer = None
+    return vias, pins, metals
+
+
+def generated_via(text):
+    """Metal rectangles of a DEF via given by a via rule."""
+    def numbers(keyword, count):
+        found = re.search(r"\+ " + keyword + r"((?:\s+-?\d+){" + str(count) + "})", text)
+        return [int(value) for value in found.group(1).split()] if found else None
+
+    bottom, _, top = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", text).groups()
+    cut_x, cut_y = numbers("CUTSIZE", 2)
+    space_x, space_y = numbers("CUTSPACING", 2)
+    enclose = numbers("ENCLOSURE", 4)
+    rows, columns = numbers("ROWCOL", 2) or (1, 1)
+    origin = numbers("ORIGIN", 2) or (0, 0)
+    offset = numbers("OFFSET", 4) or (0, 0, 0, 0)
+    half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+    half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+    shapes = []
+    for layer, (ex, ey), (dx, dy) in ((bottom, enclose[0:2], offset[0:2]), (top, enclose[2:4], offset[2:4])):
+        x, y = origin[0] + dx, origin[1] + dy
+        shapes.append((layer, (round(x - half_x - ex), round(y - half_y - ey), round(x + half_x + ex), round(y + half_y + ey))))
+    return shapes
+
+
+def place_pin(box, component, size):
+    """A macro pin rectangle in block coordinates, for the component's placement."""
+    orient = component["orient"]
+    turned = turn(box, orient)
+    # the turned outline, moved so that its lower left corner lands on the placement point
+    outline = turn((0, 0, size[0], size[1]), orient)
+    return (turned[0] - outline[0] + component["x"], turned[1] - outline[1] + component["y"],
+            turned[2] - outline[0] + component["x"], turned[3] - outline[1] + component["y"])
+
+
+# routed signal shapes of a DEF
+
+def read_wiring(path, lef_vias, widths, metals, window):
+    """Every metal shape of a routed signal net that overlaps the window.
+
+    Returns whether the DEF holds routing at all, and a list of shapes (net,
+    layer, box, kind, anchors), where kind is wire, via or patch and anchors
+    are the points that the shape ends on."""
+    vias = dict(lef_vias)
+    rules = {}
+    shapes = []
+    routed = False
+    section = None
+    statement = []
+    with open_text(path) as stream:
+        for line in stream:
+            stripped = line.strip()
+            if not stripped:
+                continue
+            words = stripped.split()
+            if section is None:
+                if words[0] in ("VIAS", "NONDEFAULTRULES", "NETS"):
+                    section = words[0]
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                statement = []
+                continue
+            if section == "NONDEFAULTRULES":
+                if words[0] == "-":
+                    rule = rules.setdefault(words[1], {})
+                elif len(words) >= 5 and words[:2] == ["+", "LAYER"] and words[3] == "WIDTH":
+                    rule[words[2]] = int(words[4])
+                continue
+            statement.append(stripped)
+            if not stripped.endswith(";"):
+                continue
+            text = " ".join(statement)
+            statement = []
+            if section == "VIAS":
+                name = text.split()[1]
+                if "+ VIARULE" in text:
+                    vias[name] = generated_via(text)
+                else:
+                    vias[name] = [(layer, (min(int(a), int(c)), min(int(b), int(d)), max(int(a), int(c)), max(int(b), int(d))))
+                                  for layer, a, b, c, d in re.findall(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)]
+            elif section == "NETS" and ("ROUTED" in text or "FIXED" in text or "COVER" in text):
+                found = net_shapes(text, vias, widths, metals, rules)
+                if found is None:
+                    continue
+                routed = routed or bool(found)
+                shapes += [shape for shape in found if overlaps(shape[2], window)]
+    return routed, shapes
+
+
+def net_shapes(text, vias, widths, metals, rules):
+    head, _, rest = text.partition(" + ")
+    name = head.split()[1]
+    use = re.search(r"\+ USE (\S+)", text)
+    if use and use.group(1) in ("POWER", "GROUND"):
+        return None
+    rule = re.search(r"\+ NONDEFAULTRULE (\S+)", text)
+    width_of = dict(widths)
+    if rule:
+        width_of.update(rules.get(rule.group(1), {}))
+
+    tokens = re.sub(r"([()])", r" \1 ", " + " + rest).split()
+    shapes = []
+    position = 0
+    layer = None
+    last = None
+    while position < len(tokens):
+        token = tokens[position]
+        if token == "+" and position + 1 < len(tokens) and tokens[position + 1] in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+            position += 2
+            layer, last = tokens[position], None
+            position += 1
+        elif token == "NEW":
+            layer, last = tokens[position + 1], None
+            position += 2
+        elif token == "+" or token == ";":
+            layer, last = None, None
+            position += 1
+        elif layer is None:
+            position += 1
+        elif token in ("TAPER", "MASK", "STYLE", "TAPERRULE"):
+            position += 1 if token == "TAPER" else 2
+        elif token in ("(", "VIRTUAL"):
+            virtual = token == "VIRTUAL"
+            if virtual:
+                position += 1
+            end = tokens.index(")", position)
+            values = tokens[position + 1:end]
+            position = end + 1
+            x = last[0] if values[0] == "*" else int(values[0])
+            y = last[1] if values[1] == "*" else int(values[1])
+            point = (x, y)
+            if last is not None and not virtual:
+                half = round(width_of.get(layer, 0) / 2)
+                box = (min(last[0], x) - half, min(last[1], y) - half, max(last[0], x) + half, max(last[1], y) + half)
+                shapes.append((name, layer, box, "wire", (last, point)))
+            last = point
+        elif token == "RECT":
+            end = tokens.index(")", position)
+            dx0, dy0, dx1, dy1 = (int(value) for value in tokens[position + 2:end])
+            position = end + 1
+            if last is not None:
+                box = (last[0] + min(dx0, dx1), last[1] + min(dy0, dy1), last[0] + max(dx0, dx1), last[1] + max(dy0, dy1))
+                shapes.append((name, layer, box, "patch", (last,)))
+        else:
+            position += 1
+            orient = "N"
+            if position < len(tokens) and tokens[position] in ORIENTS:
+                orient = tokens[position]
+                position += 1
+            if token not in vias:
+                raise Unreadable(f"net {name} uses via {token}, which neither the DEF nor the LEF defines")
+            if last is None:
+                continue
+            for via_layer, rect in vias[token]:
+                box = turn(rect, orient)
+                shapes.append((name, via_layer, (box[0] + last[0], box[1] + last[1], box[2] + last[0], box[3] + last[1]), "via", (last,)))
+            # the path goes on from the via on its other metal
+            others = [via_layer for via_layer, _ in vias[token] if via_layer != layer and via_layer in metals]
+            if others:
+                layer = others[0]
+    return shapes
+
+
+def check_wiring(shapes, body, pin_shapes, sensor_pins, blocked, units):
+    """Signal nets with metal below M6 over the body, each with the shapes that are not its own pin's wire."""
+    nets = {}
+    for net, layer, box, kind, anchors in shapes:
+        if layer not in blocked or not overlaps(box, body):
+            continue
+        entry = nets.setdefault(net, {"layers": set(), "pins": set(), "other": []})
+        entry["layers"].add(layer)
+        part = clip(box, body)
+        owner = None
+        for pin in sensor_pins.get(net, ()):
+            for pin_layer, pin_box in pin_shapes.get(pin, ()):
+                if pin_layer == layer and covers(pin_box, part) and any(inside(pin_box, point) for point in anchors):
+                    owner = pin
+        if owner:
+            entry["pins"].add(owner)
+        else:
+            entry["other"].append(f"{kind} on {layer} at ({um(box[0], units)}, {um(box[1], units)}) "
+                                  f"({um(box[2], units)}, {um(box[3], units)})")
+    return nets
 
 
 def check_drop(folder, instance, limit):
@@ -61,18 +321,9 @@ def main():
         sensor = settings["sensor"]
         macros = settings["macros"]
         drop_limit = read_toml(args.limits)["sensor"]["ir_drop_share_max"]
-        lef = read_lef(platform_lefs(args.platform, args.sensor_lef))
-        wires = []
-        routed = []
-        blocked_layers = set(sensor["blockage_layers"])
-
-        def keep(net, layer, box):
-            if not routed:
-                routed.append(net)
-            if layer.startswith("via:") or layer in blocked_layers:
-                wires.append((net, layer, box))
-
-        design = read_def(args.def_file, routes=keep)
+        lef_paths = platform_lefs(args.platform, args.sensor_lef)
+        lef = read_lef(lef_paths)
+        design = read_def(args.def_file)
     except (Unreadable, KeyError) as error:
         print(f"sensor: FAIL, {error}")
         return 1
@@ -83,7 +334,9 @@ def main():
     if names != [sensor["instance"]] or design["components"][names[0]]["status"] == "UNPLACED":
         print(f"sensor: FAIL, expected one placed {sensor['master']} named {sensor['instance']}, found {names}")
         return 1
-    body = component_box(design, lef, names[0])
+    instance = names[0]
+    component = design["components"][instance]
+    body = component_box(design, lef, instance)
 
     # position against the bank array
     pool = re.compile(macros["pool_path"])
@@ -95,38 +348,49 @@ def main():
     array = ((min(b[0] for b in banks) + max(b[2] for b in banks)) / 2, (min(b[1] for b in banks) + max(b[3] for b in banks)) / 2)
     centre = ((body[0] + body[2]) / 2, (body[1] + body[3]) / 2)
     offset = math.dist(array, centre) / units
+    print(f"sensor {instance} at ({um(body[0], units)}, {um(body[1], units)}) {component['orient']}, "
+          f"centre ({um(centre[0], units)}, {um(centre[1], units)}), "
+          f"bank array centre ({um(array[0], units)}, {um(array[1], units)})")
     results.append(("position", offset <= sensor["max_offset"],
                     f"centre {offset:.2f} um from the centre of {len(banks)} bank macros, limit {sensor['max_offset']} um"))
 
     # clearance
     keepout = grow(body, round(sensor["halo"] * units))
     near = [name for name, info in design["components"].items()
-            if name != names[0] and info["status"] != "UNPLACED" and overlaps(component_box(design, lef, name), keepout)]
+            if name != instance and info["status"] != "UNPLACED" and overlaps(component_box(design, lef, name), keepout)]
     results.append(("clearance", not near, f"{len(near)} cells within {sensor['halo']} um"
                     + (f", such as {near[0]}" if near else "")))
 
     # signal wiring below M6 over the body, or the blockages where nothing is routed
-    pin_strip = (body[0], body[1], body[0] + round(sensor["pin_depth"] * units), body[3])
-    sensor_nets = {net for net, pins in design["nets"].items() if any(owner == names[0] for owner, _ in pins)}
-    over = []
-    for net, layer, box in wires:
-        if layer.startswith("via:"):
-            layers = design["vias"].get(layer[4:]) or lef["vias"].get(layer[4:], [])
-        else:
-            layers = [layer]
-        metals = [name for name in layers if name in blocked_layers]
-        if not metals:
-            continue
-        half = round(max(lef["widths"].get(name, 0) for name in metals) * units / 2)
-        shape = grow(box, half)
-        if not overlaps(shape, body):
-            continue
-        if net in sensor_nets and covers(grow(pin_strip, half), shape):
-            continue
-        over.append(f"{net} on {'/'.join(metals)}")
+    blocked = set(sensor["blockage_layers"])
+    try:
+        lef_vias, lef_pins, metals = read_lef_shapes(lef_paths, units)
+        size = tuple(round(value * units) for value in lef["masters"][sensor["master"]]["size"])
+        pin_shapes = {pin: [(layer, place_pin(box, component, size)) for layer, box in shapes]
+                      for pin, shapes in lef_pins.get(sensor["master"], {}).items()}
+        widths = {layer: round(width * units) for layer, width in lef["widths"].items()}
+        routed, shapes = read_wiring(args.def_file, lef_vias, widths, metals, body)
+    except (Unreadable, ValueError, KeyError) as error:
+        print(f"sensor: FAIL, {error}")
+        return 1
     if routed:
-        results.append(("wiring", not over, f"{len(over)} signal wires below M6 over the sensor"
-                        + (f", such as {over[0]}" if over else "")))
+        sensor_pins = {}
+        for net, pins in design["nets"].items():
+            for owner, pin in pins:
+                if owner == instance:
+                    sensor_pins.setdefault(net, []).append(pin)
+        nets = check_wiring(shapes, body, pin_shapes, sensor_pins, blocked, units)
+        for net, entry in sorted(nets.items()):
+            layers = "/".join(sorted(entry["layers"]))
+            if entry["other"]:
+                print(f"over the sensor: {net} on {layers}, not a pin's own wire: {entry['other'][0]}"
+                      + (f" and {len(entry['other']) - 1} more shapes" if len(entry["other"]) > 1 else ""))
+            else:
+                print(f"over the sensor: {net} on {layers}, own wire of pin {' '.join(sorted(entry['pins']))}")
+        others = [net for net, entry in nets.items() if entry["other"]]
+        results.append(("wiring", not others, f"{len(nets)} signal {'net' if len(nets) == 1 else 'nets'} below M6 over the sensor, "
+                        f"{len(nets) - len(others)} only on their own pins, {len(others)} on other shapes"
+                        + (f", such as {sorted(others)[0]}" if others else "")))
     else:
         missing = []
         for layer in sensor["blockage_layers"]:
@@ -140,7 +404,7 @@ def main():
 
     # static drop at the supply pins
     try:
-        drops = check_drop(args.signoff, names[0], drop_limit)
+        drops = check_drop(args.signoff, instance, drop_limit)
         passed = all(ok for _, _, ok in drops)
         worst = max(drop for _, drop, _ in drops)
         results.append(("ir_drop", passed, f"worst {1000 * worst:.2f} mV, limit {100 * drop_limit:.0f}% of the supply"))
