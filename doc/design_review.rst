@@ -179,3 +179,58 @@ Second review
        ``fil_ready`` rises only for a started fill, which drops beats until
        its first flag.
      - ``reset_core``: cut fill, ``reset_before_fill_beat``
+
+Review of the frozen RTL
+------------------------
+
+Two weaknesses of the RTL frozen at commit 02e7b56 were known and had no
+test. Each now has a directed test that failed on that RTL and passes on the
+fixed one. The fixes change the register map: ``IRQ_STATUS`` and
+``IRQ_ENABLE`` gain bit 7 (CHAIN_ERROR), and responses gain status 10
+(``chain error``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R17
+     - A fill whose reservation is one pool bucket short, or whose last beat
+       lacks ``fil_last``, fails after it has written the first chain of a
+       two-bucket range and linked two pool buckets. The retry writes each
+       bank bucket again with no link, so the two pool buckets and their
+       slots stay taken. After six failed fills and the right one, 12 pool
+       buckets and 66 slots were taken that no chain holds, and only a core
+       reset gives them back.
+     - major
+     - A fill error walks the range as a spill does, without sending images,
+       empties every bank bucket of the range and returns every pool bucket
+       that the fill linked. The reservation is released and
+       ``IRQ_STATUS.FILL_ERROR`` set after that walk, so the range is left
+       as the spill left it.
+     - ``errors``: ``fill_error_retry``; the reference model's
+       ``test_fill_error_returns_pool``, and the message model
+   * - R18
+     - The tail pool bucket of a chain links back to the chain's first pool
+       bucket, as a flipped link bit in the pool macro can make it. A get or
+       put of a key that the chain does not hold walks the loop in the pool
+       unit for ever. Its tracker entry never answers, the pool unit serves
+       no other walk, and every later command of the bank bucket waits
+       behind it. A fill cannot make a loop, because it links the pool
+       buckets that it takes itself and reads only the image's next-bucket
+       byte.
+     - major
+     - Every walk counts its hops from pool bucket to pool bucket, and a
+       lookup resumed after a false match carries the count in its tracker
+       entry. A walk that has made 255 hops, which no chain without a loop
+       needs, ends there. The command is answered ``chain error``, changes
+       nothing and sets ``IRQ_STATUS.CHAIN_ERROR``. A spill of the range
+       removes the loop.
+     - ``looping_chain``, a run of its own with the fault module
+       ``tb/chain_fault_tb.sv``; the reference model's
+       ``test_looping_chain`` and ``test_longest_chain_is_no_loop``, and the
+       pipeline model

@@ -152,6 +152,17 @@ which is answered ``bad length``, and starts a new command. Beats with
 ``cmd_first`` low while no command is open are dropped, which is how the tail
 of a command cut by ``rst_n`` is discarded.
 
+A command is answered ``chain error`` when the walk along its chain has made
+255 hops from one pool bucket to the next and would make another. A chain
+that holds the whole pool needs 254 such hops, so only a chain whose links
+form a loop gets there, as a corrupted link in a bucket macro can make it. The
+command changes nothing, and ``IRQ_STATUS.CHAIN_ERROR`` is set. A probe is
+issued for each signature match that the walk meets, as in any walk, so a
+slot on the loop is probed again on every lap. Later commands of the bank
+bucket are served as usual, and each whose walk has to pass the loop is
+answered ``chain error`` as well. A spill of the range removes the loop (see
+Spill and fill).
+
 The engine takes a tracker entry on the first beat of each command. The
 tracker has 32 entries (``TRACKER_DEPTH``), so at most 32 commands are in
 flight, and the first beats of up to two more wait in the input registers.
@@ -242,6 +253,9 @@ Response layout:
    * - 9
      - stale
      - stored pointer
+   * - 10
+     - chain error
+     - 0
 
 Pointer slot layout, as stored and as reported:
 
@@ -472,6 +486,12 @@ check on, and then walks every bank bucket of the range in ascending order of
 returns its pool buckets to the pool. When the walk ends it writes
 ``SPILL_RESULT`` and sets ``IRQ_STATUS.SPILL_DONE``. The range stays spilled.
 
+Each bucket is emptied as soon as it has been read. A chain whose links form
+a loop therefore ends at the first bucket that the walk meets a second time,
+which is sent empty (occupancy 0) and counted in ``SPILL_RESULT`` as a pool
+bucket of the image. The fill of that image rebuilds the chain without the
+loop and with an empty pool bucket at its end.
+
 An image is one bank bucket and its chain, four beats for each bucket, the
 bank bucket first:
 
@@ -525,9 +545,19 @@ cut by a reset is never taken. A fill ends after the number of images that
 the range holds; the engine then releases unused reservations, clears the
 spilled mark and sets ``IRQ_STATUS.FILL_DONE``. An image whose
 ``{bank, bucket}`` lies outside the range, or that is not the next one in
-ascending order, or whose chain needs more pool buckets than are reserved,
-ends the fill with ``IRQ_STATUS.FILL_ERROR``; the range stays spilled, and the
-buckets written so far stay written.
+ascending order, or whose chain needs more pool buckets than are reserved, is
+a fill error, and so is ``fil_last`` on a beat that does not end an image or
+missing on one that does. An image ends with the fourth beat of a bucket
+whose next-bucket byte is 0.
+
+On a fill error ``fil_ready`` falls at once, and the rest of the fill is not
+taken. The engine then walks the range as a spill does, without sending images: it empties
+every bank bucket of the range and returns every pool bucket that the fill
+had linked. It then releases the reservation and sets
+``IRQ_STATUS.FILL_ERROR``, and ``STATUS`` bit 3 stays set until then. The
+range stays spilled, exactly as the spill left it, so that a new fill of the
+same images starts from the same pool. The walk visits every bank bucket of
+the range, so its length grows with the range.
 
 A fill that firmware started but whose first beat was not yet taken when
 ``rst_n`` came is forgotten by the engine, while the DMA may still hold its
@@ -653,7 +683,8 @@ Registers
      - W1C
      - 0
      - bit 0 SPILL_DONE, bit 1 FILL_DONE, bit 2 FILL_REFUSED,
-       bit 3 FILL_ERROR, bit 4 CMD_ERROR, bit 5 STALE, bit 6 THRESHOLD
+       bit 3 FILL_ERROR, bit 4 CMD_ERROR, bit 5 STALE, bit 6 THRESHOLD,
+       bit 7 CHAIN_ERROR
    * - 0x010
      - ``IRQ_ENABLE``
      - core
@@ -798,6 +829,12 @@ Requests that meet
      - the fill's reserved pool buckets are never taken by puts
    * - probe ids
      - an id is reused only after its return was taken, or after a core reset
+   * - command behind a walk round a looping chain
+     - the walk ends at its hop limit with ``chain error``, and the next
+       command of the bank bucket then starts as usual
+   * - fill error against puts of other ranges
+     - the pool buckets that the failed fill linked return to the pool during
+       its walk of the range, and the reservation is released after it
    * - AHB against a core reset
      - the access completes with ERROR if the core is in reset when it
        arrives; an access that was in the core when the reset came may

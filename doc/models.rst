@@ -23,8 +23,10 @@ Results
 -------
 
 Measured with Rumur v2025.02.02 on four threads, while other jobs kept the
-machine's load average between 8 and 18. A whole ``make model`` took
-4 minutes, about 25 s of it for generation and compilation.
+machine's load average near 14, on the models that hold the fill error (R17)
+and the hop limit (R18). ``make model`` took 6 minutes for the message model
+and 2 minutes for the pipeline model, each with its generation and
+compilation.
 
 .. list-table::
    :header-rows: 1
@@ -36,16 +38,16 @@ machine's load average between 8 and 18. A whole ``make model`` took
      - run time
      - result
    * - messages
-     - 5,149,047
-     - 16,686,124
-     - 136 bits
-     - 129 s (19 s search, 110 s liveness)
+     - 11,220,732
+     - 35,731,181
+     - 140 bits
+     - 325 s (47 s search, 278 s liveness)
      - no error
    * - pipeline
-     - 475,022
-     - 1,489,995
-     - 430 bits
-     - 76 s
+     - 529,614
+     - 1,654,467
+     - 448 bits
+     - 94 s
      - no error
 
 Message model
@@ -70,7 +72,11 @@ bucket and reports the pool buckets of its chain. Firmware then starts a fill
 with that count. The engine reserves the buckets and raises ``fil_ready``, or
 refuses the fill and leaves the range spilled. The DMA sends the image as a
 first beat with the bank bucket and, when the chain had a pool bucket, a
-second beat with it. Other ranges take and free pool buckets between
+second beat with it. Once in each run the DMA can send a wrong beat instead,
+an image out of order as the first beat or a chain beyond the reservation
+as the second. The engine then ends the fill with an error, empties the
+bucket, returns its pool bucket and drops the reservation, and firmware
+starts the same fill again. Other ranges take and free pool buckets between
 commands. A core reset drops every entry, empties the index and the pool,
 clears the mark and the reservation, and leaves every probe in flash on its
 way back.
@@ -121,6 +127,9 @@ way back.
    * - refused fill (R6)
      - the range stays spilled with nothing reserved, and a later fill
        restores the reference
+   * - fill error (R17)
+     - the range stays spilled, the fill that follows starts from an empty
+       bucket, and it restores the reference
    * - fill
      - every taken beat comes from the current fill, and the index equals
        the reference when the fill ends
@@ -143,8 +152,8 @@ Left out of the message model:
   they are sent, so a response or probe withdrawn by the reset is not
   covered.
 - Spill images cut by the reset. An image is one message.
-- More than one bank bucket in a range, images out of order, and
-  ``FILL_ERROR``.
+- More than one bank bucket in a range, and more than one fill error in a
+  run.
 - A second reset, and so returns from two generations of probes.
 - Pool changes by other ranges while a command of this bucket is open. A
   command sees the pool only in its change, so no outcome is lost.
@@ -156,7 +165,13 @@ Pipeline model
 One rule is one clock cycle of the tracker, the bank unit and the pool unit.
 Its parameters are the inputs of that cycle: the first beat of a new command,
 the end of its hashing, a key compare result, ``rsp_ready``, and a pool event
-of another chain (take, free, reserve or release). Every register reads its
+of another chain (take, free, reserve or release) or a flipped link. The
+flipped link comes at most once, while the tracker is empty and the chain
+holds both pool buckets, and makes the tail link back to the first pool
+bucket. After it only gets are sent, and deletes of the key in the bucket
+that closes the loop. The unlink of that bucket leaves the first pool bucket
+linked to itself, while other unlinks in a looping chain can free a bucket
+that the loop still reaches. Every register reads its
 inputs from the state before the cycle.
 
 .. list-table::
@@ -167,7 +182,8 @@ inputs from the state before the cycle.
    * - tracker entries
      - 2, each with phase, opcode, key, new pointer, the entry it waits
        behind, step, chain position and predecessor, tried-slot mask, slot
-       and pointer found, tail and link of an append or unlink
+       and pointer found, tail and link of an append or unlink, and the hop
+       count of a walk resumed in the pool
    * - bank bucket
      - 8 slots with occupancy, pointers and link, all held by keys that never
        change (slot 0 with the same signature and another word count, slots
@@ -192,7 +208,10 @@ A lookup reads the row, takes the lowest occupied slot whose signature
 matches and that is not in the mask, and reads its pointer in the next
 cycle. A slot of another word count joins the mask and the search goes on in
 the same row. With no slot left the bank hands the walk to the pool through
-the hop register, and the pool follows its own links. An insert writes the
+the hop register, and the pool follows its own links. The pool counts the
+walk's hops from pool bucket to pool bucket, returns the count with a
+candidate and takes it back when the lookup resumes, and ends a walk that
+would make more hops than the pool has buckets with a chain error. An insert writes the
 row and the pointer in one step or reports the tail as full. The tracker
 then allocates a pool bucket, which the pool writes whole, and writes the
 tail's link. A delete that empties a pool bucket writes the bucket's link
@@ -210,12 +229,13 @@ low.
      - At most one entry walks, changes or responds for the chain. Each pool
        bucket is in one of these states only: free, held by another chain,
        in the chain, or held by an entry between its allocation and append or
-       between its unlink and free. The chain ends, and the reservation fits
-       in the free buckets.
+       between its unlink and free. The chain ends unless a link flipped, and
+       the reservation fits in the free buckets.
    * - data
      - Each key is at most once in the chain. Each answer equals that of a
        reference index in arrival order, so a get returns the pointer of the
-       latest completed put. A put answers ``full`` only when no unreserved
+       latest completed put, and a get of an absent key in a looping chain
+       answers ``chain error``. A put answers ``full`` only when no unreserved
        pool bucket is free. A free slot or pool bucket is never read, since
        its contents are undefined.
    * - order
@@ -242,6 +262,8 @@ Left out of the pipeline model:
   probe port, flash and key compare, which are one delay of any length.
 - Pool events of other chains while the tracker holds a command. A command
   sees the free map only in its allocation, so no outcome is lost.
+- Puts after a flipped link, and deletes other than that of the key in the
+  bucket that closes the loop.
 
 Reachability
 ------------
@@ -270,6 +292,15 @@ reported as failed.
        by the reservation alone), ``full``, an unlink into the bank bucket
        with a nonzero link, an unlink into a pool bucket, a free, and a freed
        bucket reused by another chain and by the same chain
+
+The cases of R17 and R18 were shown in the same way on the models that hold
+them: in the message model a fill error after the bank bucket was written,
+and in the pipeline model a ``chain error`` answered after false matches on
+each lap of a loop. Two variants showed that the checks see the weaknesses.
+A message model whose fill error leaves the written bucket in place fails
+with "fill into a bucket that is not empty" when firmware starts the fill
+again, and a pipeline model without the hop limit fails "every command
+completes" on a delete that walks the loop.
 
 Decisions
 ---------

@@ -8,7 +8,9 @@ an index model inside the testbench, and the hash and the command semantics of
 that model are cross-checked against the reference model ``model/hie_ref.py``
 through generated vectors. The testbench has one run for each entry of
 ``bench.plusargs`` in ``design.json``, each selected by ``+test``, and every
-run ends with ``BENCH PASS`` or ``BENCH FAIL``.
+run ends with ``BENCH PASS`` or ``BENCH FAIL``. One more run,
+``looping_chain``, needs a fault in a bucket macro and runs in a build of its
+own (see Running).
 
 Testbench
 ---------
@@ -203,7 +205,7 @@ here by that task.
      - every kind of bad length, commands of 17 and 24 beats, stale and
        unexpected record returns, returns whose beat count disagrees with
        their length (also 17 to 19 beats), ``ERRORS`` clear, a fill out of
-       order followed by the right one
+       order followed by the right one, then ``fill_error_retry``
    * - ``+test=random +seed=1``
      - six phases of random traffic with random valid and ready on all six
        streams, ready toggling every cycle in some phases, malformed commands,
@@ -220,6 +222,9 @@ here by that task.
    * - ``+test=vectors``
      - hash vectors and a command sequence with its spill image, all from the
        reference model
+   * - ``+test=looping_chain``
+     - ``looping_chain``, in the fault build only (see Running); without the
+       fault module the run fails at once
 
 Directed steps
 ~~~~~~~~~~~~~~
@@ -310,6 +315,28 @@ Directed steps
        Each must be served or answered ``spilled`` as its cycle says, the run
        fails unless the last check before the mark and the first after it
        were both met, and a served put must be in the image.
+   * - ``fill_error_retry``
+     - ``errors``
+     - Two bank buckets hold chains of two pool buckets and one, and are
+       spilled. Six fills of their images then fail after the first chain
+       and its two pool buckets are written: in even rounds the reservation
+       is one bucket short, in odd rounds the last beat lacks ``fil_last``.
+       After each error ``STATUS`` must read the range spilled and no fill
+       running, ``OCCUPANCY`` must read the slots and pool buckets of the
+       spill's state, and a key of the range must answer ``spilled``. The
+       seventh fill is the right one, and every key must then be found.
+   * - ``looping_chain``
+     - ``looping_chain``
+     - A bank bucket is given 27 keys, so its chain holds three pool
+       buckets, and the fault module makes the tail's link point to the
+       first pool bucket. A put of a key of a signature of its own and a get
+       of a false match of a key in the second pool bucket must each answer
+       ``chain error`` within 8000 cycles, the get after one probe on each
+       of its 85 laps, twice over. Gets of stored keys and two updates must be
+       served between and after them. ``IRQ_STATUS.CHAIN_ERROR`` and
+       ``ahb_irq`` must be set and clear. A spill of the bucket must then
+       end at the loop with an empty fifth bucket and four pool buckets in
+       ``SPILL_RESULT``, and after the fill every key must be found.
 
 Protocol models
 ---------------
@@ -339,6 +366,12 @@ Protocol models
      - ``chains``, ``tail_unlink_race``
    * - returns whose ids are reused after a core reset (R3)
      - ``reset_core``, held record returns
+   * - fill error after the bank bucket was written, then the same fill
+       again (R17)
+     - ``errors``, ``fill_error_retry``
+   * - walk round a looping chain, and a delete of the key in the bucket
+       that closes the loop (R18)
+     - ``looping_chain``, the walks round the loop; no delete in the loop
 
 Review findings
 ---------------
@@ -399,6 +432,10 @@ Review findings
        hold checks of every run
    * - R16 tail of a fill after a core reset
      - ``reset_core``: the cut fill and ``reset_before_fill_beat``
+   * - R17 pool buckets of a failed fill
+     - ``errors``: ``fill_error_retry``
+   * - R18 walk round a looping chain
+     - ``looping_chain`` with the fault module
 
 Goal figures
 ------------
@@ -484,6 +521,15 @@ gate cell), the RTL of ``design.json`` with
      --timescale 1ns/1ps -f FILES --top-module hie_tb -Mdir build/bench/obj
    build/bench/obj/Vhie_tb +test=spill +period_ns=1
 
+No port can make a chain loop, so the ``looping_chain`` run needs a fault
+build. ``tb/chain_fault_tb.sv`` holds the testbench as ``bench`` and, when the
+run asks for it, writes the link of the chain's tail in the pool macro's
+memory model. It is built as above with ``tb/chain_fault_tb.sv`` added after
+the testbench files and ``--top-module chain_fault_tb``, and run with
+``+test=looping_chain``. The sign-off bench cannot hold it, because a bench
+there must not reach inside ``dut``, so it is not an entry of
+``bench.plusargs`` and counts for neither mutants nor coverage.
+
 Results
 -------
 
@@ -525,9 +571,9 @@ are those of the simulator, its build included.
      - pass, 1.60 s
      - pass, 2.1 s
    * - ``errors``
-     - 3 us
-     - pass, 0.19 s
-     - pass, 0.5 s
+     - 7 us
+     - pass, 0.21 s
+     - pass, 1.3 s
    * - ``random +seed=1``
      - 24 us
      - pass, 0.53 s
@@ -544,9 +590,15 @@ are those of the simulator, its build included.
      - 3 us
      - pass, 0.17 s
      - pass, 0.4 s
+   * - ``looping_chain``, fault build
+     - 7 us
+     - pass, 0.20 s
+     - pass, 0.7 s
 
 The eleven runs above took 6.1 s together in Verilator and 13.1 s in the
-simulator. A twelfth run, ``random +seed=2``, repeats the random run with a
+simulator. The ``errors`` row and the fault build were measured again after
+the fixes of R17 and R18, the ``errors`` run in the sign-off command's bench
+check and the fault build by hand. A twelfth run, ``random +seed=2``, repeats the random run with a
 second seed; seeds 2 to 9 of that run passed in Verilator. The figures were ``short_key_cycles_per_cmd`` 2,
 ``long_key_bytes_per_cycle`` 16, ``hit_latency_cycles`` 8 and
 ``hop_latency_cycles`` 2, all within their goals.
@@ -632,6 +684,18 @@ copy is not kept. A step inside a longer run was reached with
    * - tracker depth
      - mutant 104 (one entry never allocated)
      - 31 commands held a probe
+   * - ``fill_error_retry``
+     - the frozen RTL (commit 02e7b56), whose fill error leaves the written
+       buckets in place
+     - OCCUPANCY reads 93 slots and 2 pool buckets after the first fill
+       error, expected 66 and 0
+   * - ``looping_chain``
+     - the frozen RTL, whose walks have no hop limit
+     - the put of a key that the loop does not hold has no response within
+       8000 cycles
+   * - ``looping_chain``
+     - built without the fault module
+     - no loop was made in the pool macro
 
 Mutants
 ~~~~~~~
@@ -640,7 +704,9 @@ The mutant check of the sign-off command, run on the eleven runs, passed
 with 30 of 30 mutants caught among those drawn over all modules (two more were
 set aside by its rule for RAM pins and scan mode) and 17 of 20 in control
 logic. The run before the directed steps above left eight survivors, which
-were answered as follows.
+were answered as follows. With the fixes of R17 and R18 the draw took one new
+mutant, 108 (the chain error arm of a lookup result inverted in the
+tracker), which ``tracker`` catches, and the same three survivors remained.
 
 .. list-table::
    :header-rows: 1
@@ -690,7 +756,7 @@ Coverage
 ~~~~~~~~
 
 The coverage check of the sign-off command, run on the eleven runs, reached
-99.1% of lines (1864 of 1880) and 99.0% of branches (724 of 731). No
+98.6% of lines (1872 of 1899) and 98.6% of branches (727 of 737). No
 exclusion is configured, because an exclusion matches the text of a line, and
 each line below, or another line of the same text, also holds covered points.
 The points not reached are these.
@@ -705,16 +771,21 @@ The points not reached are these.
        ``hresetn`` is still high. It needs a pulse near the shortest length at
        one phase. A trial sweep of the shortest pulse over six phases of a core
        read did not reach it and was not kept.
-   * - ``bank_unit.sv`` line 535, ``pool_unit.sv`` line 727,
-       ``spill_engine.sv`` line 488
+   * - ``bank_unit.sv`` line 535, ``pool_unit.sv`` line 746,
+       ``spill_engine.sv`` line 496
      - the default item of a state case, where every state code has its own
        item
-   * - ``order_tracker.sv`` line 413
-     - The full arm after an insert. The bank and pool units answer an insert
-       only with inserted or tail full.
-   * - ``pool_unit.sv`` line 342
+   * - ``order_tracker.sv`` line 399, ``pool_unit.sv`` lines 557 and 611
+     - A walk that reaches its hop limit, and the tracker's answer to it.
+       Only a looping chain gets there, and only the ``looping_chain`` run
+       of the fault build makes one.
+   * - ``order_tracker.sv`` line 416
+     - The chain error arm after an insert. An insert follows a lookup of
+       the same command that found the end of the chain, so it never meets
+       a loop, and the units answer it only with inserted or tail full.
+   * - ``pool_unit.sv`` line 347
      - A row write from the spill engine. It sends row writes to the banks
        only, and a fill places pool rows by allocation.
-   * - ``spill_engine.sv`` line 418
+   * - ``spill_engine.sv`` line 428
      - A refused allocation during a fill. A pool image is allocated only
        while the fill's reservation has a bucket left.

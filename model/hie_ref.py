@@ -25,9 +25,13 @@ FULL = 6
 SPILLED = 7
 BAD_LENGTH = 8
 STALE = 9
+CHAIN_ERROR = 10
 
 STATUS_NAMES = ["hit", "miss", "inserted", "updated", "deleted", "relocated",
-                "full", "spilled", "bad length", "stale"]
+                "full", "spilled", "bad length", "stale", "chain error"]
+
+# hops from pool bucket to pool bucket that one walk may make
+POOL_HOPS = 255
 
 
 def crc64_bits(data, init):
@@ -226,7 +230,10 @@ class Response:
 
 class Index:
     """The index as seen at the ports, one command at a time in the order
-    of first beats. Pool bucket numbers are not visible and are not kept."""
+    of first beats. Pool bucket numbers are not visible and are not kept.
+    A chain can be given a loop, as a corrupted link would make it: loops
+    maps a bank bucket to the chain position that its last bucket links to.
+    Walks and spills of such a chain are modelled, an unlink in it is not."""
 
     def __init__(self, seed=0, fields=HASH_FIELDS_RESET):
         self.seed = seed
@@ -237,6 +244,7 @@ class Index:
         self.flash = {}
         self.spill_range = None
         self.fill_active = False
+        self.loops = {}
 
     # keys and their place
     def place(self, key):
@@ -256,11 +264,45 @@ class Index:
         mask, value = self.spill_range
         return (bank_bucket & mask) == (value & mask)
 
+    def corrupt_link(self, bank_bucket, position):
+        """The last pool bucket of the chain links to the pool bucket at
+        position instead of ending the chain."""
+        if not 1 <= position < len(self.chains[bank_bucket]):
+            raise ValueError("position %r" % position)
+        self.loops[bank_bucket] = position
+
+    def walk(self, bank_bucket):
+        """Chain positions in the order that a walk visits them. A walk that
+        would make more than POOL_HOPS hops from pool bucket to pool bucket
+        ends there with None, which only a loop can need."""
+        chain = self.chains[bank_bucket]
+        loop = self.loops.get(bank_bucket)
+        position = 0
+        hops = 0
+        while True:
+            yield position
+            if position + 1 < len(chain):
+                following = position + 1
+            elif loop is not None:
+                following = loop
+            else:
+                return
+            if position > 0:
+                if hops == POOL_HOPS:
+                    yield None
+                    return
+                hops += 1
+            position = following
+
     def lookup(self, key, bank_bucket, sig, failing=()):
-        """Probes in chain order up to the one whose record holds the key."""
+        """Probes in chain order up to the one whose record holds the key.
+        The position is None when the walk ended at its hop limit."""
         words = (len(key) - 1) // 4
         probes = []
-        for position, bucket in enumerate(self.chains[bank_bucket]):
+        for position in self.walk(bank_bucket):
+            if position is None:
+                return None, probes
+            bucket = self.chains[bank_bucket][position]
             for slot, entry in enumerate(bucket.slots):
                 if entry is None:
                     continue
@@ -273,7 +315,7 @@ class Index:
                     continue
                 if self.flash.get(address) == bytes(key):
                     return (position, slot), probes
-        return None, probes
+        return False, probes
 
     def command(self, opcode, key, size_class=0, address=0, expected=0, failing=()):
         key = bytes(key)
@@ -284,6 +326,10 @@ class Index:
             return Response(SPILLED)
         found, probes = self.lookup(key, bank_bucket, sig, failing)
         chain = self.chains[bank_bucket]
+        if found is None:
+            return Response(CHAIN_ERROR, 0, probes)
+        if found is False:
+            found = None
 
         if opcode == OP_GET:
             if found is None:
@@ -319,6 +365,8 @@ class Index:
             old = chain[position].slots[slot][1]
             chain[position].slots[slot] = None
             if position > 0 and chain[position].empty():
+                if bank_bucket in self.loops:
+                    raise NotImplementedError("unlink in a chain with a loop")
                 del chain[position]
                 self.pool_used -= 1
             return Response(DELETED, old, probes)
@@ -340,12 +388,23 @@ class Index:
     def range_members(self, mask, value):
         return [bb for bb in range(BANK_BUCKETS) if (bb & mask) == (value & mask)]
 
+    def image_order(self, bank_bucket):
+        """Buckets of an image in order. The spill empties each bucket as it
+        reads it, so a loop ends at the first bucket met a second time, which
+        is sent empty."""
+        chain = self.chains[bank_bucket]
+        loop = self.loops.get(bank_bucket)
+        order = list(chain)
+        if loop is not None:
+            order.append(Bucket())
+        return order
+
     def image(self, bank_bucket):
         """Beats of one image as (data, first, last)."""
-        chain = self.chains[bank_bucket]
+        order = self.image_order(bank_bucket)
         beats = []
-        for position, bucket in enumerate(chain):
-            more = 1 if position + 1 < len(chain) else 0
+        for position, bucket in enumerate(order):
+            more = 1 if position + 1 < len(order) else 0
             sigs = 0
             pointers = [0] * SLOTS
             for slot, entry in enumerate(bucket.slots):
@@ -371,9 +430,10 @@ class Index:
         members = self.range_members(mask, value)
         for bank_bucket in members:
             beats.extend(self.image(bank_bucket))
-            pool += len(self.chains[bank_bucket]) - 1
+            pool += len(self.image_order(bank_bucket)) - 1
+            self.pool_used -= len(self.chains[bank_bucket]) - 1
             self.chains[bank_bucket] = [Bucket()]
-        self.pool_used -= pool
+            self.loops.pop(bank_bucket, None)
         return beats, pool, len(members)
 
     def fill_start(self, count):
@@ -388,8 +448,9 @@ class Index:
 
     def fill(self, beats):
         """Takes image beats (data words) of a whole fill. Returns 'done' or
-        'error'; on an error the range stays spilled and what was written
-        stays written."""
+        'error'. On an error every bank bucket of the range is emptied again
+        and the pool buckets that the fill linked are returned, so the range
+        stays spilled as the spill left it."""
         mask, value = self.spill_range
         members = self.range_members(mask, value)
         expected = 0
@@ -430,6 +491,10 @@ class Index:
         self.fill_active = False
         if result == "done":
             self.spill_range = None
+        else:
+            for bank_bucket in members:
+                self.pool_used -= len(self.chains[bank_bucket]) - 1
+                self.chains[bank_bucket] = [Bucket()]
         return result
 
 

@@ -52,6 +52,7 @@ type
     last: boolean;
     content: pointer_t;
     stale: boolean;
+    wrong: boolean;
   end;
 
 var
@@ -81,6 +82,7 @@ var
   arrival: array [0..ENTRIES-1] of entry_t;
   arrivals: 0..ENTRIES;
   resets_left: 0..1;
+  fill_errors_left: 0..1;
   stale_returns: 0..FLASH_DEPTH;
 
 -- both keys lie in one bank bucket with one signature, and record address a
@@ -296,6 +298,19 @@ begin
   end;
 end;
 
+-- A fill error empties the range again and returns its pool bucket, so that
+-- firmware can start the same fill from the state that the spill left.
+procedure fail_fill();
+begin
+  bank_slot := NONE;
+  pool_slot := NONE;
+  reserved := 0;
+  fill := NO_FILL;
+  firmware := IMAGE_HELD;
+  undefine dma_next;
+  assert spilled_mark "fill error cleared the spilled mark";
+end;
+
 startstate
 begin
   running := true;
@@ -321,6 +336,7 @@ begin
   undefine arrival;
   arrivals := 0;
   resets_left := 1;
+  fill_errors_left := 1;
   stale_returns := 0;
 end;
 
@@ -507,12 +523,17 @@ begin
   end;
 end;
 
+-- a wrong beat is an image out of order or a chain beyond the reservation
+ruleset wrong: boolean do
 rule "DMA presents fill beat"
   firmware = FILL_STARTED & !fill_in.valid & dma_next < 2
+  & (!wrong | fill_errors_left > 0)
 ==>
 begin
+  if wrong then fill_errors_left := fill_errors_left - 1; end;
   fill_in.valid := true;
   fill_in.stale := false;
+  fill_in.wrong := wrong;
   if dma_next = 0 then
     fill_in.first := true;
     fill_in.content := image.bank;
@@ -524,6 +545,7 @@ begin
     fill_in.last := true;
     dma_next := 2;
   end;
+end;
 end;
 
 rule "engine takes fill beat"
@@ -539,20 +561,28 @@ begin
     else
       if fill_in.stale then error "fill from before the reset taken"; end;
       assert bank_slot = NONE & pool_slot = NONE "fill into a bucket that is not empty";
-      bank_slot := fill_in.content;
-      if fill_in.last then
-        finish_fill();
+      if fill_in.wrong then
+        fail_fill();
       else
-        fill := AWAIT_POOL;
+        bank_slot := fill_in.content;
+        if fill_in.last then
+          finish_fill();
+        else
+          fill := AWAIT_POOL;
+        end;
       end;
     end;
   else
     if fill_in.first then error "first beat inside a fill"; end;
     if !fill_in.last then error "image longer than its chain"; end;
-    assert reserved > 0 "pool bucket of a fill not reserved";
-    reserved := reserved - 1;
-    pool_slot := fill_in.content;
-    finish_fill();
+    if fill_in.wrong then
+      fail_fill();
+    else
+      assert reserved > 0 "pool bucket of a fill not reserved";
+      reserved := reserved - 1;
+      pool_slot := fill_in.content;
+      finish_fill();
+    end;
   end;
   undefine fill_in;
   fill_in.valid := false;

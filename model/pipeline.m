@@ -10,11 +10,15 @@ const
   NONE: 6;
   DRAIN_CYCLES: 96;
 
+  -- a walk makes at most POOL_BUCKETS hops from pool bucket to pool bucket
+  HOP_LIMIT: POOL_BUCKETS;
+
 type
   entry_t: 0..ENTRIES-1;
   slot_t: 0..SLOTS-1;
   pool_id_t: 1..POOL_BUCKETS;
   loc_t: 0..POOL_BUCKETS;
+  hops_t: 0..HOP_LIMIT;
   key_t: 0..1;
   version_t: 0..1;
   record_t: 0..FILLER_SIGNATURE;
@@ -22,16 +26,18 @@ type
   mask_t: array [slot_t] of boolean;
 
   opcode_t: enum { OP_GET, OP_PUT, OP_DELETE };
-  status_t: enum { ST_HIT, ST_MISS, ST_INSERTED, ST_UPDATED, ST_DELETED, ST_FULL };
+  status_t: enum { ST_HIT, ST_MISS, ST_INSERTED, ST_UPDATED, ST_DELETED, ST_FULL,
+                   ST_CHAIN };
   phase_t: enum { IDLE, HASHING, WAITING, ISSUE, BUSY, PROBING, RESPOND };
   step_t: enum { STEP_LOOKUP, STEP_INSERT, STEP_WRITE, STEP_CLEAR, STEP_UNLINK,
                  STEP_FREE, STEP_ALLOC, STEP_APPEND };
   bank_op_t: enum { BOP_LOOKUP, BOP_INSERT, BOP_WRITE_PTR, BOP_CLEAR_SLOT,
                     BOP_SET_LINK, BOP_ALLOC, BOP_FREE };
   result_kind_t: enum { BRS_CAND, BRS_MISS, BRS_INSERTED, BRS_TAIL_FULL,
-                        BRS_DONE, BRS_NO_POOL };
+                        BRS_DONE, BRS_NO_POOL, BRS_LOOP };
   stage_t: enum { UNIT_IDLE, UNIT_READ, UNIT_ROW, UNIT_POINTER };
-  pool_event_t: enum { NO_EVENT, OTHER_TAKES, OTHER_FREES, RESERVE, RELEASE };
+  pool_event_t: enum { NO_EVENT, OTHER_TAKES, OTHER_FREES, RESERVE, RELEASE,
+                       LINK_FLIPS };
 
   row_t: record
     occupied: array [slot_t] of boolean;
@@ -53,6 +59,7 @@ type
     found: record_t;
     tail: loc_t;
     link: loc_t;
+    hops: hops_t;
   end;
 
   request_t: record
@@ -64,6 +71,7 @@ type
     slot: slot_t;
     pointer: record_t;
     link: loc_t;
+    hops: hops_t;
   end;
 
   unit_t: record
@@ -82,6 +90,7 @@ type
     pointer: record_t;
     link: loc_t;
     emptied: boolean;
+    hops: hops_t;
   end;
 
   hop_t: record
@@ -107,6 +116,10 @@ var
 
   -- pool buckets held by chains of other bank buckets
   other: array [pool_id_t] of boolean;
+
+  -- the tail of the chain was made to link back to its first pool bucket
+  looped: boolean;
+  loop_tail: loc_t;
 
   -- reference index in arrival order
   reference: array [key_t] of pointer_t;
@@ -179,7 +192,7 @@ begin
     case STEP_LOOKUP:
       q.op := BOP_LOOKUP;
       q.loc := r.loc;
-      if r.loc != 0 then q.prev := r.prev; end;
+      if r.loc != 0 then q.prev := r.prev; q.hops := r.hops; end;
       q.mask := r.mask;
     case STEP_INSERT:
       q.op := BOP_INSERT;
@@ -229,6 +242,8 @@ begin
     case OP_GET:
       if reference[k] != NONE then
         assert status = ST_HIT & pointer = reference[k] "get does not return the latest put";
+      elsif looped then
+        assert status = ST_CHAIN "walk round the loop not ended with chain error";
       else
         assert status = ST_MISS "get of an absent key";
       end;
@@ -246,6 +261,8 @@ begin
       if reference[k] != NONE then
         assert status = ST_DELETED & pointer = reference[k] "delete answer";
         reference[k] := NONE;
+      elsif looped then
+        assert status = ST_CHAIN "walk round the loop not ended with chain error";
       else
         assert status = ST_MISS "delete of an absent key";
       end;
@@ -290,7 +307,14 @@ begin
         r.slot := res.slot;
         r.mask := res.mask;
         r.found := res.pointer;
+        if res.loc != 0 then r.hops := res.hops; else undefine r.hops; end;
         r.phase := PROBING;
+      elsif res.kind = BRS_LOOP then
+        undefine r.loc;
+        undefine r.prev;
+        undefine r.mask;
+        undefine r.hops;
+        respond(e, ST_CHAIN, NONE);
       elsif res.kind = BRS_MISS then
         undefine r.loc;
         undefine r.prev;
@@ -309,6 +333,8 @@ begin
       elsif res.kind = BRS_TAIL_FULL then
         r.tail := res.loc;
         issue(e, STEP_ALLOC);
+      elsif res.kind = BRS_LOOP then
+        respond(e, ST_CHAIN, NONE);
       else
         error "insert result";
       end;
@@ -416,16 +442,25 @@ begin
           result.loc := q.loc;
           clear_unit(u);
         elsif is_pool then
-          -- the next pool bucket is addressed from the row just read
-          u.request.prev := q.loc;
-          u.request.loc := row.link;
-          clear_mask(u.request.mask);
-          u.stage := UNIT_READ;
+          if q.hops = HOP_LIMIT then
+            result.valid := true;
+            result.kind := BRS_LOOP;
+            result.entry := q.entry;
+            clear_unit(u);
+          else
+            -- the next pool bucket is addressed from the row just read
+            u.request.prev := q.loc;
+            u.request.loc := row.link;
+            u.request.hops := q.hops + 1;
+            clear_mask(u.request.mask);
+            u.stage := UNIT_READ;
+          end;
         elsif hop_free then
           hw.hop.valid := true;
           hw.hop.request := q;
           hw.hop.request.prev := 0;
           hw.hop.request.loc := row.link;
+          hw.hop.request.hops := 0;
           clear_mask(hw.hop.request.mask);
           clear_unit(u);
         end;
@@ -454,14 +489,23 @@ begin
           result.loc := q.loc;
           clear_unit(u);
         elsif is_pool then
-          u.request.prev := q.loc;
-          u.request.loc := row.link;
-          u.stage := UNIT_READ;
+          if q.hops = HOP_LIMIT then
+            result.valid := true;
+            result.kind := BRS_LOOP;
+            result.entry := q.entry;
+            clear_unit(u);
+          else
+            u.request.prev := q.loc;
+            u.request.loc := row.link;
+            u.request.hops := q.hops + 1;
+            u.stage := UNIT_READ;
+          end;
         elsif hop_free then
           hw.hop.valid := true;
           hw.hop.request := q;
           hw.hop.request.prev := 0;
           hw.hop.request.loc := row.link;
+          hw.hop.request.hops := 0;
           clear_unit(u);
         end;
 
@@ -519,6 +563,7 @@ begin
         result.mask := q.mask;
         result.mask[q.slot] := true;
         result.pointer := row.pointer[q.slot];
+        if q.loc != 0 then result.hops := q.hops; end;
         clear_unit(u);
       else
         -- word count differs, search the same row again
@@ -550,6 +595,8 @@ begin
     other[b] := false;
   end;
   hw.reserved := 0;
+  looped := false;
+  undefine loop_tail;
 
   clear_unit(hw.bank);
   clear_unit(hw.pool);
@@ -680,6 +727,11 @@ begin
     case RELEASE:
       hw.reserved := 0;
       taken := true;
+    case LINK_FLIPS:
+      loop_tail := hw.row[hw.row[0].link].link;
+      hw.row[loop_tail].link := hw.row[0].link;
+      looped := true;
+      taken := true;
     else
     end;
     if !taken & previous.hop.valid then
@@ -738,6 +790,27 @@ begin
   end;
 end;
 
+-- A soft error in the tail's link makes the chain loop back to its first pool
+-- bucket. After it only gets are sent, and deletes of the key in the bucket
+-- that closes the loop, whose unlink leaves the first pool bucket linked to
+-- itself. Other unlinks in a looping chain can free a bucket that the loop
+-- still reaches.
+function loop_delete(command: 0..8): boolean;
+begin
+  if !looped then return false; end;
+  if command < 3 | command > 4 then return false; end;
+  if hw.free[loop_tail] | other[loop_tail] then return false; end;
+  if !hw.row[loop_tail].occupied[0] then return false; end;
+  return hw.row[loop_tail].pointer[0] % 2 = (command - 1) % 2;
+end;
+
+function two_pool_buckets(): boolean;
+begin
+  if hw.row[0].link = 0 then return false; end;
+  if hw.row[hw.row[0].link].link = 0 then return false; end;
+  return hw.row[hw.row[hw.row[0].link].link].link = 0;
+end;
+
 -- one rule is one clock cycle, with the inputs of the cycle as its parameters
 -- other chains change the pool only while the tracker is empty, since a
 -- command sees the free map only in its allocation
@@ -756,6 +829,8 @@ ruleset command: 0..8; hash: boolean; compare: boolean; drain: boolean;
     & (event != OTHER_FREES | other[bucket])
     & (event != RESERVE | (bucket = 1 & hw.reserved = 0 & unreserved_free() > 0))
     & (event != RELEASE | (bucket = 1 & hw.reserved = 1))
+    & (event != LINK_FLIPS | (bucket = 1 & !looped & two_pool_buckets()))
+    & ((!looped & event != LINK_FLIPS) | command <= 2 | loop_delete(command))
   ==>
   begin
     clock(command, hash, compare, drain, event, bucket);
@@ -852,8 +927,8 @@ end;
 invariant "at most one entry walks or changes the chain or responds"
   forall e: entry_t do forall f: entry_t do e = f | !active(e) | !active(f) end end;
 
-invariant "chain ends"
-  chain_ends();
+invariant "chain ends unless a link flipped"
+  looped | chain_ends();
 
 invariant "a pool bucket is free or in one chain"
   forall b: pool_id_t do owners(b) = 1 end;

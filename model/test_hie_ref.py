@@ -146,5 +146,76 @@ class IndexTest(unittest.TestCase):
         self.assertEqual(index.command(ref.OP_GET, keys[0]).status, ref.SPILLED)
 
 
+    def test_fill_error_returns_pool(self):
+        index = self.index
+        keys = [self.key_in(0x0F2) for _ in range(19)] + [self.key_in(0x0F3) for _ in range(10)]
+        for number, key in enumerate(keys):
+            index.command(ref.OP_PUT, key, 1, 0x700 + number)
+        other = self.key_in(0x300)
+        index.command(ref.OP_PUT, other, 0, 0x7FF)
+        beats, pool, _ = index.spill(0x7FE, 0x0F2)
+        self.assertEqual((pool, index.pool_used, index.slots_used()), (3, 0, 1))
+        data = [word for word, _, _ in beats]
+        # one bucket short: the first chain is written, the second fails
+        for _ in range(4):
+            self.assertTrue(index.fill_start(pool - 1))
+            self.assertEqual(index.fill(data), "error")
+            self.assertEqual((index.pool_used, index.reserved, index.slots_used()), (0, 0, 1))
+            self.assertEqual(index.command(ref.OP_GET, keys[0]).status, ref.SPILLED)
+        self.assertTrue(index.fill_start(pool))
+        self.assertEqual(index.fill(data), "done")
+        self.assertEqual(index.pool_used, 3)
+        for key in keys + [other]:
+            self.assertEqual(index.command(ref.OP_GET, key).status, ref.HIT)
+
+    def test_longest_chain_is_no_loop(self):
+        index = self.index
+        home = 0x155
+        sig = 0x2AA
+        for number in range(8 * (ref.POOL_BUCKETS + 1)):
+            bucket = index.chains[home][-1]
+            if all(slot is not None for slot in bucket.slots):
+                index.chains[home].append(ref.Bucket())
+                index.pool_used += 1
+                bucket = index.chains[home][-1]
+            bucket.slots[bucket.slots.index(None)] = (sig ^ 1, ref.make_pointer(0, 8, number))
+        self.assertEqual(index.pool_used, ref.POOL_BUCKETS)
+        absent = self.key_in(home, sig=sig)
+        self.assertEqual(index.command(ref.OP_GET, absent).status, ref.MISS)
+        self.assertEqual(index.command(ref.OP_PUT, absent, 0, 0x900).status, ref.FULL)
+
+    def test_looping_chain(self):
+        index = self.index
+        home = 0x3A1
+        keys = [self.key_in(home) for _ in range(27)]
+        for number, key in enumerate(keys):
+            index.command(ref.OP_PUT, key, 0, 0x800 + number)
+        self.assertEqual(len(index.chains[home]), 4)
+        index.corrupt_link(home, 1)
+        twin_sig = index.chains[home][2].slots[4][0]
+        twin = self.key_in(home, sig=twin_sig, length=8)
+        absent = self.key_in(home, sig=0x3FFF ^ twin_sig)
+        response = index.command(ref.OP_GET, absent)
+        self.assertEqual((response.status, len(response.probes)), (ref.CHAIN_ERROR, 0))
+        self.assertEqual(index.command(ref.OP_PUT, absent, 0, 0x901).status, ref.CHAIN_ERROR)
+        # 256 pool buckets are entered, 85 of them the twin's
+        response = index.command(ref.OP_GET, twin)
+        self.assertEqual((response.status, len(response.probes)), (ref.CHAIN_ERROR, 85))
+        for key in keys:
+            self.assertEqual(index.command(ref.OP_GET, key).status, ref.HIT)
+        self.assertEqual(index.slots_used(), 27)
+        # the spill ends at the loop with an empty bucket, and the fill rebuilds it
+        beats, pool, images = index.spill(0x7FF, home)
+        self.assertEqual((pool, images, len(beats)), (4, 1, 20))
+        self.assertEqual((beats[16][0] >> 112) & 0xFF, 0)
+        self.assertTrue(beats[19][2])
+        self.assertTrue(index.fill_start(pool))
+        self.assertEqual(index.fill([data for data, _, _ in beats]), "done")
+        self.assertEqual(index.pool_used, 4)
+        for key in keys:
+            self.assertEqual(index.command(ref.OP_GET, key).status, ref.HIT)
+        self.assertEqual(index.command(ref.OP_GET, absent).status, ref.MISS)
+
+
 if __name__ == "__main__":
     unittest.main()

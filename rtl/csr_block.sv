@@ -29,6 +29,7 @@ module csr_block (
   input  logic             ev_fill_error,
   input  logic             ev_cmd_error,
   input  logic             ev_stale,
+  input  logic             ev_chain_error,
   input  logic             ev_bad_length,
   input  logic [7:0]       spill_buckets,
   input  logic [11:0]      spill_images,
@@ -55,9 +56,9 @@ module csr_block (
   localparam logic [31:0] ID_VALUE = 32'h4B48_4945;
 
   logic        write;
-  logic [6:0]  irq_status;
-  logic [6:0]  irq_enable;
-  logic [6:0]  irq_events;
+  logic [7:0]  irq_status;
+  logic [7:0]  irq_enable;
+  logic [7:0]  irq_events;
   logic [7:0]  result_buckets;
   logic [11:0] result_images;
   logic [15:0] stale_count;
@@ -89,7 +90,7 @@ module csr_block (
           enable <= reg_wdata[0];
         end
         IRQ_ENABLE: begin
-          irq_enable <= reg_wdata[6:0];
+          irq_enable <= reg_wdata[7:0];
         end
         HASH_SEED_LO: begin
           if (!enable) begin
@@ -172,13 +173,13 @@ module csr_block (
   end
 
   // interrupt status, an event wins over a clear in the same cycle
-  assign irq_events = {threshold_reached, ev_stale, ev_cmd_error, ev_fill_error, ev_fill_refused, ev_fill_done, ev_spill_done};
+  assign irq_events = {ev_chain_error, threshold_reached, ev_stale, ev_cmd_error, ev_fill_error, ev_fill_refused, ev_fill_done, ev_spill_done};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       irq_status <= '0;
     end else if (write && reg_addr == IRQ_STATUS) begin
-      irq_status <= (irq_status & ~reg_wdata[6:0]) | irq_events;
+      irq_status <= (irq_status & ~reg_wdata[7:0]) | irq_events;
     end else begin
       irq_status <= irq_status | irq_events;
     end
@@ -216,8 +217,8 @@ module csr_block (
       ID: read_value = ID_VALUE;
       CTRL: read_value = {31'd0, enable};
       STATUS: read_value = {28'd0, fill_running, spill_running, range_spilled, clear_done};
-      IRQ_STATUS: read_value = {25'd0, irq_status};
-      IRQ_ENABLE: read_value = {25'd0, irq_enable};
+      IRQ_STATUS: read_value = {24'd0, irq_status};
+      IRQ_ENABLE: read_value = {24'd0, irq_enable};
       HASH_SEED_LO: read_value = hash_seed[31:0];
       HASH_SEED_HI: read_value = hash_seed[63:32];
       HASH_FIELDS: read_value = {10'd0, sig_offset, 2'd0, bucket_offset, 2'd0, bank_offset};

@@ -140,6 +140,7 @@ module hie
   logic               ev_cmd_error;
   logic               ev_stale;
   logic               ev_bad_length;
+  logic               ev_chain_error;
   logic [7:0]         spill_buckets;
   logic [11:0]        spill_images;
 
@@ -469,6 +470,9 @@ module hie
     .pool_used      (pool_used)
   );
 
+  // a walk stopped at its hop limit
+  assign ev_chain_error = pool_rsp_valid & (pool_rsp.kind == BRS_LOOP);
+
   probe_port u_probe (
     .clk        (clk),
     .rst_n      (core_rst_n),
@@ -553,6 +557,7 @@ module hie
     .ev_fill_error   (ev_fill_error),
     .ev_cmd_error    (ev_cmd_error),
     .ev_stale        (ev_stale),
+    .ev_chain_error  (ev_chain_error),
     .ev_bad_length   (ev_bad_length),
     .spill_buckets   (spill_buckets),
     .spill_images    (spill_images),

@@ -18,7 +18,8 @@ package hie_pkg;
     ST_FULL      = 4'd6,
     ST_SPILLED   = 4'd7,
     ST_BAD_LEN   = 4'd8,
-    ST_STALE     = 4'd9
+    ST_STALE     = 4'd9,
+    ST_CHAIN     = 4'd10
   } status_t;
 
   localparam int ENTRY_BITS = 6;
@@ -67,7 +68,7 @@ package hie_pkg;
     logic [7:0]            skip;
     logic [2:0]            slot;
     ptr_t                  ptr;
-    logic [7:0]            link;
+    logic [7:0]            link;     // also the hop count of a lookup resumed in the pool
   } bank_req_t;
 
   // bank_unit to pool_unit: a walk that leaves the bank bucket through its link
@@ -88,7 +89,8 @@ package hie_pkg;
     BRS_INSERTED  = 3'd2,  // new slot written at loc/slot
     BRS_TAIL_FULL = 3'd3,  // chain has no free slot; loc is its tail
     BRS_DONE      = 3'd4,  // write finished; after CLEAR_SLOT, emptied and link tell about the bucket
-    BRS_NO_POOL   = 3'd5   // BOP_ALLOC found no unreserved free pool bucket
+    BRS_NO_POOL   = 3'd5,  // BOP_ALLOC found no unreserved free pool bucket
+    BRS_LOOP      = 3'd6   // walk stopped at its hop limit, the chain loops
   } bank_rsp_kind_t;
 
   typedef struct packed {
@@ -99,7 +101,7 @@ package hie_pkg;
     logic [2:0]            slot;
     logic [7:0]            next_skip;// slots of loc tried so far, this candidate included
     ptr_t                  ptr;
-    logic [7:0]            link;     // link field of loc
+    logic [7:0]            link;     // link field of loc; with BRS_CAND from the pool, the walk's hop count
     logic                  emptied;  // CLEAR_SLOT left loc with no occupied slot
   } bank_rsp_t;
 

@@ -330,7 +330,7 @@ module order_tracker
 
     assign result_here = (|result_hit) & (phase[e] == PH_BUSY);
     assign store_result = result_here & ((result.kind == BRS_CAND) | (result.kind == BRS_TAIL_FULL));
-    assign store_done = result_here & ((step[e] == STEP_ALLOC) | (step[e] == STEP_CLEAR));
+    assign store_done = result_here & ((step[e] == STEP_ALLOC) | (step[e] == STEP_CLEAR) | (result.kind == BRS_CAND));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -396,6 +396,9 @@ module order_tracker
                   STEP_LOOKUP: begin
                     if (result.kind == BRS_CAND) begin
                       phase[e] <= PH_RECORD;
+                    end else if (result.kind == BRS_LOOP) begin
+                      phase[e] <= PH_RESPOND;
+                      status[e] <= ST_CHAIN;
                     end else if (opcode_t'(header[e][47:46]) == OP_PUT) begin
                       phase[e] <= PH_ISSUE;
                       step[e] <= STEP_INSERT;
@@ -410,7 +413,7 @@ module order_tracker
                       step[e] <= STEP_ALLOC;
                     end else begin
                       phase[e] <= PH_RESPOND;
-                      status[e] <= (result.kind == BRS_INSERTED) ? ST_INSERTED : ST_FULL;
+                      status[e] <= (result.kind == BRS_INSERTED) ? ST_INSERTED : ST_CHAIN;
                     end
                   end
                   STEP_ALLOC: begin
@@ -574,7 +577,8 @@ module order_tracker
     assign skip[e] = skip_q;
     assign ptr[e] = ptr_q;
 
-    // the allocated pool bucket, or the link of the bucket just cleared
+    // the allocated pool bucket, the link of the bucket just cleared, or the hop
+    // count of a candidate, which a lookup resumed in the pool carries on
     always_ff @(posedge clk) begin
       if (store_done) begin
         aux[e] <= (step[e] == STEP_ALLOC) ? result.loc.bucket : result.link;

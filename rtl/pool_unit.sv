@@ -286,11 +286,16 @@ module pool_unit
 
   // walk to the next bucket of the chain
   logic walk_op;
+  logic hop_limit;
   logic row_lookup;
   logic row_walks;
   logic retry_walks;
 
   assign walk_op = ~from_spill & ((op == BOP_LOOKUP) | (op == BOP_INSERT));
+
+  // A walk counts its hops from pool bucket to pool bucket in new_link. No chain
+  // of 255 pool buckets needs 255 hops, so a walk that gets there is in a loop.
+  assign hop_limit = &new_link;
   assign row_lookup = (state == ROW) & ~from_spill & (op == BOP_LOOKUP);
   assign row_walks = walk_op & (read_row.link != 8'd0) & ~((op == BOP_LOOKUP) ? hit_found : free_found);
   assign retry_walks = ~retry_found & (row.link != 8'd0);
@@ -549,12 +554,18 @@ module pool_unit
           saved_slot <= (op == BOP_LOOKUP) ? hit_slot : free_slot;
           if ((op == BOP_LOOKUP) ? hit_found : free_found) begin
             state <= (op == BOP_LOOKUP) ? POINTER : WRITE;
+          end else if ((read_row.link != 8'd0) & hop_limit) begin
+            pool_rsp_valid <= 1'b1;
+            pool_rsp <= rsp_base;
+            pool_rsp.kind <= BRS_LOOP;
+            state <= IDLE;
           end else if (read_row.link != 8'd0) begin
             // the next row was read at this edge
             bucket <= read_row.link;
             saved_prev.is_pool <= 1'b1;
             saved_prev.bucket <= bucket;
             saved_skip <= '0;
+            saved_link <= new_link + 8'd1;
           end else begin
             pool_rsp_valid <= 1'b1;
             pool_rsp <= rsp_base;
@@ -576,6 +587,7 @@ module pool_unit
         pool_rsp.kind <= BRS_CAND;
         pool_rsp.next_skip <= skip | (8'd1 << slot);
         pool_rsp.ptr <= read_pointer;
+        pool_rsp.link <= new_link;
         if (cand_free) begin
           cand.entry <= entry;
           cand.ptr <= read_pointer;
@@ -596,11 +608,17 @@ module pool_unit
         saved_slot <= retry_slot;
         if (retry_found) begin
           state <= POINTER;
+        end else if ((row.link != 8'd0) & hop_limit) begin
+          pool_rsp_valid <= 1'b1;
+          pool_rsp <= rsp_base;
+          pool_rsp.kind <= BRS_LOOP;
+          state <= IDLE;
         end else if (row.link != 8'd0) begin
           bucket <= row.link;
           saved_prev.is_pool <= 1'b1;
           saved_prev.bucket <= bucket;
           saved_skip <= '0;
+          saved_link <= new_link + 8'd1;
           state <= ROW;
         end else begin
           pool_rsp_valid <= 1'b1;
@@ -621,6 +639,7 @@ module pool_unit
           pool_rsp.kind <= BRS_CAND;
           pool_rsp.next_skip <= skip | (8'd1 << slot);
           pool_rsp.ptr <= pointer;
+          pool_rsp.link <= new_link;
           state <= IDLE;
         end
       end

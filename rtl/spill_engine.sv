@@ -146,12 +146,16 @@ module spill_engine
     endcase
   end
 
-  assign push = (state == STREAM) & space;
+  // after a fill error the walk of the range sends nothing
+  logic stream_valid;
+
+  assign stream_valid = (state == STREAM) & ~fill_failed;
+  assign push = stream_valid & space;
 
   output_skid #(.WIDTH(130), .CONTROL(2)) u_spill_out (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (state == STREAM),
+    .in_valid  (stream_valid),
     .in_ready  (space),
     .in_data   ({image_first & (beat == 2'd0), (beat == 2'd3) & ~spill_more, spill_beat}),
     .out_valid (spl_valid),
@@ -296,13 +300,13 @@ module spill_engine
 
       EMPTY: begin
         if (req_done) begin
-          beat <= '0;
+          beat <= fill_failed ? 2'd3 : 2'd0;
           state <= STREAM;
         end
       end
 
       STREAM: begin
-        if (push) begin
+        if (push | fill_failed) begin
           beat <= beat + 2'd1;
           if (beat == 2'd3) begin
             if (spill_more) begin
@@ -315,7 +319,12 @@ module spill_engine
               state <= READ;
             end else begin
               spill_images <= spill_images + 12'd1;
-              if (last_number) begin
+              if (last_number & fill_failed) begin
+                req_valid <= 1'b1;
+                req_pool <= 1'b1;
+                spill_req <= make_req(SOP_RELEASE, '0, '0, '0, '0);
+                state <= RELEASE;
+              end else if (last_number) begin
                 state <= FLUSH;
               end else begin
                 number <= next_number;
@@ -387,12 +396,13 @@ module spill_engine
             end
           endcase
           image_end <= head_last;
+          // A fill error empties the whole range again, as the spill left it, with
+          // the walk of a spill that sends nothing. This returns every pool bucket
+          // that the fill linked before the reservation is released.
           if (image_wrong | framing_wrong | ((beat == 2'd3) & ~image_first & (reserve_left == 8'd0))) begin
             fill_failed <= 1'b1;
-            req_valid <= 1'b1;
-            req_pool <= 1'b1;
-            spill_req <= make_req(SOP_RELEASE, '0, '0, '0, '0);
-            state <= RELEASE;
+            number <= spilled_value & spilled_mask;
+            state <= DRAIN;
           end else if (beat == 2'd3) begin
             req_valid <= 1'b1;
             written <= '0;
@@ -422,10 +432,8 @@ module spill_engine
             state <= POINTERS;
           end else begin
             fill_failed <= 1'b1;
-            req_valid <= 1'b1;
-            req_pool <= 1'b1;
-            spill_req <= make_req(SOP_RELEASE, '0, '0, '0, '0);
-            state <= RELEASE;
+            number <= spilled_value & spilled_mask;
+            state <= DRAIN;
           end
         end
       end
@@ -498,6 +506,7 @@ module spill_engine
       spilled_value <= '0;
       spill_running <= 1'b0;
       fill_running <= 1'b0;
+      fill_failed <= 1'b0;
       spill_buckets <= '0;
       spill_images <= '0;
       ev_spill_done <= 1'b0;

@@ -324,6 +324,7 @@ module hie_tb;
     int address_home [int];
     int next_address_value;
     bit solve_failed;
+    bit walk_loops;
 
     function new(rng_c source);
       rng = source;
@@ -362,12 +363,16 @@ module hie_tb;
       return flash_length[key_address] == c.length && keys_equal(flash_key[key_address], c.key, c.length);
     endfunction
 
-    // the probes a lookup must issue, in chain order, up to the stored key
+    // the probes a lookup must issue, in chain order, up to the stored key;
+    // the walk stops where it would make more than POOL_HOPS hops inside the pool
     function bit lookup(cmd_c c, output int found_node, output int found_slot);
       int node;
+      int hops;
       node = c.bank_bucket;
       found_node = -1;
       found_slot = -1;
+      hops = 0;
+      walk_loops = 0;
       c.exp_probes.delete();
       while (node >= 0) begin
         for (int slot = 0; slot < 8; slot++) begin
@@ -383,6 +388,13 @@ module hie_tb;
               return 1;
             end
           end
+        end
+        if (node >= BANK_BUCKETS && links[node] >= 0) begin
+          if (hops == POOL_HOPS) begin
+            walk_loops = 1;
+            return 0;
+          end
+          hops++;
         end
         node = links[node];
       end
@@ -447,6 +459,10 @@ module hie_tb;
       end
       found = lookup(c, node, slot);
       c.found_node = node;
+      if (walk_loops) begin
+        c.exp_status = ST_CHAIN_ERROR;
+        return;
+      end
       new_ptr = make_ptr(c.size_class, c.length, c.address);
       case (c.op)
         OP_GET: begin
@@ -500,14 +516,24 @@ module hie_tb;
       endcase
     endfunction
 
-    // image beats {last, first, data} of one bank bucket and its chain
+    // image beats {last, first, data} of one bank bucket and its chain; a
+    // bucket met a second time in a loop was emptied at the first, and ends it
     function void image(int home);
       int node;
+      bit seen [int];
       logic [127:0] beat [4];
       logic [38:0] pointer [8];
       logic [111:0] sigs;
       node = home;
       while (node >= 0) begin
+        if (seen.exists(node)) begin
+          image_buffer.push_back({1'b0, 1'b0, 128'd0});
+          image_buffer.push_back({1'b0, 1'b0, 11'(home), 117'd0});
+          image_buffer.push_back({1'b0, 1'b0, 128'd0});
+          image_buffer.push_back({1'b1, 1'b0, 128'd0});
+          break;
+        end
+        seen[node] = 1;
         sigs = '0;
         for (int slot = 0; slot < 8; slot++) begin
           pointer[slot] = occupied[node][slot] ? pointers[node][slot] : '0;
@@ -528,6 +554,7 @@ module hie_tb;
     function void spill(logic [10:0] mask, logic [10:0] value, output int pool, output int images);
       int node;
       int next;
+      bit seen [int];
       image_buffer.delete();
       pool = 0;
       images = 0;
@@ -543,6 +570,10 @@ module hie_tb;
         node = links[home];
         links[home] = -1;
         while (node >= 0) begin
+          pool++;
+          if (seen.exists(node))
+            break;
+          seen[node] = 1;
           for (int slot = 0; slot < 8; slot++)
             if (occupied[node][slot])
               slot_count--;
@@ -550,14 +581,22 @@ module hie_tb;
           next = links[node];
           links[node] = -1;
           free_nodes.push_back(node);
-          pool++;
           node = next;
         end
       end
     endfunction
 
+    // a failed fill leaves the range as the spill left it
+    function void abandon_fill();
+      int pool;
+      int images;
+      spill(range_mask, range_value, pool, images);
+      image_buffer.delete();
+      reserved_nodes = 0;
+    endfunction
+
     // a whole fill; 0 when an image is out of order or needs more pool
-    // buckets than are reserved, with the images before it kept
+    // buckets than are reserved
     function bit fill(logic [129:0] beats [$]);
       int index;
       int home;
@@ -577,7 +616,7 @@ module hie_tb;
         home = -1;
         while (more) begin
           if (index + 4 > beats.size()) begin
-            reserved_nodes = 0;
+            abandon_fill();
             return 0;
           end
           for (int part = 0; part < 4; part++)
@@ -589,7 +628,7 @@ module hie_tb;
           chain_nodes.push_back(index - 4);
         end
         if (home != expected_home || chain_nodes.size() - 1 > reserved) begin
-          reserved_nodes = 0;
+          abandon_fill();
           return 0;
         end
         previous = -1;
@@ -817,6 +856,11 @@ module hie_tb;
     model.solve_failed = 0;
     return key;
   endfunction
+
+  // the loop of the looping_chain run, made by tb/chain_fault_tb.sv
+  int loop_home = -1;
+  bit loop_wanted = 0;
+  bit loop_made = 0;
 
   cmd_c inflight [$];
   cmd_c by_tag [64];
@@ -3834,6 +3878,66 @@ module hie_tb;
       wait_idle();
     endtask
 
+    // Fill errors after the fill has linked pool buckets, each followed by the
+    // same fill again. The reservation is one bucket short in even rounds, and
+    // the last beat lacks fil_last in odd ones.
+    task automatic fill_error_retry();
+      key_c range_keys [$];
+      logic [129:0] images [$];
+      logic [31:0] data;
+      logic [1023:0] key;
+      int home;
+      int length;
+      int count;
+
+      home = model.free_bucket_outside('0, '0) & ~1;
+      while (!model.bucket_empty(home) || !model.bucket_empty(home + 1))
+        home = model.free_bucket_outside('0, '0) & ~1;
+      for (int index = 0; index < 29; index++) begin
+        length = urange(S_TEST, 4, 40);
+        key = key_in(length, home + (index >= 19), -1);
+        put(key, length);
+        range_keys.push_back(new_entry(key, length));
+      end
+      wait_idle();
+      check_counts("fill_error_retry: with the range built");
+      spill(11'h7FE, 11'(home), "fill_error_retry: spill of two chains");
+      if (saved_pool != 3)
+        fail($sformatf("bench: fill_error_retry spilled %0d pool buckets, expected 3", saved_pool));
+
+      for (int round = 0; round < 6; round++) begin
+        images = saved_images;
+        count = saved_pool;
+        if (round % 2 == 0)
+          count--;
+        else
+          images[images.size() - 1][129] = 1'b0;
+        queue_fill(images, 0);
+        fill_start(count);
+        wait_irq(IRQ_FILL_ERROR, 4000, data);
+        if (data[IRQ_FILL_DONE])
+          fail($sformatf("fill_error_retry round %0d: FILL_DONE set with FILL_ERROR", round));
+        clear_irq(32'h1 << IRQ_FILL_ERROR);
+        flush_fill();
+        fill_window = 0;
+        if (round % 2 == 0) begin
+          if (model.fill(images))
+            fail("bench: the model filled a chain beyond its reservation");
+        end else begin
+          model.abandon_fill();
+        end
+        reg_expect(R_STATUS, 32'hE, 32'h2, $sformatf("fill_error_retry round %0d: STATUS after the fill error", round));
+        check_counts($sformatf("fill_error_retry round %0d: after the fill error", round));
+        get(range_keys[round].key, range_keys[round].length);
+        wait_idle();
+      end
+      fill(saved_images, saved_pool, 0, "fill_error_retry: fill after six fill errors");
+      foreach (range_keys[index])
+        get(range_keys[index].key, range_keys[index].length);
+      wait_idle();
+      check_counts("fill_error_retry: after the fill");
+    endtask
+
     // malformed commands and stale returns
     task automatic run_errors();
       key_c range_keys [$];
@@ -3893,7 +3997,7 @@ module hie_tb;
       reg_expect(R_IRQ_STATUS, 32'h1 << IRQ_STALE, 32'h1 << IRQ_STALE, "IRQ_STATUS.STALE");
       expect_irq_line(1'b1, 12, "stale interrupt");
       clear_irq(32'h1 << IRQ_STALE);
-      reg_expect(R_IRQ_STATUS, 32'h7F, 32'h0, "IRQ_STATUS after clearing STALE");
+      reg_expect(R_IRQ_STATUS, 32'hFF, 32'h0, "IRQ_STATUS after clearing STALE");
       expect_irq_line(1'b0, 12, "stale interrupt cleared");
 
       // returns whose beat count disagrees with their length
@@ -3951,6 +4055,7 @@ module hie_tb;
       foreach (range_keys[index])
         get(range_keys[index].key, range_keys[index].length);
       wait_idle();
+      fill_error_retry();
       check_counts("after the error run");
     endtask
 
@@ -4136,7 +4241,7 @@ module hie_tb;
 
       // read and write masks
       rw_address[0] = R_IRQ_ENABLE;
-      rw_mask[0] = 32'h7F;
+      rw_mask[0] = 32'hFF;
       rw_address[1] = R_SEED_LO;
       rw_mask[1] = 32'hFFFF_FFFF;
       rw_address[2] = R_SEED_HI;
@@ -4389,6 +4494,105 @@ module hie_tb;
       check_counts("after the reference vectors");
     endtask
 
+    // A pool bucket of a chain links back to the chain's first pool bucket, as a
+    // flipped link bit can make it. No port can make a loop, because a fill links
+    // the pool buckets that it takes itself, so tb/chain_fault_tb.sv writes the
+    // link in the pool macro when asked.
+    task automatic run_looping_chain();
+      key_c chain [$];
+      key_c absent [$];
+      cmd_c c;
+      logic [1023:0] key;
+      longint start;
+      int home;
+      int length;
+      int tail;
+      int first;
+
+      power_up(rnd64(S_TEST), FIELDS_RESET);
+      cmd_gap_pct = 10;
+      rsp_ready_pct = 85;
+      prb_ready_pct = 85;
+      rec_gap_pct = 10;
+      flash_delay_min = 0;
+      flash_delay_max = 10;
+      flash_random_order = 1;
+      reg_write(R_IRQ_ENABLE, 32'h1 << IRQ_CHAIN_ERROR);
+
+      // a bank bucket with three pool buckets
+      home = model.free_bucket_outside('0, '0);
+      for (int index = 0; index < 27; index++) begin
+        length = urange(S_TEST, 4, 40);
+        key = lone_key(length, home);
+        put(key, length);
+        chain.push_back(new_entry(key, length));
+      end
+      wait_idle();
+      if (model.chain_length(home) != 4)
+        fail("bench: the chain has not three pool buckets");
+      check_counts("looping_chain: with the chain built");
+
+      // a key of a signature of its own, and a false match of a key in the
+      // second pool bucket, which is probed again on every lap
+      length = urange(S_TEST, 4, 40);
+      absent.push_back(new_entry(lone_key(length, home), length));
+      key = key_in(chain[20].length, home, model.sig_of(chain[20].key, chain[20].length));
+      absent.push_back(new_entry(key, chain[20].length));
+
+      loop_home = home;
+      loop_wanted = 1;
+      start = cyc;
+      while (!loop_made) begin
+        @(posedge clk);
+        if (cyc - start > 100) begin
+          fail("looping_chain: no loop was made in the pool macro; the step needs tb/chain_fault_tb.sv");
+          bench_fail_now();
+        end
+      end
+      tail = model.chain_node(home, 3);
+      first = model.chain_node(home, 1);
+      model.links[tail] = first;
+
+      // each walk round the loop ends, and the bucket serves the next command
+      for (int round = 0; round < 2; round++) begin
+        foreach (absent[index]) begin
+          c = model.make_cmd((index == 0) ? OP_PUT : OP_GET, absent[index].key, absent[index].length);
+          issue(c);
+          if (c.exp_status != ST_CHAIN_ERROR)
+            fail("bench: a walk round the loop is not expected to end in chain error");
+          wait_done(c, 8000, "looping_chain: walk round the loop");
+          $display("looping_chain: %s answered %s %0d cycles after its last beat, %0d probes",
+                   (c.op == OP_PUT) ? "put" : "get", status_name(c.status_seen), c.rsp_cycle - c.last_cycle,
+                   c.probes_seen);
+        end
+        foreach (chain[index])
+          if (index % 3 == round)
+            get(chain[index].key, chain[index].length);
+      end
+      put(chain[2].key, chain[2].length);
+      put(chain[12].key, chain[12].length);
+      get(chain[12].key, chain[12].length);
+      wait_idle();
+      reg_expect(R_IRQ_STATUS, 32'hFF, 32'h1 << IRQ_CHAIN_ERROR, "looping_chain: IRQ_STATUS after the walks");
+      expect_irq_line(1'b1, 12, "chain error interrupt");
+      clear_irq(32'h1 << IRQ_CHAIN_ERROR);
+      reg_expect(R_IRQ_STATUS, 32'hFF, 32'h0, "looping_chain: IRQ_STATUS after its clear");
+      expect_irq_line(1'b0, 12, "chain error interrupt cleared");
+      check_counts("looping_chain: after the walks");
+
+      // a spill of the bucket ends at the loop, and the fill rebuilds the chain
+      spill(11'h7FF, 11'(home), "looping_chain: spill of the looping chain");
+      if (saved_pool != 4)
+        fail($sformatf("bench: the looping chain spilled %0d pool buckets, expected 4", saved_pool));
+      fill(saved_images, saved_pool, 0, "looping_chain: fill of the looping chain");
+      foreach (chain[index])
+        get(chain[index].key, chain[index].length);
+      foreach (absent[index])
+        get(absent[index].key, absent[index].length);
+      wait_idle();
+      check_counts("looping_chain: after the spill and fill");
+    endtask
+
     task automatic run_test(int seed);
       case (test_name)
         "workload": run_workload();
@@ -4402,6 +4606,7 @@ module hie_tb;
         "tracker": run_tracker();
         "registers": run_registers();
         "vectors": run_vectors();
+        "looping_chain": run_looping_chain();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask

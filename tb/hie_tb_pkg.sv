@@ -5,6 +5,7 @@ package hie_tb_pkg;
   localparam int BANK_BUCKETS = 2048;
   localparam int POOL_BUCKETS = 255;
   localparam int NODES = BANK_BUCKETS + POOL_BUCKETS;
+  localparam int POOL_HOPS = 255;
 
   localparam int S_TEST = 0;
   localparam int S_CMD = 1;
@@ -34,6 +35,7 @@ package hie_tb_pkg;
   localparam int ST_SPILLED = 7;
   localparam int ST_BAD_LENGTH = 8;
   localparam int ST_STALE = 9;
+  localparam int ST_CHAIN_ERROR = 10;
 
   // register map
   localparam logic [11:0] R_ID = 12'h000;
@@ -60,6 +62,7 @@ package hie_tb_pkg;
   localparam int IRQ_CMD_ERROR = 4;
   localparam int IRQ_STALE = 5;
   localparam int IRQ_THRESHOLD = 6;
+  localparam int IRQ_CHAIN_ERROR = 7;
 
   localparam logic [31:0] ID_VALUE = 32'h4B48_4945;
   localparam logic [23:0] FIELDS_RESET = 24'h20_0B00;
@@ -80,6 +83,7 @@ package hie_tb_pkg;
       ST_SPILLED: return "spilled";
       ST_BAD_LENGTH: return "bad length";
       ST_STALE: return "stale";
+      ST_CHAIN_ERROR: return "chain error";
       default: return $sformatf("status %0d", status);
     endcase
   endfunction
