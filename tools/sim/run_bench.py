@@ -12,6 +12,7 @@ import time
 STUB = "macros/thermal_sensor/thermal_sensor_stub.v"
 SENSOR_MODEL = "macros/thermal_sensor/thermal_sensor.v"
 KIT_SEQ = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+FAULT_BENCH = "tb/chain_fault_tb.sv"
 
 
 def file_list(design, flow_home):
@@ -28,6 +29,8 @@ def main():
     parser.add_argument("--out", default="build/sim")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--only", default="", help="runs whose plusargs contain this text")
+    parser.add_argument("--fault", action="store_true",
+                        help="the fault build of tb/chain_fault_tb.sv and its looping_chain run instead")
     arguments = parser.parse_args()
 
     with open(arguments.design) as handle:
@@ -39,13 +42,20 @@ def main():
         handle.write("\n".join(file_list(design, flow_home)) + "\n")
 
     period = design["clocks"][0]["period_ns"]
+    top = design["bench"]["top"]
+    runs = design["bench"]["plusargs"]
+    if arguments.fault:
+        with open(list_path, "a") as handle:
+            handle.write(FAULT_BENCH + "\n")
+        top = "chain_fault_tb"
+        runs = ["+test=looping_chain"]
     failed = 0
-    for plusargs in design["bench"]["plusargs"]:
+    for plusargs in runs:
         if arguments.only not in plusargs:
             continue
         name = plusargs.replace("+", "").replace(" ", ",")
         log_path = os.path.join(arguments.out, name + ".log")
-        command = ["poppy", "sim", "-f", list_path, "--top", design["bench"]["top"],
+        command = ["poppy", "sim", "-f", list_path, "--top", top,
                    "--seed", str(arguments.seed), "-nospecify"]
         command += plusargs.split() + ["+period_ns=%g" % period]
         start = time.time()
