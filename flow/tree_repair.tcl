@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] tree.tcl]
-open_tree_stage 8_cts -placement
+open_tree_stage 8_order -placement
 
 # slew and load on the new clock nets, then setup at SS and hold at both
 # corners. The hold margin covers what routing and extraction take from the
