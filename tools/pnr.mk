@@ -37,7 +37,7 @@ define pnr_stage
 	@grep -h -E '^scan:|LPN-0001' $(PNR_DIR)/logs/$(1).log || true
 endef
 
-.PHONY: floorplan place layout-picture layout-picture-routed check-floorplan check-floorplan-case
+.PHONY: floorplan place layout-picture layout-picture-routed layout-picture-summary check-floorplan check-floorplan-case
 
 floorplan: $(PNR_DIR)/2_pdn.odb
 place: $(PNR_DIR)/reports/summary.txt
@@ -110,7 +110,10 @@ gds: $(FINAL_GDS)
 $(PNR_DIR)/8_cts.odb: flow/clock_tree.tcl tools/hooks/clock_tree.tcl tools/hooks/clock_tree_options.tcl $(PNR_DIR)/7_dpl.odb $(TREE_COMMON)
 	$(call pnr_stage,clock_tree)
 
-$(PNR_DIR)/9_repair.odb: flow/tree_repair.tcl tools/hooks/tree_repair.tcl $(PNR_DIR)/8_cts.odb $(TREE_COMMON)
+$(PNR_DIR)/8_order.odb: flow/scan_order.tcl flow/scan.tcl $(PNR_DIR)/8_cts.odb $(TREE_COMMON)
+	$(call pnr_stage,scan_order)
+
+$(PNR_DIR)/9_repair.odb: flow/tree_repair.tcl tools/hooks/tree_repair.tcl $(PNR_DIR)/8_order.odb $(TREE_COMMON)
 	$(call pnr_stage,tree_repair)
 
 $(PNR_DIR)/10_grt.odb: flow/global_route.tcl tools/hooks/global_route.tcl tools/hooks/global_route_options.tcl $(PNR_DIR)/9_repair.odb $(TREE_COMMON)
@@ -149,43 +152,7 @@ $(FINAL_GDS): flow/gds_merge.py $(FINAL_DEF) $(PNR_DIR)/13_final.odb
 	mv $@.tmp $@
 	grep '^gds:' $(PNR_DIR)/logs/gds.log
 
-# hand-off views, one corner a session. The model's constraints are the
-# committed ones less set_driving_cell, which write_timing_model would count
-# into every arc. The model leaves out the exceptions between clocks
-# (LPN-0006), so it times the crossings tighter than the block does.
-VIEW_CORNERS = ss tt ff
-VIEW_SDC = $(VIEW_DIR)/model_sdc/func.sdc $(VIEW_DIR)/model_sdc/hie.sdc
-VIEWS = $(VIEW_DIR)/hie.gds $(VIEW_DIR)/hie.lef $(VIEW_DIR)/hie.v \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/hie_$(corner).lib $(VIEW_DIR)/hie_$(corner).spef) \
-	$(addprefix $(VIEW_DIR)/,func.sdc hie.sdc shift.sdc)
-
-views: $(VIEWS)
-	ls -l $(VIEW_DIR)
-
-$(VIEW_DIR)/model_sdc/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	sed '/set_driving_cell/d' $< > $@
-
-$(VIEW_DIR)/hie_%.lib $(VIEW_DIR)/hie_%.spef: flow/views.tcl tools/hooks/views.tcl $(PNR_DIR)/13_final.odb $(VIEW_SDC)
-	@mkdir -p $(PNR_DIR)/logs
-	env $(PNR_ENV) SENSOR_LIB_TT=$(SENSOR_DIR)/thermal_sensor_tt.lib VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) \
-	    VIEW_SDC="$(VIEW_SDC)" $(LAYPNR) -threads $(PNR_THREADS) --no-guess --allow $(PNR_ALLOW),LPN-0006 \
-	    -exit flow/views.tcl > $(PNR_DIR)/logs/views_$*.log 2>&1 \
-	    || { tail -n 30 $(PNR_DIR)/logs/views_$*.log; exit 1; }
-
-$(VIEW_DIR)/hie.lef: $(VIEW_DIR)/hie_ss.lib
-
-$(VIEW_DIR)/hie.gds: $(FINAL_GDS)
-	@mkdir -p $(@D)
-	ln -f $< $@
-
-$(VIEW_DIR)/hie.v: $(FINAL_NETLIST)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEW_DIR)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# hand-off views and their checks: tools/views.mk
 
 # the routed design, every signal layer shown, from the final DEF
 ROUTED_PICTURE = doc/layout_routed.png
@@ -195,3 +162,13 @@ layout-picture-routed: $(FINAL_DEF) flow/picture.tcl
 	    timeout 900 openroad -no_splash -gui flow/picture.tcl > $(PNR_DIR)/logs/picture_routed.log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/logs/picture_routed.log; exit 1; }
 	ls -l $(ROUTED_PICTURE)
+
+# the README's picture: macros, the sensor and its halo, cell density and
+# the clock wires of the final layout
+SUMMARY_PICTURE = doc/layout_summary.png
+layout-picture-summary: $(FINAL_DEF) flow/picture.tcl
+	env PLATFORM_DIR=$(PLATFORM_DIR) SENSOR_LEF=$(SENSOR_LEF) PICTURE_DEF=$(FINAL_DEF) \
+	    PICTURE_PNG=$(abspath $(SUMMARY_PICTURE)) PICTURE_WIDTH=640 PICTURE_STYLE=summary QT_QPA_PLATFORM=offscreen \
+	    timeout 900 openroad -no_splash -gui flow/picture.tcl > $(PNR_DIR)/logs/picture_summary.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/logs/picture_summary.log; exit 1; }
+	ls -l $(SUMMARY_PICTURE)

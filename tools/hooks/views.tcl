@@ -1,2 +1,1 @@
 check_run -allow {{STA-9764:8 unconstrained endpoint(s), first ahb_burst[0]}} {clocked}
-lappend view_extract_options -exact
