@@ -5,6 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/views.mk
 include model/model.mk
 include tools/sim/sim.mk
 include signoff/scripts/own.mk

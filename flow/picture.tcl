@@ -18,6 +18,21 @@ if {[catch {
     gui::set_display_controls "Tracks/*" visible false
     gui::set_display_controls "Misc/Instances/Names" visible false
     gui::set_display_controls "Misc/Detailed view" visible true
+    if {[info exists ::env(PICTURE_STYLE)] && $::env(PICTURE_STYLE) eq "summary"} {
+        # macros, the sensor's halo, cell density and the clock wires only
+        gui::set_display_controls "Nets/Signal" visible false
+        gui::set_display_controls "Nets/Reset" visible false
+        gui::set_display_controls "Nets/Tie off" visible false
+        gui::set_display_controls "Instances/Physical/*" visible false
+        gui::set_display_controls "Instances/StdCells/*" visible false
+        gui::set_heatmap Placement GridX 8
+        gui::set_heatmap Placement GridY 8
+        gui::set_heatmap Placement Alpha 110
+        gui::set_heatmap Placement rebuild
+        gui::set_display_controls "Heat Maps/Placement Density" visible true
+        gui::set_display_controls "Blockages/Placement" visible true
+        select -type Inst -name u_sensor -highlight 0
+    }
     set die [[ord::get_db_block] getDieArea]
     set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
     save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)

@@ -1,0 +1,331 @@
+Integration of hie
+==================
+
+``hie`` is handed over as one flat hard block in ASAP7: a die of standard
+cells with 19 SRAM macros and the thermal sensor ``u_sensor``, clocked at
+1.0 GHz on ``clk``. This note gives what a parent design needs to place,
+supply, route and time it. The port protocols are specified in
+``interface.rst`` and the sensor in ``sensor.rst``.
+
+The tables of measured figures are written into ``integration_tables.rst``
+by ``doc/integration_tables.py``, from the final DEF, the sign-off report, the
+project's own checks and the view checks of one layout. The figures here come
+from the layout of record, the whole sign-off run on a clean clone of cc895ef
+(``runs/signoff-first.rst``), and from the view checks on its final layout.
+That run ended in SIGNOFF FAIL, so these are not the figures of a signed-off
+block. The generator is run again on the closing run to refresh them.
+
+Views
+-----
+
+``make views`` builds every view from the final layout into
+``build/pnr/views`` and writes ``manifest.json`` beside them, with the commit
+and the state of the work tree, the size and SHA-256 of each file, and the
+cells that the GDS leaves empty. ``make views-check`` checks them, and
+``make views-check-bad`` shows that each check rejects a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``hie.gds``
+     - layout of the block, with the SRAMs and the sensor as empty cells
+   * - ``hie.lef``
+     - abstract: outline, every pin at its placed position and layer, supply
+       pins, and obstructions over every layer that the block uses
+   * - ``hie_ss.lib``, ``hie_tt.lib``, ``hie_ff.lib``
+     - timing models of the functional mode, one corner each
+   * - ``hie.v``
+     - final netlist without fill and tap cells, for timing and simulation
+   * - ``hie_physical.v``
+     - final netlist with fill, taps and supply connections, for LVS
+   * - ``hie_ss.spef``, ``hie_tt.spef``, ``hie_ff.spef``
+     - extracted parasitics of ``hie.v``
+   * - ``hie_func_ss.sdc`` to ``hie_shift_ff.sdc``
+     - constraints of each mode at each corner, as plain SDC
+   * - ``sensor/``
+     - the sensor's LEF, Liberty at SS, TT and FF and stub, as committed
+
+Each timing model is written in a session that loads only its own corner's
+libraries. With several corners loaded, a fast model takes slow
+clock-to-output delays and hides hold misses at the parent. The models are
+written from the committed constraints without ``set_driving_cell``, because
+the model would otherwise count the port's driving cell into every arc.
+
+A model's setup and hold arcs hold the paths inside the block with the
+block's derates, but its clock-to-output arcs carry none. The parent must
+therefore apply the block's cell derates (0.95 early, 1.05 late) to the model
+cell too, or every output is optimistic by 5% of its delay, about 40 ps at SS.
+The model leaves out the path exceptions. It times each reset input as an
+ordinary input of its clock, with the clock tree counted in, and not against
+its bound of one period, so the model shows more setup slack there than the
+block has. On the layout of record ``rst_n`` had 373 ps in the model at SS
+and 15 ps in the block, and the parent must hold the block's bound itself.
+
+The kit has one set of extraction rules, so the three SPEF files are one
+extraction, the same one that sign-off times. The SDC files are the committed
+constraints as the timer reads them on the final layout, written out with
+every port budget as a number. Clock and net names are the final netlist's,
+and times are in ps and capacitances in fF, the kit's Liberty units.
+
+Outline and pins
+----------------
+
+Signal pins lie on the die edge, on M4 on the west and east edges, on M5 on
+the south and north edges, and on M7 for the through-bus. The commands and
+responses face west, the probe, record, spill and fill streams east, the AHB
+slave north, and the clocks, scan and through-bus input south.
+
+.. include:: integration_tables.rst
+   :start-after: .. table: outline
+   :end-before: .. table: pins
+
+.. include:: integration_tables.rst
+   :start-after: .. table: pins
+   :end-before: .. table: supply
+
+Clocks and resets
+-----------------
+
+``clk`` (1.0 ns), ``hclk`` (4.0 ns) and ``sns_clk`` (20.0 ns) are asynchronous
+to each other. Every crossing inside the block passes a two-flop synchronizer
+or holds its data stable while a synchronized level is seen, so the parent
+may drive the three clocks from unrelated sources. Inside the block, each
+crossing is bounded by one period of the capturing clock with
+``set_max_delay -ignore_clock_latency`` and has no hold check.
+
+Each clock has its own tree from its pin. The table gives the clock arrival at
+the registers, as the mean that the port budgets count from and as the range
+over all registers. A parent that balances its tree against the block takes
+the mean of each corner as the insertion delay at the block's clock pin. The
+timing models carry the tree inside their arcs, so a parent timed with them
+needs no latency of its own for the block.
+
+.. include:: integration_tables.rst
+   :start-after: .. table: clocks
+   :end-before: .. table: slack
+
+The SRAM clock pins hang on the register tree. The spread of ``clk`` is
+larger than the skew that the project set itself (50 ps), which is one of the
+open items below.
+
+``rst_n``, ``hresetn`` and ``sns_rst_n`` are active low, one for each clock.
+Each is asserted asynchronously and released through a two-stage synchronizer
+inside the block, so the parent may drive it from any domain. Its only timing
+is a bound of one period of its clock from the pin to the synchronizer, and
+a hold check against a budget of 400 ps. A reset of one domain alone is
+allowed, and ``interface.rst`` states its effects.
+
+Port budgets
+------------
+
+Each port budget counts from the mean clock arrival at the block's registers.
+An input budget is the share of the cycle that the parent uses from its
+launching register to the block's pin, and an output budget the share that it
+uses from the pin to its capturing register. Every minimum delay is 0, so the
+parent must not change an input earlier than the clock edge at the block's
+registers. Drivers are ``BUFx2_ASAP7_75t_R`` and loads 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 15 12 13
+
+   * - interface
+     - ports
+     - clock
+     - budget (ps)
+     - edge
+   * - commands
+     - ``cmd_*``, ``rsp_*``
+     - ``clk``
+     - 450
+     - west
+   * - probe requests
+     - ``prb_*``
+     - ``clk``
+     - 400
+     - east
+   * - record return
+     - ``rec_*``
+     - ``clk``
+     - 500
+     - east
+   * - spill and fill
+     - ``spl_*``, ``fil_*``
+     - ``clk``
+     - 500
+     - east
+   * - through-bus
+     - ``tbus_in``, ``tbus_out``
+     - ``clk``
+     - 550
+     - south, north
+   * - AHB-Lite
+     - ``ahb_*``
+     - ``hclk``
+     - 1600
+     - north
+   * - resets
+     - ``rst_n``, ``hresetn``, ``sns_rst_n``
+     - own clock
+     - 400
+     - south, north
+   * - scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - chain's clock
+     - 400
+     - south
+
+In the plain SDC each budget names its reference register with
+``-reference_pin``: the register whose clock arrival at that corner is nearest
+the mean. The timer counts a maximum delay from that register's late clock
+arrival and a minimum delay from its early one. A parent whose timer takes no
+reference pin adds that arrival to an input delay and subtracts it from an
+output delay.
+
+.. include:: integration_tables.rst
+   :start-after: .. table: references
+   :end-before: .. table: views
+
+Every output comes straight from a flop, and every valid and data input lands
+in a flop pair. A ready input drives only the load enables of its output
+register and of that register's skid register in the same cycle.
+
+Timing
+------
+
+Sign-off times the flat layout in both modes at SS, TT and FF, each corner
+with its own libraries and the same extraction.
+
+.. include:: integration_tables.rst
+   :start-after: .. table: slack
+   :end-before: .. table: power
+
+The view checks time the hand-off views against the same layout. The plain
+SDC is read back with ``hie.v`` and the SPEF in the timer alone. A wrapper
+that holds the block as one cell of its model is timed with each port's delay
+counted from the clock port and with the block's derates, against the flat
+timing of that port. A negative difference means that the model is the more
+pessimistic.
+
+In the shift mode OpenSTA, the timer alone, stops the clock at every clock
+gate whose test enable is held at 1, which leaves the registers behind the
+gates untimed. Sign-off times them. To read the shift constraints back, the
+check therefore holds the SE pins of the scan flops at 1 in place of the
+``scan_en`` port, and a parent that times the shift mode in OpenSTA must do
+the same.
+
+.. include:: integration_tables.rst
+   :start-after: .. table: views
+   :end-before: .. table: end
+
+Power
+-----
+
+``VDD`` and ``VSS`` are vertical M9 straps over the full height of the core,
+alternating and 1.6 um wide. They are the block's supply pins, and the
+parent's grid joins them from above or continues them. Inside the block the
+grid has M1 and M2 follow-pins, straps on M5, M6, M7 and M8, and the M9
+straps. The SRAMs' M4 supply stripes meet the M5 straps and the sensor's M5
+stripes meet the M6 straps.
+
+.. include:: integration_tables.rst
+   :start-after: .. table: supply
+   :end-before: .. table: clocks
+
+Power is taken at TT with the switching of the sign-off workload, and the
+static drop with that power and the M9 straps held at the supply. In a
+hierarchy the drops of the levels add, and the limit of 2% of the supply on
+each rail is shared between them. The parent's own drop to the block's M9
+straps must therefore stay within 2% less the block's drop in the table. The
+sensor's pins have a limit of 1% of their own, which ``sensor.rst`` covers.
+
+.. include:: integration_tables.rst
+   :start-after: .. table: power
+   :end-before: .. table: chains
+
+Routing over the block
+----------------------
+
+Signals use M1 to M7 inside the block and the grid takes M8 and M9 over the
+whole die. The abstract therefore obstructs every layer from M1 to M9 over the
+full outline, and a parent routes around the block, not over it. The sensor's
+keep-out, a routing blockage on M1 to M5 over its outline and a placement halo
+of 4 um, lies inside the block and is held by that obstruction. Nothing of the
+parent may be added over the sensor.
+
+Scan
+----
+
+Scan has 40 chains with their own ``scan_in`` and ``scan_out`` bits on the
+south edge and one ``scan_en``. Each chain stays in one clock domain, and the
+reset synchronizers are not scanned. In the shift mode all three clocks run
+at 10 ns and ``scan_en`` is held at 1. In the functional mode the parent
+must hold ``scan_en`` at 0, as the functional constraints and the timing
+models assume.
+
+.. include:: integration_tables.rst
+   :start-after: .. table: chains
+   :end-before: .. table: references
+
+Through-bus
+-----------
+
+``tbus_in[264:0]`` enters on the south edge and ``tbus_out[264:0]`` leaves on
+the north edge, on M7 over the east banks, both ends of a bit on one vertical
+line. Two ``clk`` flop stages lie between them, the first in the south strip
+under the input pins and the second in the north strip under the output
+pins, with no enable and no reset. ``tbus_out`` equals ``tbus_in`` delayed by
+exactly two ``clk`` edges. The parent sees a registered boundary at each end,
+with a budget of 550 ps on each side.
+
+What the GDS leaves out
+-----------------------
+
+The SRAMs and the sensor have no layout in this project. The GDS keeps each
+of their masters as an empty cell of the same name, placed where the DEF
+places it, and integration replaces those cells with their layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - cell
+     - count
+     - instances
+   * - ``fakeram_256x128``
+     - 9
+     - ``g_bank[0..7].u_bank.u_bucket.u_macro``, ``u_pool.u_bucket.u_macro``
+   * - ``fakeram7_2048x39``
+     - 9
+     - ``g_bank[0..7].u_bank.u_pointer.u_macro``, ``u_pool.u_pointer.u_macro``
+   * - ``fakeram7_256x256``
+     - 1
+     - ``u_key_buffer.u_ram.u_macro``
+   * - ``thermal_sensor``
+     - 1
+     - ``u_sensor``
+
+The GDS has no metal fill for the kit's density rules. The SRAM views are
+typical only, so their timing carries a derate of 10% each way, and the
+sensor's hold, capacitance and transition figures are estimates
+(``sensor.rst``).
+
+Open items
+----------
+
+- The block is not signed off. The run of record ended in SIGNOFF FAIL, and
+  every figure here will be replaced by the closing run's.
+- On the run of record the spread of ``clk`` at the registers was 123.6 ps at
+  SS against the project's 50 ps, and the latest register saw 530.4 ps against
+  400 ps.
+- On the run of record 263 pairs of port pin and port register lay farther
+  apart than their bound.
+- The timing models time the reset inputs without their bound of one period,
+  so they are optimistic there, and the wrapper check leaves the resets out.
+- The plain SDC names the reference register that the layout tool picks,
+  which need not be the one that sign-off picks. On the layout of record the
+  two differ for ``clk`` at every corner, and the hold slack of the reset and
+  port paths reads back up to 0.9 ps below sign-off's.
