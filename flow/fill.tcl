@@ -3,11 +3,16 @@ source [file join [file dirname [info script]] tree.tcl]
 open_tree_stage 11_route -placement
 set block [ord::get_db_block]
 
-# Filler cells close every gap in the rows, and taps stay where they are.
+# Decap cells first and fillers in what is left, so that the gaps take few,
+# wide cells: fillers alone made 1.5 million instances and a database that
+# the sign-off tools could load only one at a time. Taps stay where they are.
 # Each gap takes the flavour of its neighbours' implant, so all three are
 # offered.
 set fillers {}
 foreach tag {R L SL} {
+    foreach size {10 6 4 2 1} {
+        lappend fillers DECAPx${size}_ASAP7_75t_$tag
+    }
     lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
 filler_placement -prefix FILLER_ $fillers

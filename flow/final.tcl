@@ -11,7 +11,7 @@ check_scan_enable 64
 hook final
 save_stage 13_final
 write_def $pnr/hie_final.def
-write_verilog -remove_cells {TAPCELL* FILLER*} $pnr/hie_final.v
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $pnr/hie_final.v
 
 # Timing on extracted wires, with the port budgets read again on them. The
 # timer takes the parasitics from the SPEF, once for each corner, so that the
