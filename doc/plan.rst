@@ -165,9 +165,17 @@ gate-level simulation of the final netlist, the equivalence of the final
 netlist with the synthesized one and with the RTL, and the crossings all
 passed (``runs/signoff-first.rst``). From the freeze on, a change to ``rtl/``
 needs a reason from a report, a review or a failing test, and its commit
-names that reason. The two known weaknesses of the README (a fill retried
-after a fill error, a looping chain) are review findings of that kind and
-stay open until one of them is taken up.
+names that reason.
+
+One change has been made since the freeze, commit ed81799, for two review
+findings (R17 and R18 of ``doc/design_review.rst``): a fill retried after a
+fill error leaked the pool buckets of the failed fill, and a chain that loops
+kept a walk running. Each has a directed test that failed on the frozen RTL
+(``runs/functional-weaknesses.rst``). The fill's error path now frees what
+the fill linked, and a walk of 255 hops answers the new status
+``chain error`` with the ``CHAIN_ERROR`` interrupt. The outline stays the one
+frozen with the RTL at 02e7b56 (``doc/floorplan.rst``), so the change moves
+the starting utilization from 51.98% to 52.05% and not the die.
 
 Floorplan
 ---------
