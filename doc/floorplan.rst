@@ -1,21 +1,25 @@
 Floorplan of hie
 ================
 
-``hie`` is one flat block of 370.872 x 308.88 um of core inside a die of
-375.192 x 313.2 um. Nineteen SRAM macros stand in upright columns, the
+``hie`` is one flat block of 369.576 x 311.04 um of core inside a die of
+373.896 x 315.36 um. Nineteen SRAM macros stand in upright columns, the
 thermal sensor sits at the centre of the bank array, and the standard cells
 fill the strips, the channels between facing columns and the centre band.
-``flow/floorplan.py`` derives every size below from the synthesized netlist,
-the LEF views and ``flow/floorplan.toml``, and writes the Tcl that the
-floorplan stage runs. The figures in this document come from the synthesized
-netlist with 32 tracker entries and the placement recorded in
-``runs/place-legalized.rst``.
+``flow/floorplan.py`` places every macro, band, pin and region from the LEF
+views, the synthesized netlist and ``flow/floorplan.toml``, and writes the Tcl
+that the floorplan stage runs.
 
 .. image:: layout.png
    :width: 480
 
 Outline
 -------
+
+The outline was frozen with the RTL. It is the 52% outline of the synthesis
+of the frozen RTL (commit 02e7b56, synthesized in the whole sign-off run on a
+clean clone of cc895ef, ``runs/signoff-first.rst``), and ``floorplan.toml``
+now gives that die, so that later netlists move the utilization and not the
+outline.
 
 The height is set by one column: a ``fakeram7_2048x39`` (20.33 x 166.6 um)
 with its ``fakeram_256x128`` (16.72 x 84.0 um) directly above. Rows are
@@ -24,14 +28,15 @@ boundaries go on multiples of 2.16 um, which keeps both in step. The pointer
 macro's top is therefore followed by a gap of 1.88 um, and the column stack
 is 252.48 um tall.
 
-The core area is the macro area plus the standard cells of the synthesized
-netlist, taken at 52% utilization. The 32-entry netlist has 13,266 um2 of
-standard cells by their LEF sizes, and the macros and the sensor have
-46,268 um2, so the core needs 114,489 um2. With strips of 23 um the core
-would be 298.48 um high and 383.6 um wide, a die of 1.28 times its height, over
-the limit of 1.25. The generator therefore aims at 1.2 and grows the south
-and north strips equally, to 28.08 and 28.32 um. The centre band takes the
-rest of the width. A margin of 2.16 um around the core holds the pins.
+The frozen netlist has 13,480 um2 of standard cells by their LEF sizes, and
+the macros and the sensor have 46,268 um2, so at 52% utilization the core
+needs 114,950 um2. With strips of 23 um the core would be 298.48 um high and
+about 385 um wide, a die of 1.28 times its height, over the limit of 1.25.
+The derivation therefore aimed at 1.2 and grew the south and north strips
+equally, to 30.24 and 28.32 um, and the centre band took the rest of the
+width. A margin of 2.16 um around the core holds the pins. With the die
+given, the generator takes the core as the die less the margin and shares
+the height that the stack leaves between the strips in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -39,15 +44,13 @@ rest of the width. A margin of 2.16 um around the core holds the pins.
    * - figure
      - value
    * - die
-     - 375.192 x 313.2 um, width 1.198 times the height
+     - 373.896 x 315.36 um (117,912 um2), width 1.186 times the height
    * - core
-     - 370.872 x 308.88 um, origin (2.16, 2.16)
+     - 369.576 x 311.04 um (114,953 um2), origin (2.16, 2.16)
    * - starting utilization
-     - 52.0% (standard cells and macros of the synthesized netlist)
-   * - placed utilization
-     - 54.8% (cells, taps and macros after legalization)
+     - 51.98% (standard cells and macros of the frozen netlist)
    * - column stack
-     - 166.6 + 1.88 + 84.0 = 252.48 um, from y = 30.24 to 282.72
+     - 166.6 + 1.88 + 84.0 = 252.48 um, from y = 32.4 to 284.88
 
 Bands
 -----
@@ -57,7 +60,8 @@ one channel. The left column of a pair is mirrored (MY) so that the two
 columns face each other across a channel of 14.04 um (14 um on the 0.054 um
 site), which holds both banks' logic. Rows stay 1.08 um off every macro, so
 the channel rows are 11.88 um wide and get a tap at each end. The back edges
-of neighbouring pairs stand back to back, 0.028 um apart.
+of neighbouring pairs stand 0.072 um apart, the spacing that M4 needs beside
+wide metal, because the macros' M1 to M4 obstructions reach their edges.
 
 .. list-table::
    :header-rows: 1
@@ -71,23 +75,23 @@ of neighbouring pairs stand back to back, 0.028 um apart.
      - 18.036
      - command and response ports, CRC
    * - west banks
-     - 20.196 to 129.708
-     - 109.512
+     - 20.196 to 129.816
+     - 109.62
      - banks 0 and 1, banks 2 and 3
    * - centre
-     - 129.708 to 245.52
-     - 115.812
+     - 129.816 to 244.116
+     - 114.3
      - pool column, key buffer, sensor, tracker, fields, AHB and CSR
    * - east banks
-     - 245.52 to 355.032
-     - 109.512
+     - 244.116 to 353.736
+     - 109.62
      - banks 4 and 5, banks 6 and 7
    * - east strip
-     - 355.032 to 373.032
+     - 353.736 to 371.736
      - 18.0
      - probe, record, spill and fill ports
 
-A bank band is two pairs of 20.33 + 14.04 + 20.33 um. The pool column backs
+A bank band is two pairs of 20.33 + 14.04 + 20.33 um and the gap between them. The pool column backs
 onto the west banks with its pins east (MY), and the key buffer
 (``fakeram7_256x256``, 33.25 x 84 um) backs onto the east banks with its pins
 west (R0), at the bottom of the centre band.
@@ -101,9 +105,10 @@ Sensor
 ------
 
 The sensor (22 x 16 um, R0, pins west on M4, supply on M5) is centred on the
-bank array, whose middle is (187.609, 156.48). Its origin is (176.58,
-148.23), 0.25 um from the exact centre on the row grid, against a limit of
-25 um. A hard placement blockage covers the sensor and 4 um around it, and
+bank array, whose middle is (186.934, 158.64), the centre of the box around
+the sixteen bank macros. Its origin is (175.932, 149.04), on the 2.16 um grid
+that keeps its M4 pins on the M4 tracks, so that its centre lies 1.60 um
+from the array's, against a limit of 25 um. A hard placement blockage covers the sensor and 4 um around it, and
 the rows are cut at that box before taps are placed, so that no tap lands in
 it. Routing blockages on M1 to M5 cover its body. On M4 the blockage starts
 0.3 um in from the west edge, because the signal pins lie in that strip.
@@ -111,7 +116,10 @@ it. Routing blockages on M1 to M5 cover its body. On M4 the blockage starts
 Regions
 -------
 
-Three groups of registers are held to a box, each as an inclusive region.
+Every port unit and both through-bus stages are held to a box as an inclusive
+region, so that each port's first or last register stays within the bound of
+``port_registers`` (``doc/signoff.rst``). Only the registers are held; their
+logic is placed freely.
 
 .. list-table::
    :header-rows: 1
@@ -122,21 +130,47 @@ Three groups of registers are held to a box, each as an inclusive region.
      - found by
    * - commands
      - 689
-     - 2.16 to 20.196, 143.37 to 249.48
-     - path ``u_ingest.``, box along the command pins
+     - 2.16 to 20.196, 145.53 to 251.64
+     - path ``u_ingest.``, along the command pins, 10 um beyond them
+   * - responses
+     - 130
+     - 2.16 to 20.196, 57.78 to 109.35
+     - path ``u_response.``, along the response pins, 10 um beyond them
+   * - fill
+     - 263
+     - 353.736 to 371.736, 29.43 to 93.69
+     - path ``u_spill.u_fill_in.``, along the fill pins
+   * - spill
+     - 262
+     - 353.736 to 371.736, 94.5 to 158.76
+     - path ``u_spill.u_spill_out.``, along the spill pins
+   * - records
+     - 356
+     - 353.736 to 371.736, 161.46 to 245.7
+     - path ``u_record.``, along the record pins
+   * - probes
+     - 90
+     - 353.736 to 371.736, 252.45 to 284.85
+     - path ``u_probe.u_output.``, along the probe pins
    * - through-bus stage one
      - 265
-     - 245.52 to 355.032, 2.16 to 30.24
+     - 244.116 to 353.736, 2.16 to 32.4
      - D pin fed from ``tbus_in``
    * - through-bus stage two
      - 265
-     - 245.52 to 355.032, 282.72 to 311.04
+     - 244.116 to 353.736, 284.88 to 313.2
      - output reaching ``tbus_out``
 
-Regions for the other port units lengthened the placement's worst paths by
-190 to 800 ps (``runs/place-regions.rst``), because their wide registers are
-loaded from enables and selects that fan out to the centre. Those units are
-placed freely.
+The east boxes stand 0.5 um beyond their pins, so that they do not overlap.
+A box for the record unit that reached 110 um in from the east edge, toward
+the key compare that the record head feeds, spread its registers over the
+channels and the slivers beside the bucket macros, where their clock leaves
+arrived up to 511 ps late; held to the strip, they sit within 101 um of their
+pins and the tree reaches them on time (``runs/port-registers.rst``).
+Regions over whole strips had lengthened the worst paths by 190 to 800 ps in
+an early placement with scratch constraints (``runs/place-regions.rst``);
+held along their own pins, with the clock tree of
+``runs/clock-tree-closure.rst``, the units meet timing.
 
 Pins
 ----
@@ -158,67 +192,67 @@ stand on one vertical line over the east banks.
      - west
      - M4
      - 180
-     - y 153.5 to 239.4
+     - y 155.7 to 241.6
    * - responses
      - west
      - M4
      - 66
-     - y 65.9 to 97.1
+     - y 68.0 to 99.2
    * - probes
      - east
      - M4
      - 66
-     - y 250.9 to 282.1
+     - y 253.0 to 284.2
    * - records
      - east
      - M4
      - 174
-     - y 159.9 to 243.0
+     - y 162.1 to 245.1
    * - spill
      - east
      - M4
      - 132
-     - y 93.0 to 155.9
+     - y 95.2 to 158.1
    * - fill
      - east
      - M4
      - 132
-     - y 28.0 to 90.9
+     - y 30.2 to 93.0
    * - AHB, ``hclk``, ``hresetn``
      - north
      - M5
      - 96
-     - x 169.4 to 205.8
+     - x 168.7 to 205.2
    * - ``tbus_out``
      - north
      - M7
      - 265
-     - x 258.2 to 342.2
+     - x 256.9 to 340.9
    * - ``tbus_in``
      - south
      - M7
      - 265
-     - x 258.2 to 342.2
+     - x 256.9 to 340.9
    * - ``clk``
      - south
      - M5
      - 1
-     - x 187.596, the core's centre
+     - x 186.924, the core's centre
    * - ``rst_n``
      - south
      - M5
      - 1
-     - x 181.596
+     - x 180.924
    * - ``sns_clk``, ``sns_rst_n``
      - south
      - M5
      - 2
-     - x 193.2 to 194.0
+     - x 192.5 to 193.3
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - south
      - M5
-     - 73
-     - x 40.4 to 109.5
+     - 81
+     - x 36.6 to 113.4
 
 Clocks
 ------
@@ -299,8 +333,9 @@ alternate rows offset by half that, which keeps every cell within the kit's
 Scan
 ----
 
-Scan flops replace the flip-flops after the power grid, and the chains are
-stitched by place after the first global placement.
+Scan flops replace the flip-flops after the power grid. The chains are
+stitched twice: by place after the first global placement, and again by clock
+leaf once the clock tree stands. The final netlist keeps the second order.
 
 .. list-table::
    :header-rows: 1
@@ -309,17 +344,17 @@ stitched by place after the first global placement.
      - clock
      - ports
      - flops each
-   * - 34
+   * - 38
      - ``clk``
-     - ``scan_in[33:0]``, ``scan_out[33:0]``
-     - 596 or 597
+     - ``scan_in[37:0]``, ``scan_out[37:0]``
+     - 540 to 569
    * - 1
      - ``hclk``
-     - ``scan_in[34]``, ``scan_out[34]``
+     - ``scan_in[38]``, ``scan_out[38]``
      - 189
    * - 1
      - ``sns_clk``
-     - ``scan_in[35]``, ``scan_out[35]``
+     - ``scan_in[39]``, ``scan_out[39]``
      - 36
 
 Each ``DFFHQNx1`` to ``x3`` becomes the ``SDFHx1`` to ``x3`` of its flavour.
@@ -330,20 +365,38 @@ plain flops and are on no chain. Every other flip-flop is scanned, and the
 swap stops on a flop that has no scan twin. Until the stitch, SI takes the D
 net of its own flop.
 
-A domain's flops are sorted by x and cut into as many strips of equal count
-as the domain has chains. A chain climbs the west half of its strip and comes
-back down the east half, so that both ends lie near the scan pins on the
-south edge. The first stage of a clock-domain synchronizer (a flop whose D is
-driven by a flop of another clock) is chained directly ahead of its second
-stage, so its output reaches nothing else and no chain ends on it. The
-32-entry netlist has eight of them. ``scan_en`` drives the SE pins of the scan flops
-and the clock gates through its own buffer tree from the port buffer.
+Every chain runs on one clock and holds at most 600 flops. The first stage of
+a clock-domain synchronizer (a flop whose D is driven by a flop of another
+clock) is chained directly ahead of its second stage, so its output reaches
+nothing else and no chain ends on it. The netlist has eight of them. All scan
+flops capture on the rising edge, so no chain needs a lockup latch.
+``scan_en`` drives the SE pins of the scan flops and the clock gates through
+its own buffer tree from the port buffer.
 
-The 34 chains on ``clk`` can hold 20,400 flops. The placement of record has
-20,273 on ``clk``. The netlist synthesized after the bank unit's rework has
-21,033, so its chains hold 618 or 619 flops each and the floorplan check
-fails on them (``runs/place-chains.rst``). Either 633 flops must leave the
-``clk`` domain, or the interface must give ``clk`` two more chains.
+After global placement (``flow/scan_stitch.tcl``) a domain's flops are sorted
+by x and cut into as many strips of equal count as the domain has chains. A
+chain climbs the west half of its strip and comes back down the east half, so
+that both ends lie near the scan pins on the south edge. Neighbours in such a
+chain often hang on different leaves of the clock tree, and the layout of
+record holds 17,064 hold buffers on its shift paths (``runs/scan-order.rst``).
+
+Between the tree and its repair (``flow/scan_order.tcl``, ``8_order.odb``)
+the chains are stitched again. Flops are grouped by the clock net at their
+CLK pin, which is a leaf of the tree. The leaves of a domain are sorted by the
+x of their centres and cut into strips of about equal flop counts, one a
+chain, so a chain's length varies by up to a leaf (24 flops). A chain climbs
+through the west half of its strip's leaves by y and comes back down the east
+half, and within a leaf the flops follow each other nearest first. In the
+layout of ``runs/scan-order.rst``, 1,864 of the 21,218 shift paths join two
+leaves, against 13,337 in the first order.
+
+The second stitch keeps the buffers that the placement stages put behind
+``scan_in`` and ahead of ``scan_out``, removes the repeaters that served the
+first order, and writes ``scan_chains.txt`` again. It stops if a chain holds
+more than 600 flops, if a scan flop is on no chain or on two, or if a chain
+ends on a synchronizer's first stage. The first stitch stays, because the
+floorplan check and the equivalence proof of the placed netlist read the
+chains of the placement.
 
 Placement
 ---------

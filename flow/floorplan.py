@@ -189,22 +189,31 @@ class Plan:
                 w, h = self.sizes[master]
                 macro_area += w * h
         needed = (macro_area + cell_area) / outline["utilization"]
-
-        # the column stack and the least strips set the height; where the
-        # area then makes the die wider than the aimed aspect, both strips grow
         stack_gap = snap_up(pointer_h, grid_y) - pointer_h
         stack_h = pointer_h + stack_gap + bucket_h
         least_h = outline["south_strip"] + stack_h + outline["north_strip"]
-        aim = outline["aspect_target"]
-        wanted_h = (-(2 * margin * aim - 2 * margin) + math.sqrt((2 * margin * aim - 2 * margin) ** 2 + 4 * aim * needed)) / (2 * aim)
-        strip_growth = max(0.0, wanted_h - least_h) / 2
-        south = snap_up(outline["south_strip"] + strip_growth, grid_y)
-        north = snap_up(south + stack_h + outline["north_strip"] + strip_growth, grid_y) - south - stack_h
-        core_h = south + stack_h + north
 
-        # the centre band takes the rest of the width
-        core_w = max(fixed_w + bands["centre"], needed / core_h)
-        core_w = snap_up(core_w, grid_x * 4)
+        if "die" in outline:
+            # frozen outline: the strips share what the stack leaves
+            core_w = outline["die"][0] - 2 * margin
+            core_h = outline["die"][1] - 2 * margin
+            if core_w < fixed_w + bands["centre"] or core_h < least_h:
+                raise FloorplanError(f"frozen die {um(outline['die'][0])} x {um(outline['die'][1])} is too small for the bands and the stack")
+            south = snap_up(outline["south_strip"] + (core_h - least_h) / 2, grid_y)
+            north = core_h - south - stack_h
+        else:
+            # the column stack and the least strips set the height; where the
+            # area then makes the die wider than the aimed aspect, both strips grow
+            aim = outline["aspect_target"]
+            wanted_h = (-(2 * margin * aim - 2 * margin) + math.sqrt((2 * margin * aim - 2 * margin) ** 2 + 4 * aim * needed)) / (2 * aim)
+            strip_growth = max(0.0, wanted_h - least_h) / 2
+            south = snap_up(outline["south_strip"] + strip_growth, grid_y)
+            north = snap_up(south + stack_h + outline["north_strip"] + strip_growth, grid_y) - south - stack_h
+            core_h = south + stack_h + north
+
+            # the centre band takes the rest of the width
+            core_w = max(fixed_w + bands["centre"], needed / core_h)
+            core_w = snap_up(core_w, grid_x * 4)
         centre_w = core_w - fixed_w
 
         die_w = core_w + 2 * margin
