@@ -148,6 +148,15 @@ each clock it takes the skew as the latest arrival less the earliest, and the
 insertion delay as the latest arrival. Arrivals of 0 everywhere mean ideal
 clocks and fail, as does a missing report.
 
+The sinks are the registers. Clock gates and the clock pins of the SRAMs and
+the sensor are not sinks. The arrival that sign-off writes for a sink lies
+midway between its early and late arrival at that corner, so the early and
+late derates of 5% cancel and the figures are those of the tree without
+derates. On the layout of ``runs/signoff-first.rst`` the latest sink at SS
+arrived at 490.5 ps early and 570.2 ps late, and its figure is 530.4 ps. The
+derates are therefore counted once, in the derivation of the bounds below,
+and not again in the measure.
+
 The tightest ``clk`` path is the hit pipeline's edge 4 to 5, bucket row to
 pointer address, which the plan's review estimated at 0.79 ns at SS. With the 30 ps of setup
 uncertainty, 180 ps of the 1.0 ns period remain, and the clock may take half

@@ -2,9 +2,50 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] tree.tcl]
 open_stage 7_dpl
 
-# clock wire estimate
-set_clock_wire_rc
-estimate_parasitics -placement
+# Each clock gate is copied for every group of the registers that it drives,
+# and each copy stands among its group. A tracker entry's registers spread
+# over up to 90 x 257 um, and one gate beside its enable logic drove a tree
+# of its own across them, whose long nets routed far slower than estimated
+# (runs/clock-tree-closure.rst). A copy takes its scan enable from one of
+# its own registers.
+set block [ord::get_db_block]
+set copies 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set sinks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    set groups [split_sinks $sinks $gate_group_size $gate_group_span]
+    set index 0
+    foreach group $groups {
+        if {$index == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$index"]
+            set output [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_$index"]
+            $output setSigType CLOCK
+            [$copy findITerm CLK] connect [[$gate findITerm CLK] getNet]
+            [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
+            [$copy findITerm SE] connect [quietest_enable $group]
+            [$copy findITerm GCLK] connect $output
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $output
+            }
+            incr copies
+        }
+        $copy setLocation {*}[middle_of $group]
+        $copy setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "clock gates: $copies copies"
+detailed_placement
 
 # Tree cells and targets. The SRAM and sensor clock pins stay on their nets:
 # the tree builder gives each its own buffer at the pin and balances it with
@@ -17,8 +58,13 @@ set clock_slew_target 60
 set_cts_config -buf_list $tree_buffers -root_buf $root_buffer -sink_clustering_size 24 \
     -sink_clustering_max_diameter 40 -distance_between_buffers 80
 
+# clock trunks on M4 to M7, as global routing lays them
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_clock_wire_rc
+
 set clock_tree_options {}
 hook clock_tree_options
+estimate_parasitics -placement
 clock_tree_synthesis {*}$clock_tree_options
 
 # port budgets follow the tree from here on

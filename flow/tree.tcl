@@ -118,3 +118,65 @@ proc check_scan_enable {limit} {
         error "the $::scan_enable tree misses SE pins or has a net over $limit loads"
     }
 }
+
+# register clock pins split in halves across their longer side until each
+# part has at most size pins within span um (half perimeter)
+set gate_group_size 24
+set gate_group_span 40
+proc split_sinks {iterms size span} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $iterms] <= $size && $width + $height <= 1000 * $span} {
+        return [list $iterms]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set keyed {}
+    foreach iterm $iterms {
+        lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+    }
+    set sorted {}
+    foreach pair [lsort -integer -index 0 $keyed] {
+        lappend sorted [lindex $pair 1]
+    }
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+        [split_sinks [lrange $sorted $half end] $size $span]]
+}
+
+proc middle_of {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set middle [expr {[llength $xs] / 2}]
+    return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+}
+
+# the scan enable net with the fewest loads among these registers
+proc quietest_enable {iterms} {
+    set best NULL
+    foreach iterm $iterms {
+        set enable [[$iterm getInst] findITerm SE]
+        if {$enable eq "NULL" || [$enable getNet] eq "NULL"} {
+            continue
+        }
+        set net [$enable getNet]
+        if {$best eq "NULL" || [llength [$net getITerms]] < [llength [$best getITerms]]} {
+            set best $net
+        }
+    }
+    if {$best eq "NULL"} {
+        error "no scan enable among the registers of a clock gate copy"
+    }
+    return $best
+}
