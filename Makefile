@@ -14,6 +14,9 @@ SIGNOFF = signoff run signoff/hie.toml
 # a whole run on the routed layout loads the design in several tools at once;
 # four at a time fit the machine's 48 GB
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, after
+# a change that moves them; without it the record check compares with them
+SIGNOFF_RECORD ?=
 
 .PHONY: reference-model check-function check-early signoff ci clean
 
@@ -33,7 +36,7 @@ check-early: $(PLACED_DEF)
 # own checks on the same layout. The own checks read the command's report, so
 # they run after it whatever its verdict, and the target fails if either did.
 signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
-	$(SIGNOFF) -j $(SIGNOFF_JOBS) --record --out build/signoff-full; echo $$? > build/signoff-full.status
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff-full; echo $$? > build/signoff-full.status
 	$(MAKE) --no-print-directory own-checks OWN_NETLIST=$(FINAL_NETLIST) OWN_DEF=$(FINAL_DEF) OWN_SIGNOFF=build/signoff-full
 	test "$$(cat build/signoff-full.status)" = 0
 
