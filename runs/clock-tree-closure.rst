@@ -108,10 +108,11 @@ Runs
 
 Each run rebuilt the stages from ``7_dpl.odb`` of the layout of record with
 the committed flow and these changes, on four threads, in ``build/cts``.
-The figures of runs 1 and 2 are midway arrivals from a timing session on
-the flow's own SPEF with the mode's constraints, which on the layout of
-record gave 127.3 ps of skew and 529.0 ps of insertion at SS where
-sign-off gave 123.6 and 530.4. The record's row is sign-off's.
+The figures of the record and of run 2 are ``clock_tree.py`` on sign-off's
+``clocks`` and ``slack`` checks (``build/cts/signoff-r2`` for run 2).
+Those of run 1 are the same measure from a timing session on the flow's
+own SPEF, which on the layout of record gave 127.3 ps of skew and 529.0 ps
+of insertion at SS where sign-off gave 123.6 and 530.4.
 
 .. list-table::
    :header-rows: 1
@@ -137,8 +138,8 @@ sign-off gave 123.6 and 530.4. The record's row is sign-off's.
    * - 2
      - as 1, with extraction rules and clock nets routed first
      - 327.8 to 363.8 ps, 10 to 14 levels
-     - 37.6 / 31.9
-     - 352.0
+     - 38.0 / 33.1
+     - 353.4
      - 7,287
 
 Hold buffers are those of the repair stage after the tree. With those of
@@ -152,10 +153,10 @@ netlist and summary (``build/cts/pnr_final``).
 Run 2's tree was also carried through the chain order after the tree of
 ``runs/scan-order.rst`` and the later stages of the work tree of that time,
 in ``build/cts/pnr_int``. The copies make more leaves, so 2,431 shift paths
-ran between leaves there against 1,864 on the tree of record. That layout
-gave 49.3 ps of skew at SS and 44.8 ps at FF, an insertion delay of
-365.9 ps, setup +7.4 ps at SS and hold +10.9 ps at FF, with 2,131 hold
-buffers after the tree. Its latest sinks, 7 ps after all others, were the
+ran between leaves there against 1,864 on the tree of record. By the
+session on the flow's SPEF that layout gave 49.3 ps of skew at SS and
+44.8 ps at FF, an insertion delay of 365.9 ps, setup +7.4 ps at SS and hold
++10.9 ps at FF, with 2,131 hold buffers after the tree. Its latest sinks, 7 ps after all others, were the
 two registers of one copy of ``g_entry[3].u_fields_gate`` 37 um apart in
 the crowded corner, where the leaf net feeding the copies ran 108 um for a
 span of 73 um.
@@ -181,9 +182,7 @@ what remained came from leaf nets.
 Setup and hold
 --------------
 
-Worst slack of run 2 from the same sessions, against sign-off on the layout
-of record (ps). On the layout of record these sessions read setup at SS as
-sign-off did and hold at SS 0.8 ps lower.
+Worst slack from sign-off, on the layout of record and on run 2 (ps):
 
 .. list-table::
    :header-rows: 1
@@ -195,52 +194,51 @@ sign-off did and hold at SS 0.8 ps lower.
      - hold, run 2
    * - func, SS
      - 12.1
-     - 11.2
+     - 17.8
      - 26.7
-     - 32.9
+     - 31.5
    * - func, TT
      - 139.2
-     - 145.2
+     - 146.6
      - 16.5
-     - 18.0
+     - 19.2
    * - func, FF
      - 183.9
-     - 203.9
+     - 205.6
      - 9.3
-     - 7.3
+     - 7.4
    * - shift, SS
      - 7597.1
-     - 7384.2
+     - 7413.7
      - 26.7
-     - 32.9
+     - 31.5
    * - shift, TT
      - 7665.5
-     - 7668.7
+     - 7670.3
      - 16.5
-     - 18.0
+     - 19.2
    * - shift, FF
      - 7689.5
-     - 7692.0
+     - 7692.6
      - 9.3
-     - 7.3
+     - 7.4
 
 The tracker's response selection (``u_tracker.phase`` to
-``u_tracker.response_data``) did not gain. On the layout of record its worst
-path at SS launched at 471.5 ps and captured at 441.8 ps, with 17.6 ps of
-reconvergence credit and 16.4 ps of slack. In run 2 it launches at 360.0 ps
-and captures at 318.1 ps, with 9.8 ps of credit and 11.5 ps of slack. The
-tree's midway arrivals now put ``response_data[7]`` 13.4 ps after
-``phase[8]``, where the layout of record had it 37.5 ps after ``phase[42]``,
-and the two share less of the tree, so the derates take more. Its data path
-is 8.8 ps shorter after repair.
+``u_tracker.response_data``) did not gain from the tree. On the layout of
+record its worst path at SS launched at 471.5 ps and captured at 441.8 ps,
+with 17.6 ps of reconvergence credit and 16.3 ps of slack. In run 2
+(``phase[8]`` to ``response_data[4]``) it launches at 360.9 ps and captures
+at 303.7 ps, with 9.8 ps of credit and 17.9 ps of slack. The midway arrivals
+put the capture 1.6 ps after the launch, where the layout of record had
+``response_data[7]`` 37.5 ps after ``phase[42]``, and the two registers
+share less of the tree, so the derates take more. The slack comes from a
+data path that repair left 42 ps shorter.
 
 Not checked
 -----------
 
-Sign-off's clocks and slack checks were not run on run 2, and neither were
-its equivalence and structure checks: the lock for heavy checks stayed
-taken by another run to the end of this work. The own check ``clock_tree``
-therefore has no report on run 2; the figures above are its measure taken
-from the flow's extraction. The scan flush check passes on run 2's netlist
-(40 chains, 21,258 flops), which exercises the copies' clock and scan enable
-pins. A whole sign-off run was not made.
+Sign-off's equivalence and structure checks were not run on run 2, so no
+proof covers the copies yet. The scan flush check passes on run 2's
+netlist (40 chains, 21,258 flops) and exercises the copies' clock and scan
+enable pins. Sign-off did not time the layout of ``build/cts/pnr_int``. A
+whole sign-off run was not made.

@@ -27,3 +27,8 @@ route-first,final (extracted),32,-0.0252,-0.197,-0.0024,0,0,18814,123547,route-f
 route-repaired,final (extracted),32,0.0061,0.0,0.0107,0,0,19201,128299,route-first.rst
 route-signoff,sign-off slack and routing check,32,0.0161,0.0,0.0093,0,515,19201,128299,route-first.rst
 signoff-first,whole sign-off (make signoff on a clean clone of cc895ef),32,0.0121,0.0,0.0093,0,0,18665,128299,signoff-first.rst
+functional-weaknesses,synthesis of the fixed RTL,32,0.009,0.0,,,,13568,87643,functional-weaknesses.rst
+fill-decap,"sign-off drc, lvs, routing, power, ir (build/p2, frozen netlist)",32,0.0149,0.0,0.0044,0,0,,,fill-decap.rst
+scan-order,final (extracted),32,0.0110,0.0,0.0077,,,17591,115554,scan-order.rst
+port-regions-r3,"final (extracted), fixed RTL, tree and scan order (build/r3)",32,0.0040,0.0,0.0074,,,,,port-registers.rst
+clock-tree-closure,sign-off clocks and slack (build/cts/signoff-r2),32,0.0178,0.0,0.0074,,0,18578,119756,clock-tree-closure.rst
