@@ -424,7 +424,7 @@ one before it.
      - timing and routing driven, at a target density of 0.65
    * - stitch
      - ``5_stitch.odb``
-     - the 36 chains
+     - the 40 chains by place, stitched again after the tree
    * - resize
      - ``6_resize.odb``
      - port buffers, slew and load repair, tie cells, setup repair
@@ -490,7 +490,7 @@ must fail exactly those.
      - both nets on M1 and M5 to M9, pins on M9, an M7 strap at least every
        10.5 um
    * - ``scan_coverage``, ``scan_chains``, ``scan_enable_tree``
-     - every flop scanned but the reset synchronizers, 36 chains of at most
+     - every flop scanned but the reset synchronizers, 40 chains of at most
        600 flops each on their own clock, from ``scan_in[i]`` to
        ``scan_out[i]``, none ending on a synchronizer's first stage, and
        every SE pin behind ``scan_en`` with at most 64 loads on its port net
@@ -500,8 +500,15 @@ Clock tree
 
 The tree is built on the detailed placement by ``flow/clock_tree.tcl`` and
 repaired by ``flow/tree_repair.tcl``. Each clock gets its own tree from its
-port, and the tree runs through the 100 clock gates, which it balances
-against the ungated registers.
+port, and the tree runs through the clock gates, which it balances against
+the ungated registers. Before the tree is built, each of the RTL's 100 clock
+gates is copied once for every cluster of at most 24 of its registers within
+40 um, and each copy is placed at its cluster's median, because a gate that
+stands beside its enable logic drove a tree of its own across half the die
+(``runs/clock-tree-closure.rst``). The 100 gates become 1,878. After the
+tree, ``flow/scan_order.tcl`` stitches the chains again by clock leaf and
+then by place, so that consecutive flops share a leaf and the shift paths
+need few hold buffers (``runs/scan-order.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -521,8 +528,10 @@ against the ungated registers.
    * - slew aim at the clock pins
      - 60 ps at SS
    * - wire estimate
-     - M5 for leaf nets, and trunks by the layers that they will be routed
-       on
+     - the kit's extraction rules, by the layers that the nets will be
+       routed on
+   * - clock nets in routing
+     - routed first, each within 1.5 times its span plus 10 um
 
 LVT cells are used to keep the insertion delay low, and with it the share of
 the 5% derates that clock reconvergence does not give back. Larger cells and
@@ -596,21 +605,28 @@ the router left 26 markers on those fixed shapes.
      - +10.7
      - 0
 
+On the layout of the second whole sign-off run (``runs/signoff-second.rst``),
+with the gate copies, the chain order after the tree, the port regions and
+the decap fill, the final stage gave +4.0 ps of setup and +7.4 ps of hold,
+and sign-off +3.7 and +8.3 ps, with no router marker.
+
 Fill and final database
 -----------------------
 
-``flow/fill.tcl`` closes every gap in the rows with ``FILLER`` and
-``FILLERxp5`` cells and keeps the taps where they are. Each gap takes the
-threshold flavour of the cells beside it, so the fillers of all three
-flavours are offered. The stage then checks that the cells of each row height
-cover the rows from end to end. Decap cells are not used, because cells added
-after routing can break spacing to the wires. The fillers number about 1.5
-million, because the kit's largest filler is two sites wide.
+``flow/fill.tcl`` closes every gap in the rows with ``DECAPx10`` to
+``DECAPx1`` cells first and ``FILLER`` and ``FILLERxp5`` cells in what is
+left, and keeps the taps where they are. Each gap takes the threshold flavour
+of the cells beside it, so all three flavours are offered. The stage then
+checks that the cells of each row height cover the rows from end to end.
+Fillers alone numbered about 1.5 million, because the kit's largest filler is
+two sites wide, and made a database that the sign-off tools could load only
+one at a time; with decap cells first the fill takes about 222,000 cells, and
+the drc, lvs and routing checks pass on it (``runs/fill-decap.rst``).
 
 ``flow/final.tcl`` checks the placement and the ``scan_en`` tree, and writes
 ``13_final.odb``, ``hie_final.def`` and ``hie_final.v`` before any
 extraction, because extraction drops the router's patches. The netlist leaves
-out taps and fillers. The stage then extracts the routed wires and writes the
+out taps, decap cells and fillers. The stage then extracts the routed wires and writes the
 setup, hold and limit reports under ``reports/final_*``.
 
 GDS and hand-off views

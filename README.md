@@ -12,8 +12,9 @@ The picture is the final layout of the whole sign-off run on a clean clone
 of commit 9d86674 (`runs/signoff-second.rst`), drawn by
 `make layout-picture-summary`: the SRAM columns, the sensor and its halo at
 the centre of the bank array, the density of the standard cells and the
-clock wires. `doc/layout.png` (placed design of commit 830b4f4) and `doc/layout_routed.png` (every
-signal layer, layout of `runs/signoff-first.rst`) show more.
+clock wires. `doc/layout.png` (placed design of commit 830b4f4) and
+`doc/layout_routed.png` (every signal layer, layout of
+`runs/signoff-first.rst`) show more.
 
 The ports, registers and outcomes are specified in `doc/interface.rst`, and
 the structure, sizes and clocking in `doc/plan.rst`. The floorplan, power grid
