@@ -30,8 +30,8 @@ Figures below come from the second whole sign-off run, `make signoff
 SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record` on a clean clone of commit 9d86674
 (`runs/signoff-second.rst`), unless a row names another run. It rebuilt the
 layout from the committed files and ran every sign-off check and the
-project's own checks on it, in 1 h 40 min (5,977 s, 1 h 26 min of it in the sign-off command) (the first whole run took
-4 h 59 min).
+project's own checks on it in 1 h 40 min (5,977 s, of which 1 h 26 min in
+the sign-off command), where the first whole run took 4 h 59 min.
 
 The sign-off command printed SIGNOFF PASS: 28 checks passed, and six had
 nothing to judge (frozen, rebuilt, levels and faults have nothing configured,
