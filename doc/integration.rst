@@ -10,10 +10,10 @@ supply, route and time it. The port protocols are specified in
 The tables of measured figures are written into ``integration_tables.rst``
 by ``doc/integration_tables.py``, from the final DEF, the sign-off report, the
 project's own checks and the view checks of one layout. The figures here come
-from the layout of record, the whole sign-off run on a clean clone of cc895ef
-(``runs/signoff-first.rst``), and from the view checks on its final layout.
-That run ended in SIGNOFF FAIL, so these are not the figures of a signed-off
-block. The generator is run again on the closing run to refresh them.
+from the layout of record, the second whole sign-off run on a clean clone of
+9d86674 (``runs/signoff-second.rst``), which ended in SIGNOFF PASS, and from
+the view checks on its final layout. Three of those view checks fail, as the
+open items below say, so the views are not yet released.
 
 Views
 -----
@@ -61,8 +61,9 @@ cell too, or every output is optimistic by 5% of its delay, about 40 ps at SS.
 The model leaves out the path exceptions. It times each reset input as an
 ordinary input of its clock, with the clock tree counted in, and not against
 its bound of one period, so the model shows more setup slack there than the
-block has. On the layout of record ``rst_n`` had 373 ps in the model at SS
-and 15 ps in the block, and the parent must hold the block's bound itself.
+block has. On the layout of ``runs/signoff-first.rst`` ``rst_n`` had 373 ps
+in the model at SS and 15 ps in the block, and the parent must hold the
+block's bound itself.
 
 The kit has one set of extraction rules, so the three SPEF files are one
 extraction, the same one that sign-off times. The SDC files are the committed
@@ -107,9 +108,9 @@ needs no latency of its own for the block.
    :start-after: .. table: clocks
    :end-before: .. table: slack
 
-The SRAM clock pins hang on the register tree. The spread of ``clk`` is
-larger than the skew that the project set itself (50 ps), which is one of the
-open items below.
+The SRAM clock pins hang on the register tree. The spread of ``clk`` at the
+registers is 41.5 ps at SS and 35.6 ps at FF, within the 50 ps that the
+project set itself, and the latest register sees 378.7 ps at SS.
 
 ``rst_n``, ``hresetn`` and ``sns_rst_n`` are active low, one for each clock.
 Each is asserted asynchronously and released through a two-stage synchronizer
@@ -316,16 +317,22 @@ sensor's hold, capacitance and transition figures are estimates
 Open items
 ----------
 
-- The block is not signed off. The run of record ended in SIGNOFF FAIL, and
-  every figure here will be replaced by the closing run's.
-- On the run of record the spread of ``clk`` at the registers was 123.6 ps at
-  SS against the project's 50 ps, and the latest register saw 530.4 ps against
-  400 ps.
-- On the run of record 263 pairs of port pin and port register lay farther
-  apart than their bound.
+- The block is signed off (SIGNOFF PASS on ``runs/signoff-second.rst``), but
+  release 1.0 is not declared: no run was made with ``--release``, and three
+  view checks fail on this layout.
+- The plain SDC read back in the timer alone gives shift-mode setup at SS
+  112.7 ps below sign-off's (7,424.9 against 7,537.6 ps), and func setup and
+  hold at TT and shift hold at TT 1.4 ps off, against a tolerance of 1 ps.
+  The cause is not traced. The clock-gate copies of this layout take their
+  scan enable from their registers' nets, and the read-back holds only the
+  scan flops' SE pins, which may leave some gated paths timed differently.
+- The timing models differ from flat timing by up to 23.0 ps at SS
+  (``cmd_data[107]`` hold, model more pessimistic) and 12.1 ps at TT,
+  against a tolerance of 12 ps; at FF they agree within 9.0 ps.
 - The timing models time the reset inputs without their bound of one period,
   so they are optimistic there, and the wrapper check leaves the resets out.
 - The plain SDC names the reference register that the layout tool picks,
-  which need not be the one that sign-off picks. On the layout of record the
-  two differ for ``clk`` at every corner, and the hold slack of the reset and
-  port paths reads back up to 0.9 ps below sign-off's.
+  which need not be the one that sign-off picks. On the layout of
+  ``runs/signoff-first.rst`` the two differed for ``clk`` at every corner,
+  and the hold slack of the reset and port paths read back up to 0.9 ps below
+  sign-off's.
