@@ -53,8 +53,16 @@ def spoil_sdc(source, target):
     text, count = re.subn(r"^set_clock_uncertainty -setup 30(\.0*)? clk$", "set_clock_uncertainty -setup 20 clk", text, flags=re.M)
     if count != 1:
         raise SystemExit(f"{source}: no setup uncertainty of 30 ps on clk to spoil")
+
+    # the worst setup path can be a reset input under its own bound, which the
+    # uncertainty does not touch, so the input budgets move too
+    def later(match):
+        return f"set_input_delay {float(match.group(1)) + 10:.6f} -clock [get_clocks {{clk}}] -max"
+    text, inputs = re.subn(r"^set_input_delay ([0-9.]+) -clock \[get_clocks \{clk\}\] -max", later, text, flags=re.M)
+    if not inputs:
+        raise SystemExit(f"{source}: no input budget on clk to spoil")
     Path(target).write_text(text)
-    print("spoiled SDC: setup uncertainty of clk 20 ps instead of 30")
+    print(f"spoiled SDC: setup uncertainty of clk 20 ps instead of 30, {inputs} input budgets on clk 10 ps later")
 
 
 def main():
