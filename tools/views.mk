@@ -171,7 +171,7 @@ expect_view_lef = M6 carries wires of the block
 bad_view_sdc_plain = $(VIEW_CHECK) sdc-plain $(VIEW_CASES)/helper.sdc
 expect_view_sdc_plain = 'source' is not plain SDC
 bad_view_sdc_slack = $(VIEW_CHECK) sdc-slack --signoff $(VIEW_SIGNOFF)/report.json --figures $(VIEW_BAD)/slack_func_ss.tsv
-expect_view_sdc_slack = func SS setup is +
+expect_view_sdc_slack = func SS setup is [-+]
 bad_view_liberty = $(VIEW_CHECK) liberty --corner ss --flat $(VIEW_CHECK_DIR)/ports_flat_ss.tsv \
 	--model $(VIEW_BAD)/ports_model_ss.tsv --skip rst_n hresetn sns_rst_n
 expect_view_liberty = liberty ss: FAIL
