@@ -23,6 +23,12 @@ if {$held} {
     set flops [get_cells -filter "ref_name =~ SDF*" *]
     set_case_analysis 1 [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
     puts "views: scan_en held at 1 on the SE pins of [llength $flops] scan flops instead of the port"
+
+    # the gates' own test enables then reach their gating checks from the
+    # port, which sign-off, with the port held, does not time
+    set gates [get_cells -filter "ref_name =~ ICG*" *]
+    set_false_path -through [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+    puts "views: paths through the SE pins of [llength $gates] clock gates left out"
 }
 
 set setup [sta::worst_slack -max]
