@@ -320,12 +320,13 @@ Open items
 - The block is signed off (SIGNOFF PASS on ``runs/signoff-second.rst``), but
   release 1.0 is not declared: no run was made with ``--release``, and three
   view checks fail on this layout.
-- The plain SDC read back in the timer alone gives shift-mode setup at SS
-  112.7 ps below sign-off's (7,424.9 against 7,537.6 ps), and func setup and
-  hold at TT and shift hold at TT 1.4 ps off, against a tolerance of 1 ps.
-  The cause is not traced. The clock-gate copies of this layout take their
-  scan enable from their registers' nets, and the read-back holds only the
-  scan flops' SE pins, which may leave some gated paths timed differently.
+- The plain SDC read back in the timer alone gives func setup and hold and
+  shift hold at TT 1.4 ps off sign-off's, against a tolerance of 1 ps; the
+  other figures agree within 0.6 ps. The cause is not traced. (The read-back
+  holds the scan flops' SE pins in place of the port and leaves out the paths
+  through the clock gates' own SE pins, which sign-off does not time with the
+  port held; before that, the 1,878 gate copies of this layout put shift
+  setup at SS 112.7 ps below sign-off's.)
 - The timing models differ from flat timing by up to 23.0 ps at SS
   (``cmd_data[107]`` hold, model more pessimistic) and 12.1 ps at TT,
   against a tolerance of 12 ps; at FF they agree within 9.0 ps.

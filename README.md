@@ -80,10 +80,10 @@ The hand-off views (issue 9) are built by `make views` and read back by
 `make views-check` (`tools/README.rst`, `doc/integration.rst`); the sensor
 note is `doc/sensor.rst`. On the layout of the second whole run the manifest,
 GDS, LEF and plain-SDC checks and the FF timing model pass, and three checks
-fail: the SDC read-back in shift mode at SS (112.7 ps below sign-off's setup
-slack) and at TT (1.4 ps off, tolerance 1 ps), and the SS and TT timing
-models (up to 23.0 and 12.1 ps from flat timing, tolerance 12 ps). Release
-1.0 is not declared.
+fail: the SDC read-back at TT (1.4 ps off sign-off, tolerance 1 ps; the
+other corners within 0.6 ps), and the SS and TT timing models (up to 23.0
+and 12.1 ps from flat timing, tolerance 12 ps). Each check rejects its bad
+copy (`make views-check-bad`). Release 1.0 is not declared.
 
 ## Targets
 
