@@ -61,14 +61,22 @@ $(VIEW_DIR)/model_sdc/%.sdc: constraints/%.sdc
 
 $(VIEW_DIR)/hie_%.lib: flow/views.tcl flow/views_libs.tcl tools/hooks/views.tcl $(PNR_DIR)/13_final.odb \
 		$(VIEW_DIR)/hie_%.spef $(VIEW_MODEL_SDC)
-	$(call view_session,views,$*,VIEW_CORNER=$* VIEW_SDC="$(VIEW_MODEL_SDC)",$(comma)LPN-0006)
+	$(call view_session,views,$*,VIEW_CORNER=$* VIEW_SDC=$(VIEW_DIR)/model_sdc/func.sdc,$(comma)LPN-0006)
 
 $(VIEW_DIR)/hie.lef $(VIEW_DIR)/hie_physical.v: $(VIEW_DIR)/hie_ss.lib
 
-# plain SDC of one mode at one corner, as the timer read the committed files
-$(VIEW_DIR)/hie_%.sdc: flow/views_sdc.tcl flow/views_libs.tcl tools/hooks/views.tcl $(PNR_DIR)/13_final.odb \
+# Plain SDC of one mode at one corner, written by OpenROAD from the final DEF
+# as sign-off reads it. In laypnr, from its database, each port budget took
+# another of the registers tied at the mean clock arrival than sign-off did,
+# at every corner, and the SDC read back 1.4 ps off sign-off's slack at TT.
+$(VIEW_DIR)/hie_%.sdc: flow/views_sdc.tcl flow/views_libs.tcl $(FINAL_DEF) \
 		$(VIEW_DIR)/hie_ss.spef constraints/func.sdc constraints/shift.sdc constraints/hie.sdc
-	$(call view_session,views_sdc,sdc_$*,VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)))
+	@mkdir -p $(@D) $(PNR_DIR)/logs
+	@echo "views: sdc_$*, log in $(PNR_DIR)/logs/views_sdc_$*.log"
+	@env $(VIEW_ENV) VIEW_LEFS="$(GDS_LEFS)" VIEW_DEF=$(FINAL_DEF) \
+	    VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	    openroad -no_splash -no_init -threads 1 -exit flow/views_sdc.tcl > $(PNR_DIR)/logs/views_sdc_$*.log 2>&1 \
+	    || { tail -n 30 $(PNR_DIR)/logs/views_sdc_$*.log; echo "views: sdc_$* failed"; exit 1; }
 
 $(VIEW_DIR)/hie.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
