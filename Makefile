@@ -17,6 +17,9 @@ SIGNOFF_JOBS ?= 4
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, after
 # a change that moves them; without it the record check compares with them
 SIGNOFF_RECORD ?=
+# SIGNOFF_RELEASE=--release applies the release bars, under which an open item
+# fails
+SIGNOFF_RELEASE ?=
 
 .PHONY: reference-model check-function check-early signoff ci clean
 
@@ -36,7 +39,7 @@ check-early: $(PLACED_DEF)
 # own checks on the same layout. The own checks read the command's report, so
 # they run after it whatever its verdict, and the target fails if either did.
 signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
-	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff-full; echo $$? > build/signoff-full.status
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff-full; echo $$? > build/signoff-full.status
 	$(MAKE) --no-print-directory own-checks OWN_NETLIST=$(FINAL_NETLIST) OWN_DEF=$(FINAL_DEF) OWN_SIGNOFF=build/signoff-full
 	test "$$(cat build/signoff-full.status)" = 0
 

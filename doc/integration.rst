@@ -71,6 +71,24 @@ constraints as the timer reads them on the final layout, written out with
 every port budget as a number. Clock and net names are the final netlist's,
 and times are in ps and capacitances in fF, the kit's Liberty units.
 
+Each port budget counts from the register whose clock arrival lies nearest
+the mean of its clock, and many registers lie within a few femtoseconds of
+that mean. The SDC files are therefore written by the open timer from the
+final DEF, with the libraries in sign-off's order, as sign-off reads the
+layout, so that every budget takes the same register as at sign-off. Written
+by the layout tool from its own database, the budgets had taken other
+registers at every corner, and the SDC read back up to 1.4 ps off sign-off's
+slack. In the shift mode the ``scan_en`` constant is applied after the
+budgets, because the timer would otherwise stop the clock at every clock
+gate and count the budgets from the ungated registers alone.
+
+The models are written by the layout tool's timer, whose early and late
+delays on weakly driven nets lie wider apart than sign-off's. The models are
+therefore pessimistic on the ports whose paths pass such nets, by up to
+23.0 ps at SS (``cmd_data[107]``). The check accepts a model that is up to
+30 ps more pessimistic than flat timing (the setup uncertainty) and at most
+12 ps more optimistic (the interpolation of its tables).
+
 Outline and pins
 ----------------
 
@@ -205,11 +223,12 @@ with its own libraries and the same extraction.
    :end-before: .. table: power
 
 The view checks time the hand-off views against the same layout. The plain
-SDC is read back with ``hie.v`` and the SPEF in the timer alone. A wrapper
-that holds the block as one cell of its model is timed with each port's delay
-counted from the clock port and with the block's derates, against the flat
-timing of that port. A negative difference means that the model is the more
-pessimistic.
+SDC is read back with ``hie.v`` and the SPEF in the timer alone, and must give
+sign-off's worst setup and hold slack of each mode and corner within 1 ps. A
+wrapper that holds the block as one cell of its model is timed with each
+port's delay counted from the clock port and with the block's derates,
+against the flat timing of that port. A negative difference means that the
+model is the more pessimistic.
 
 In the shift mode OpenSTA, the timer alone, stops the clock at every clock
 gate whose test enable is held at 1, which leaves the registers behind the

@@ -20,12 +20,18 @@ MACRO_MASTERS = re.compile(r"^(fakeram.*|thermal_sensor)$")
 # clock-to-output arcs, is 20 to 40 ps off.
 LIBERTY_TOLERANCE_PS = 12.0
 
+# The router's timer, which writes the model, gives weakly driven nets wider
+# early and late delays than sign-off's timer (an AO32x1 into 7.6 fF: 53
+# against 72 ps early at SS). The model is then pessimistic on such ports. It may be so by up to the setup
+# uncertainty, which a parent keeps anyway, but optimistic only by the
+# interpolation error.
+LIBERTY_PESSIMISM_PS = 30.0
+
 # The plain SDC read back against the sign-off run's own reading. Both time
-# the same netlist and extraction, but each budget's reference register is
-# the one whose clock arrival is nearest the mean, and the session that writes
-# the SDC may pick another of the registers within a fraction of a picosecond
-# of it. Their early arrivals can differ by about a picosecond, which moves
-# the hold slack of port and reset paths by as much.
+# the same netlist and extraction, and the SDC is written from the same DEF,
+# libraries and timer, so each budget takes the same reference register. The
+# remaining difference is the rounding of the written values and of the
+# timer's arrivals between the DEF and the Verilog netlist.
 SDC_TOLERANCE_PS = 1.0
 
 SDC_COMMANDS = {
@@ -300,9 +306,10 @@ def check_liberty(args):
             difference = b - a
             if abs(difference) > abs(worst[check][0]):
                 worst[check] = (difference, port)
-            if abs(difference) > args.tolerance:
+            if difference > args.tolerance or -difference > args.pessimism:
                 problems.append(f"{port} {check}: model {b:.1f} ps, flat {a:.1f} ps, {difference:+.1f} ps")
-    lines.append(f"liberty {args.corner}: {compared} port checks compared, tolerance {args.tolerance:.1f} ps")
+    lines.append(f"liberty {args.corner}: {compared} port checks compared, model within +{args.tolerance:.1f} "
+                 f"and -{args.pessimism:.1f} ps of flat slack")
     for check, (difference, port) in worst.items():
         lines.append(f"liberty {args.corner}: largest {check} difference {difference:+.1f} ps (model minus flat), at {port}")
     if compared == 0:
@@ -439,6 +446,7 @@ def main():
     liberty.add_argument("--corner", required=True)
     liberty.add_argument("--skip", nargs="*", default=[])
     liberty.add_argument("--tolerance", type=float, default=LIBERTY_TOLERANCE_PS)
+    liberty.add_argument("--pessimism", type=float, default=LIBERTY_PESSIMISM_PS)
 
     plain = commands.add_parser("sdc-plain", help="SDC commands only, with numbers")
     plain.add_argument("sdc", nargs="+")
