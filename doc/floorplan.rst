@@ -639,24 +639,5 @@ placed at their DEF positions. The stream fails on any other cell without a
 layout and on any cell that is placed nowhere.
 
 ``make views`` collects what chip integration needs in ``build/pnr/views``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - file
-     - contents
-   * - ``hie.gds``
-     - the merged layout
-   * - ``hie.lef``
-     - the abstract, with every layer in use blocked over the die
-   * - ``hie_ss.lib``, ``hie_tt.lib``, ``hie_ff.lib``
-     - timing models, each written in a session with only that corner's
-       libraries, from constraints without ``set_driving_cell``
-   * - ``hie_ss.spef``, ``hie_tt.spef``, ``hie_ff.spef``
-     - parasitics of the routed design, every net extracted exactly in that
-       corner's session with the kit's one set of extraction rules (the three
-       files differ on about 3,700 of their 10.4 million lines)
-   * - ``hie.v``
-     - the final netlist without taps and fillers
-   * - ``func.sdc``, ``hie.sdc``, ``shift.sdc``
-     - the constraints of both modes
+The files, how each is written and how ``make views-check`` reads each back
+are given in ``integration.rst``.

@@ -10,10 +10,11 @@ supply, route and time it. The port protocols are specified in
 The tables of measured figures are written into ``integration_tables.rst``
 by ``doc/integration_tables.py``, from the final DEF, the sign-off report, the
 project's own checks and the view checks of one layout. The figures here come
-from the layout of record, the second whole sign-off run on a clean clone of
-9d86674 (``runs/signoff-second.rst``), which ended in SIGNOFF PASS, and from
-the view checks on its final layout. Three of those view checks fail, as the
-open items below say, so the views are not yet released.
+from the layout of release 1.0, the release run on a clean clone of 17b19f6
+(``runs/release-1.0.rst``), which ended in SIGNOFF PASS under the release
+bars, and from the view checks on its final layout, which all passed. That
+layout is the same, DEF and netlist byte for byte, as the one of the second
+whole run (``runs/signoff-second.rst``).
 
 Views
 -----
@@ -336,23 +337,14 @@ sensor's hold, capacitance and transition figures are estimates
 Open items
 ----------
 
-- The block is signed off (SIGNOFF PASS on ``runs/signoff-second.rst``), but
-  release 1.0 is not declared: no run was made with ``--release``, and three
-  view checks fail on this layout.
-- The plain SDC read back in the timer alone gives func setup and hold and
-  shift hold at TT 1.4 ps off sign-off's, against a tolerance of 1 ps; the
-  other figures agree within 0.6 ps. The cause is not traced. (The read-back
-  holds the scan flops' SE pins in place of the port and leaves out the paths
-  through the clock gates' own SE pins, which sign-off does not time with the
-  port held; before that, the 1,878 gate copies of this layout put shift
-  setup at SS 112.7 ps below sign-off's.)
-- The timing models differ from flat timing by up to 23.0 ps at SS
-  (``cmd_data[107]`` hold, model more pessimistic) and 12.1 ps at TT,
-  against a tolerance of 12 ps; at FF they agree within 9.0 ps.
+- The timing models are pessimistic on the ports whose paths pass weakly
+  driven nets, by up to 23.0 ps at SS (``cmd_data[107]`` hold), because of
+  the timer that writes them (``runs/views-readback.rst``). They are never
+  more than 3.7 ps optimistic.
 - The timing models time the reset inputs without their bound of one period,
   so they are optimistic there, and the wrapper check leaves the resets out.
-- The plain SDC names the reference register that the layout tool picks,
-  which need not be the one that sign-off picks. On the layout of
-  ``runs/signoff-first.rst`` the two differed for ``clk`` at every corner,
-  and the hold slack of the reset and port paths read back up to 0.9 ps below
-  sign-off's.
+  The parent must hold the block's bound itself.
+- The setup margin at SS is 3.7 ps, on the core reset input ``rst_n``, whose
+  budget of 400 ps and bound of one period set it.
+- The GDS has no metal fill for the density rules, and the sensor's hold,
+  capacitance and transition figures are estimates.

@@ -33,3 +33,5 @@ scan-order,final (extracted),32,0.0110,0.0,0.0077,,,17591,115554,scan-order.rst
 port-regions-r3,"final (extracted), fixed RTL, tree and scan order (build/r3)",32,0.0040,0.0,0.0074,,,,,port-registers.rst
 clock-tree-closure,sign-off clocks and slack (build/cts/signoff-r2),32,0.0178,0.0,0.0074,,0,18578,119756,clock-tree-closure.rst
 signoff-second,whole sign-off (make signoff on a clean clone of 9d86674),32,0.003651,0.0,0.008308,0,0,18419,117113,signoff-second.rst
+views-readback,hand-off views of the second whole run's layout (views built again with 17b19f6),32,0.003651,0.0,0.008308,,,,,views-readback.rst
+release-1.0,whole sign-off with --release and views (make signoff on a clean clone of 17b19f6),32,0.003651,0.0,0.008308,0,0,18419,117113,release-1.0.rst

@@ -8,13 +8,10 @@ thermal and supply sensor.
 
 ![hie: SRAM columns, the sensor with its halo at the centre, cell density and the clock wires](doc/layout_summary.png)
 
-The picture is the final layout of the whole sign-off run on a clean clone
-of commit 9d86674 (`runs/signoff-second.rst`), drawn by
+The picture is the final layout of release 1.0, drawn by
 `make layout-picture-summary`: the SRAM columns, the sensor and its halo at
 the centre of the bank array, the density of the standard cells and the
-clock wires. `doc/layout.png` (placed design of commit 830b4f4) and
-`doc/layout_routed.png` (every signal layer, layout of
-`runs/signoff-first.rst`) show more.
+clock wires.
 
 The ports, registers and outcomes are specified in `doc/interface.rst`, and
 the structure, sizes and clocking in `doc/plan.rst`. The floorplan, power grid
@@ -24,98 +21,99 @@ review in `doc/design_review.rst`, the project's own sign-off scripts in
 `doc/signoff.rst`, the sensor in `doc/sensor.rst` and the notes for chip
 integration in `doc/integration.rst`.
 
-## Status
+## Release 1.0
 
-Figures below come from the second whole sign-off run, `make signoff
-SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record` on a clean clone of commit 9d86674
-(`runs/signoff-second.rst`), unless a row names another run. It rebuilt the
-layout from the committed files and ran every sign-off check and the
-project's own checks on it in 1 h 40 min (5,977 s, of which 1 h 26 min in
-the sign-off command), where the first whole run took 4 h 59 min.
-
-The sign-off command printed SIGNOFF PASS: 28 checks passed, and six had
-nothing to judge (frozen, rebuilt, levels and faults have nothing configured,
-the kit has no antenna rules, and record wrote this run's figures to
-`runs/signoff.csv` for the next run to compare). Both modes, func and shift,
-were timed at SS, TT and FF. Every own check passed on the same layout: scan
-flush, reset simulation, SLVT share, utilization, clock tree, port registers
-and sensor. The commits after 9d86674 change only run records, documents,
-this file and the recorded figures.
-
-Closed since the first whole run (issue 8), each with its run record:
-
-- functional weaknesses: a fill retried after a fill error no longer leaks
-  pool buckets, and a walk of 255 hops answers `chain error` with an
-  interrupt; each has a directed test that failed on the frozen RTL
-  (`runs/functional-weaknesses.rst`). This is the one RTL change after the
-  freeze at 02e7b56 (`doc/plan.rst`).
-- clock tree: clock gates are copied for clusters of their registers before
-  the tree is built (`runs/clock-tree-closure.rst`); `clock_tree` measures
-  clk skew 41.5 ps at SS and 35.6 ps at FF, insertion 378.7 ps at SS.
-- hold repair: the scan chains are stitched again after the tree, by clock
-  leaf (`runs/scan-order.rst`); repair cells on shift paths fell from 17,374
-  to 1,119 and all repair cells from 39,913 to 25,488.
-- port registers: every port unit's registers are held to its strip along its
-  pins (`runs/port-registers.rst`); `port_registers` passes, 3,298 pairs.
-- sensor wiring: the check names every signal shape below M6 over the sensor
-  by net and sets apart only a wire that ends on the sensor's own pin
-  (`runs/sensor-wiring.rst`); the 19 nets of the first run were all such pin
-  wires, and the sensor check passes.
-- fill: decap cells first, then fillers (`runs/fill-decap.rst`): 222,170 fill
-  cells instead of 1,538,907.
-- outline: frozen with the RTL (`doc/floorplan.rst`), die 373.896 x
-  315.36 um, 117,912 um2 against the goal of 118,000.
-
-Open: the setup margin at SS is 3.7 ps, on the core reset input
-(`rst_n` to the first flop of its synchronizer), met but thin. The
-looping-chain test needs a fault build outside the sign-off bench, so
-mutants and coverage do not reach the hop limit. Known weaknesses: bank_unit
-and pool_unit repeat about 30 lines; the short-key and hit-latency figures
-sit exactly on their limits; the sensor Liberty's hold, capacitance and
-transition figures are estimates (`doc/sensor.rst`). The cell count is well
-above the estimate of 50,000 at every accepted tracker depth
-(`runs/synth-tracker-depth.rst`). `signoff/pending` is empty.
-
-The hand-off views (issue 9) are built by `make views` and read back by
-`make views-check` (`tools/README.rst`, `doc/integration.rst`); the sensor
-note is `doc/sensor.rst`. On the layout of the second whole run the manifest,
-GDS, LEF and plain-SDC checks and the FF timing model pass, and three checks
-fail: the SDC read-back at TT (1.4 ps off sign-off, tolerance 1 ps; the
-other corners within 0.6 ps), and the SS and TT timing models (up to 23.0
-and 12.1 ps from flat timing, tolerance 12 ps). Each check rejects its bad
-copy (`make views-check-bad`). Release 1.0 is not declared.
+Release 1.0 is commit 17b19f6. On a clean clone of it, `make signoff
+SIGNOFF_JOBS=8 SIGNOFF_RELEASE=--release` rebuilt the layout from the
+committed files and ran the sign-off command with the release bars and the
+project's own checks on it. The command printed SIGNOFF PASS, every own check
+passed, and `make views` then built the hand-off views of the same layout,
+each of which passed its read-back check (`runs/release-1.0.rst`). The
+layout is the one of the second whole run (`runs/signoff-second.rst`), DEF
+and netlist byte for byte. The commits after 17b19f6 change only run
+records, documents and this file. What stays open is listed under Open below,
+each item with its reason.
 
 ## Targets
 
-Figures come from the run named in the last column: `make signoff` is the
-second whole run on a clean clone of 9d86674 (`runs/signoff-second.rst`).
+Each figure comes from the release run (`runs/release-1.0.rst`), and the last
+column names the check or the own check of that run that measured it.
 
-| target | limit | measured | run |
+| target | limit | measured | check |
 |---|---|---|---|
-| core clock at SS, routed, 5% OCV, 30 ps | setup slack >= 0 in both modes | +3.7 ps (func; shift +7,537.6 ps at its 100 MHz), TNS 0 | `make signoff`, slack |
-| hold at FF, routed | hold slack >= 0 in both modes | +8.3 ps in both modes | `make signoff`, slack |
-| short-key commands | <= 2.0 cycles a command | 2.000 | `make signoff`, bench |
-| long keys | >= 16 key bytes a cycle | 16.000 | `make signoff`, bench |
-| hit latency | <= 8 cycles | 8 | `make signoff`, bench |
-| hop latency | <= 3 cycles a hop | 2 | `make signoff`, bench |
-| cells | about 50,000 (estimate) | 87,643 synthesized, 117,113 routed (fill and taps aside), 32 tracker entries | `make signoff`, synthesis and size |
-| SLVT share | <= 25% of cells | 12.92% of 117,113 routed cells | `make signoff`, own check slvt_share |
-| outline | rectangle, width 1.0 to 1.25 times height, die at most 118,000 um2 | 373.896 x 315.36 um, 117,912 um2, 1.19 | `make signoff`, goals |
-| starting utilization | 52% | 52.05%, routed 56.7% | `make signoff`, floorplan and own check utilization |
-| scan chains | <= 600 flops, one clock each | 40 chains, 36 to 575 flops | `make signoff`, own check scan_flush |
-| clock tree | skew <= 50 ps, insertion <= 400 ps | clk skew 41.5 ps at SS and 35.6 ps at FF, insertion 378.7 ps at SS | `make signoff`, own check clock_tree |
-| port registers | within the bound of each port's budget | 3,298 pairs within, record port worst 101.2 um against 192.9 | `make signoff`, own check port_registers |
-| sensor | within 25 um of the bank array's centre, 4 um clear, no signal below M6 over it, 1% drop at its pins | 1.60 um, no cell within 4 um, 19 nets below M6 each only on its own pin, 0.51% (3.58 mV) worst | `make signoff`, own check sensor |
-| signal layers | M1 to M7 | M2 to M7 (2,068,052 um), none on M1 or above M7 | `make signoff`, routing |
-| static IR drop | 2% per rail | 1.44% (10.1 mV) on VDD, 1.39% on VSS | `make signoff`, ir |
-| power | no limit | 120.0 mW at TT on the workload, 76.2 mW of it SRAM views, 3.0 mW leakage | `make signoff`, power |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (three survivors that no port shows, `doc/verification.rst`) | `make signoff`, mutants |
-| coverage | 90% of lines and branches | 98.6% lines, 98.6% branches, no exclusions | `make signoff`, coverage; also in every `make ci` |
+| core clock at SS, routed, 5% OCV, 30 ps | setup slack >= 0 in both modes | +3.7 ps (func; shift +7,537.6 ps at its 100 MHz), TNS 0 | slack |
+| hold at FF, routed | hold slack >= 0 in both modes | +8.3 ps in both modes | slack |
+| short-key commands | <= 2.0 cycles a command | 2.000 | bench |
+| long keys | >= 16 key bytes a cycle | 16.000 | bench |
+| hit latency | <= 8 cycles | 8 | bench |
+| hop latency | <= 3 cycles a hop | 2 | bench |
+| cells | about 50,000 (estimate) | 87,623 standard cells and 20 macros synthesized, 117,113 routed (fill and taps aside), 32 tracker entries | synthesis and size |
+| SLVT share | <= 25% of cells | 12.92% of 117,113 routed cells | own check slvt_share |
+| outline | rectangle, width 1.0 to 1.25 times height, die at most 118,000 um2 | 373.896 x 315.36 um, 117,912 um2, 1.19 | goals |
+| starting utilization | 52% | 52.05%, routed 56.7% | floorplan and own check utilization |
+| scan chains | <= 600 flops, one clock each | 40 chains, 36 to 575 flops | own check scan_flush |
+| clock tree | skew <= 50 ps, insertion <= 400 ps | clk skew 41.5 ps at SS and 35.6 ps at FF, insertion 378.7 ps at SS | own check clock_tree |
+| port registers | within the bound of each port's budget | 3,298 pairs within, record port worst 101.2 um against 192.9 | own check port_registers |
+| sensor | within 25 um of the bank array's centre, 4 um clear, no signal below M6 over it, 1% drop at its pins | 1.60 um, no cell within 4 um, 19 nets below M6 each only on its own pin, 0.51% (3.58 mV) worst | own check sensor |
+| signal layers | M1 to M7 | M2 to M7 (2,068,052 um), none on M1 or above M7 | routing |
+| static IR drop | 2% per rail | 1.44% (10.1 mV) on VDD, 1.39% on VSS | ir |
+| power | no limit | 120.0 mW at TT on the workload, 76.2 mW of it SRAM views, 3.0 mW leakage | power |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (three survivors that no port shows, `doc/verification.rst`) | mutants |
+| coverage | 90% of lines and branches | 98.6% lines, 98.6% branches, no exclusions | coverage; also in every `make ci` |
 
 `TRACKER_DEPTH` is 32, the accepted depth nearest 50,000 cells
 (`runs/synth-tracker-depth.rst`): 32 entries synthesize to about 87,600
 cells and 48 to about 107,000. The design is not cut or padded to reach the
 estimate.
+
+## Closed
+
+Every check of the sign-off command passed or had nothing to judge, and
+`signoff/pending` is empty. The closure work of issue 8 is recorded in
+`runs/signoff-second.rst` and the records it names: the fill-error and
+looping-chain fixes (`runs/functional-weaknesses.rst`, the one RTL change
+after the freeze at 02e7b56), the clock gate copies
+(`runs/clock-tree-closure.rst`), the chain order after the tree
+(`runs/scan-order.rst`), the port strips (`runs/port-registers.rst`), the
+sensor wiring check (`runs/sensor-wiring.rst`), the decap fill
+(`runs/fill-decap.rst`) and the frozen outline (`doc/floorplan.rst`). The
+hand-off views, their read-back checks and the integration notes (issue 9)
+are below, and the plain SDC and model fixes are in `runs/views-readback.rst`.
+
+## Open
+
+Each item is met or outside the limits, and is listed with its reason.
+
+- The setup margin at SS is 3.7 ps, on the core reset input (`rst_n` to the
+  first flop of its synchronizer), whose port budget and one-period bound set
+  it. It is met but thin, and it was not widened.
+- The timing models are up to 23.0 ps pessimistic against flat timing at SS
+  (`cmd_data[107]`), because the layout tool's timer, which writes them,
+  times weakly driven nets wider than sign-off's. The models also leave out
+  the reset inputs' bound of one period, which a parent must hold itself
+  (`doc/integration.rst`).
+- The looping-chain test needs a fault build outside the sign-off bench
+  (`make bench-fault`, in CI), so mutants and coverage do not reach the hop
+  limit.
+- bank_unit and pool_unit repeat about 30 lines, and 591 of the 1,878 clock
+  gate copies drive only one or two registers.
+- The short-key and hit-latency figures sit exactly on their limits.
+- The sensor Liberty's hold, capacitance and transition figures are
+  estimates, since no sensor datasheet is among the reference documents
+  (`doc/sensor.rst`).
+- The cell count is well above the estimate of 50,000 at every accepted
+  tracker depth (`runs/synth-tracker-depth.rst`).
+
+## Hand-off
+
+| make target | result | note |
+|---|---|---|
+| `make gds` | `build/pnr/hie.gds`, the block's GDS with the SRAMs and the sensor as empty cells | `doc/integration.rst` |
+| `make views` | `build/pnr/views/`: GDS, abstract LEF, Liberty at SS, TT and FF, SPEF, final netlist with and without fill and taps, plain SDC for each mode and corner, the sensor's views, and `manifest.json` | `doc/integration.rst` |
+| `make views-check` | each view read back: manifest, GDS cells, LEF in an empty top against the final DEF, plain SDC and its slack, a wrapper timed on each model | `runs/release-1.0.rst` |
+| `make views-check-bad` | each view check run on a bad copy, which it must reject | `runs/release-1.0.rst` |
+| (document) | sensor placement, keep-out, IR at its pins and interface | `doc/sensor.rst` |
+| (document) | outline, pins, clocks, budgets, power, routing over the block, scan, through-bus, what the GDS leaves out | `doc/integration.rst` |
 
 ## Building
 
