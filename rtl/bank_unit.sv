@@ -3,6 +3,7 @@ module bank_unit
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // tracker requests and results
   input  logic        bank_req_valid,
@@ -93,6 +94,7 @@ module bank_unit
   logic [7:0]   bucket_addr;
   logic [127:0] bucket_wdata;
   logic [127:0] bucket_rdata;
+  logic         pointer_clock_enable;
   logic         pointer_ce;
   logic         pointer_we;
   logic [10:0]  pointer_addr;
@@ -102,21 +104,25 @@ module bank_unit
   logic [2:0]   pointer_slot;
 
   sram_256x128 u_bucket (
-    .clk   (clk),
-    .ce    (bucket_ce),
-    .we    (bucket_we),
-    .addr  (bucket_addr),
-    .wdata (bucket_wdata),
-    .rdata (bucket_rdata)
+    .clk          (clk),
+    .clock_enable (bucket_ce),
+    .scan_en      (scan_en),
+    .ce           (bucket_ce),
+    .we           (bucket_we),
+    .addr         (bucket_addr),
+    .wdata        (bucket_wdata),
+    .rdata        (bucket_rdata)
   );
 
   sram_2048x39 u_pointer (
-    .clk   (clk),
-    .ce    (pointer_ce),
-    .we    (pointer_we),
-    .addr  (pointer_addr),
-    .wdata (pointer_wdata),
-    .rdata (pointer_rdata)
+    .clk          (clk),
+    .clock_enable (pointer_clock_enable),
+    .scan_en      (scan_en),
+    .ce           (pointer_ce),
+    .we           (pointer_we),
+    .addr         (pointer_addr),
+    .wdata        (pointer_wdata),
+    .rdata        (pointer_rdata)
   );
 
   bucket_row_t read_row;
@@ -284,6 +290,10 @@ module bank_unit
 
   assign pointer_ce = pointer_ce_other | (row_lookup & hit_found);
   assign pointer_addr = {pointer_bucket, row_lookup ? hit_slot : pointer_slot};
+
+  // The pointer clock runs in ROW for every lookup. hit_found comes late from the
+  // bucket read and is kept off the gate, whose clock arrives before the macro pin's.
+  assign pointer_clock_enable = pointer_ce_other | row_lookup;
 
   // result and hop templates
   bank_rsp_t rsp_base;

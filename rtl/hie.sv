@@ -362,6 +362,7 @@ module hie
 
   key_buffer u_key_buffer (
     .clk         (clk),
+    .scan_en     (scan_en),
     .write_valid (write_valid),
     .write_row   (write_row),
     .write_data  (write_data),
@@ -429,6 +430,7 @@ module hie
     bank_unit u_bank (
       .clk            (clk),
       .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
       .bank_req_valid (bank_req_valid[b]),
       .bank_req_ready (bank_req_ready[b]),
       .bank_req       (bank_req[b]),
@@ -451,6 +453,7 @@ module hie
   pool_unit u_pool (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .pool_req_valid (pool_req_valid),
     .pool_req_ready (pool_req_ready),
     .pool_req       (pool_req),

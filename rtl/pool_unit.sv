@@ -3,6 +3,7 @@ module pool_unit
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // tracker requests and results
   input  logic            pool_req_valid,
@@ -112,6 +113,8 @@ module pool_unit
   logic [7:0]   bucket_addr;
   logic [127:0] bucket_wdata;
   logic [127:0] bucket_rdata;
+  logic         bucket_clock_enable;
+  logic         pointer_clock_enable;
   logic         pointer_ce;
   logic         pointer_we;
   logic [10:0]  pointer_addr;
@@ -121,21 +124,25 @@ module pool_unit
   logic [2:0]   pointer_slot;
 
   sram_256x128 u_bucket (
-    .clk   (clk),
-    .ce    (bucket_ce),
-    .we    (bucket_we),
-    .addr  (bucket_addr),
-    .wdata (bucket_wdata),
-    .rdata (bucket_rdata)
+    .clk          (clk),
+    .clock_enable (bucket_clock_enable),
+    .scan_en      (scan_en),
+    .ce           (bucket_ce),
+    .we           (bucket_we),
+    .addr         (bucket_addr),
+    .wdata        (bucket_wdata),
+    .rdata        (bucket_rdata)
   );
 
   sram_2048x39 u_pointer (
-    .clk   (clk),
-    .ce    (pointer_ce),
-    .we    (pointer_we),
-    .addr  (pointer_addr),
-    .wdata (pointer_wdata),
-    .rdata (pointer_rdata)
+    .clk          (clk),
+    .clock_enable (pointer_clock_enable),
+    .scan_en      (scan_en),
+    .ce           (pointer_ce),
+    .we           (pointer_we),
+    .addr         (pointer_addr),
+    .wdata        (pointer_wdata),
+    .rdata        (pointer_rdata)
   );
 
   bucket_row_t read_row;
@@ -407,6 +414,10 @@ module pool_unit
   assign bucket_ce = idle ? start : busy_ce;
   assign bucket_addr = idle ? start_bucket : busy_addr;
 
+  // A walk keeps the clock on in ROW whether it hops or not, because the hop decision
+  // comes late from the row just read.
+  assign bucket_clock_enable = idle ? start : ((state == ROW) ? walk_op : busy_ce);
+
   // pointer macro
   logic pointer_ce_other;
 
@@ -442,6 +453,9 @@ module pool_unit
 
   assign pointer_ce = pointer_ce_other | (row_lookup & hit_found);
   assign pointer_addr = {pointer_bucket, row_lookup ? hit_slot : pointer_slot};
+
+  // gated on the lookup state alone, as in the banks
+  assign pointer_clock_enable = pointer_ce_other | row_lookup;
 
   // result template
   bank_rsp_t rsp_base;

@@ -1,5 +1,7 @@
 module sram_2048x39 (
   input  logic        clk,
+  input  logic        clock_enable,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [10:0] addr,
@@ -7,8 +9,19 @@ module sram_2048x39 (
   output logic [38:0] rdata
 );
 
+  // clock_enable must be high in every cycle that ce is, and may be wider, so
+  // that a late term of ce can stay off the gate
+  logic macro_clock;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gclk        (macro_clock)
+  );
+
   fakeram7_2048x39 u_macro (
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
