@@ -234,3 +234,37 @@ fixed one. The fixes change the register map: ``IRQ_STATUS`` and
        ``tb/chain_fault_tb.sv``; the reference model's
        ``test_looping_chain`` and ``test_longest_chain_is_no_loop``, and the
        pipeline model
+
+Review of release 1.0
+---------------------
+
+The power report of the release 1.0 sign-off run showed one fault, which the
+typical-only SRAM views make visible. Its figures rest on those views and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R19
+     - Every SRAM macro was clocked in every cycle. The views charge the
+       clock pin at each edge whether ``ce_in`` is high or not, so each of
+       the 19 macros took 2.69 to 2.70 mW of internal power, 51.1 mW in
+       all, and 2.82 to 3.02 mW in total against the 1.0, 1.2 and 1.8 mW
+       per macro that the power grid was sized for. In the workload
+       ``ce_in`` is high in 2.1% to 6.8% of the cycles on the bank macros,
+       0.1% and 0.7% on the pool pair and 64.5% on the key buffer.
+     - major
+     - Each SRAM wrapper drives its macro's clock through a ``clock_gate``
+       with ``scan_en`` as its test enable. The enable is the macro's
+       ``ce`` on the bucket rows of the banks and on the key buffer. On the
+       pointer macros and the pool bucket macro it leaves out the late
+       terms of ``ce`` that come from the bucket read, so it is high in
+       every cycle of a lookup or walk in ``ROW``. ``ce`` stays exact.
+     - ``workload`` and every other testbench run on the RTL, mutants and
+       coverage. The power figures need a new layout and sign-off run.

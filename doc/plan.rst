@@ -167,7 +167,7 @@ passed (``runs/signoff-first.rst``). From the freeze on, a change to ``rtl/``
 needs a reason from a report, a review or a failing test, and its commit
 names that reason.
 
-One change has been made since the freeze, commit ed81799, for two review
+The first change after the freeze, commit ed81799, was made for two review
 findings (R17 and R18 of ``doc/design_review.rst``): a fill retried after a
 fill error leaked the pool buckets of the failed fill, and a chain that loops
 kept a walk running. Each has a directed test that failed on the frozen RTL
@@ -176,6 +176,11 @@ the fill linked, and a walk of 255 hops answers the new status
 ``chain error`` with the ``CHAIN_ERROR`` interrupt. The outline stays the one
 frozen with the RTL at 02e7b56 (``doc/floorplan.rst``), so the change moves
 the starting utilization from 51.98% to 52.05% and not the die.
+
+The second change, for finding R19, gates the clock of every SRAM macro, as
+described under Clocking. In release 1.0 each macro was clocked at every edge
+and took about 2.69 mW of internal power by its typical-only view, whether it
+was accessed or not. The change adds 19 clock gates and their enable logic.
 
 Floorplan
 ---------
@@ -203,7 +208,48 @@ Clocking
 SRAM macros, whose clock pins hang on the register tree rather than on a
 separate macro tree. ``hclk`` and ``hresetn`` enter on the north edge beside
 the AHB block, and ``sns_clk`` and ``sns_rst_n`` on the south edge near the
-centre. Between edges 0 and 7 of the hit pipeline every register-to-register
+centre.
+
+Each SRAM wrapper drives its macro's clock pin through a ``clock_gate``, so
+the pin toggles only in cycles that can access the macro. The gate's enable
+must be high in every cycle in which the macro's ``ce`` is high, and may be
+wider. An ICG samples its enable at its own clock pin, which the tree reaches
+before the macro pin, so the late terms of ``ce`` that come from the bucket
+read and signature compare are left off the gate. ``ce`` itself stays exact
+at the macro. On the release 1.0 layout at SS the path from the bucket macro
+through ``hit_found`` to the pointer macro's ``ce_in`` had 130.4 ps of slack
+in bank 0 and 163 to 246 ps elsewhere. At a gate's enable it would have about
+100 ps less, because an existing gate's clock arrived about 70 ps before a
+pointer macro's pin and the gate needs 79 ps of setup where the macro needs
+50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - gate enable
+     - ``ce`` at the macro
+   * - bank bucket rows (8)
+     - ``bucket_ce``
+     - ``bucket_ce``
+   * - bank pointer slots (8)
+     - ``pointer_ce_other | row_lookup``
+     - ``pointer_ce_other | (row_lookup & hit_found)``
+   * - pool bucket rows
+     - ``bucket_ce``, with ``walk_op`` in ``ROW``
+     - ``bucket_ce``, with ``row_walks`` in ``ROW``
+   * - pool pointer slots
+     - ``pointer_ce_other | row_lookup``
+     - ``pointer_ce_other | (row_lookup & hit_found)``
+   * - key buffer
+     - ``write_valid | read_valid``
+     - ``write_valid | read_valid``
+
+The test enable of these gates is ``scan_en``, as at the register clock
+gates, so in shift mode every macro is clocked at every edge. While its gate
+is closed a macro's read port holds its last word, where an ungated edge with
+``ce`` low leaves it undefined. The design reads ``rdata`` only in the cycle
+after an edge with ``ce`` high, so the difference is never seen. Between edges 0 and 7 of the hit pipeline every register-to-register
 path must meet 1 ns at SS with 30 ps of uncertainty and 5% derate on cells
 and nets (10% on the SRAM and sensor views, which are typical only), which
 leaves about 0.9 ns of logic and wire. The SRAM's clock-to-output of 0.24 ns
