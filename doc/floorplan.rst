@@ -456,6 +456,57 @@ and hold at FF, with 5% derates, 30 ps of setup uncertainty and ideal clocks.
 Global placement is not repeatable from run to run, and a second run of the
 same inputs ended at +43.5 ps.
 
+Spare cells
+-----------
+
+The stitch stage adds 1,000 spare cells for metal-only changes
+(``flow/spares.tcl``), about 1% of the placed cells. They are added after the
+chains are stitched, so the detailed placement of the later stages makes them
+legal. The core is cut into tiles of 21.6 um, and each tile that holds logic
+gets a share of the spares in proportion to its standard cells, with the
+remainders given to the largest fractions. The kinds follow each other in an
+even sequence, so every tile gets a mix. A tile's spares are placed around the
+cell nearest the centroid of its logic that lies in no region, because the
+legalizer keeps cells of no region out of the region boxes.
+
+Every input of a spare gate is tied low to the tile's own ``TIELOx1`` cell
+(161 tie cells on the layout below). The spare gates, the tie cells and the
+tie nets are dont_touch, so repair neither sizes nor buffers them, and the tie
+fanout repair leaves one tie a tile. The outputs are left unconnected. The
+spare flops (``DFFHQNx1``) have D tied low and CLK on ``clk``, and carry no
+dont_touch, because the tree builder must connect their clock pins
+(ODB-0370). A tied clock pin would leave an unclocked register, which
+check_setup rejects (STA-9762). The spare flops are on no chain.
+
+On a copy of release 1.0's ``4_gpl.odb`` run through the stitch, resize and
+detailed placement stages, all 1,000 spares and 161 tie cells came out legal,
+with their masters, ties and dont_touch unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - other cells
+     - spares
+   * - west strip
+     - 2,829 (2.6%)
+     - 19 (1.9%)
+   * - west banks
+     - 14,835 (13.8%)
+     - 146 (14.6%)
+   * - centre
+     - 72,834 (67.6%)
+     - 692 (69.2%)
+   * - east banks
+     - 14,068 (13.1%)
+     - 123 (12.3%)
+   * - east strip
+     - 3,148 (2.9%)
+     - 20 (2.0%)
+
+The strips hold fewer spares than their share after legalization, because
+most of their area lies in the port registers' regions.
+
 Checks
 ------
 
@@ -490,7 +541,8 @@ must fail exactly those.
      - both nets on M1 and M5 to M9, pins on M9, an M7 strap at least every
        10.5 um
    * - ``scan_coverage``, ``scan_chains``, ``scan_enable_tree``
-     - every flop scanned but the reset synchronizers, 40 chains of at most
+     - every flop scanned but the reset synchronizers and the spare flops
+       (``spare_*``), 40 chains of at most
        600 flops each on their own clock, from ``scan_in[i]`` to
        ``scan_out[i]``, none ending on a synchronizer's first stage, and
        every SE pin behind ``scan_en`` with at most 64 loads on its port net

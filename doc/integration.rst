@@ -334,6 +334,76 @@ typical only, so their timing carries a derate of 10% each way, and the
 sensor's hold, capacitance and transition figures are estimates
 (``sensor.rst``).
 
+Spare cells
+-----------
+
+The block holds 1,000 spare cells for metal-only changes, spread over the
+core in proportion to its logic. Every spare is named
+``spare_<kind>_<n>``, with ``n`` counted from 0 within each kind, and all are
+RVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 130
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 110
+   * - ``and2``
+     - ``AND2x2_ASAP7_75t_R``
+     - 80
+   * - ``or2``
+     - ``OR2x2_ASAP7_75t_R``
+     - 70
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_R``
+     - 50
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_R``
+     - 80
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 80
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_R``
+     - 60
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_R``
+     - 50
+   * - ``mux2``
+     - ``AO22x1_ASAP7_75t_R``
+     - 60
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_R``
+     - 110
+   * - ``buf``
+     - ``BUFx4_ASAP7_75t_R``
+     - 80
+   * - ``dff``
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - 40
+
+The kit has no two-input mux cell, so a ``mux2`` spare is an ``AO22x1`` that
+needs a spare inverter on its select. The inputs of each gate are tied low to
+the ``TIELOx1`` of its tile, ``spare_tielo_<column>_<row>`` on the net
+``spare_tie_<column>_<row>``, and the outputs are unconnected. A change
+disconnects the inputs that it uses from the tie net. The spare flops have D
+tied low and CLK on the clock tree of ``clk``, so they are timed as registers
+without a load. The spares count in the placed cells and the cell area, and
+the gates, tie cells and tie nets are dont_touch.
+
+In the layout tool, this lists every spare with its cell and location::
+
+    foreach inst [[ord::get_db_block] getInsts] { if {[regexp {^spare_[a-z0-9]+_[0-9]+$} [$inst getName]]} { puts "[$inst getName] [[$inst getMaster] getName] [$inst getLocation]" } }
+
+In the final netlist, ``grep -E -o '\bspare_[a-z0-9]+_[0-9]+\b' hie.v | sort -u``
+gives the same names.
+
 Open items
 ----------
 

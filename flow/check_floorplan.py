@@ -410,7 +410,9 @@ class Checker:
     def check_scan(self):
         scan = self.settings["scan"]
         chains_expected = [clock for clock, count in scan["chains"] for _ in range(count)]
-        flops = [name for name in self.design["components"] if self.is_flop(name)]
+        # spare flops stay off the chains until an ECO takes them into use
+        spares = [name for name in self.design["components"] if self.is_flop(name) and name.startswith("spare_")]
+        flops = [name for name in self.design["components"] if self.is_flop(name) and not name.startswith("spare_")]
         scan_flops = {name for name in flops if self.base(name).startswith("SDF")}
         root = {name: self.clock_root(self.pin_net.get((name, "CLK"), "")) for name in flops}
 
@@ -419,7 +421,7 @@ class Checker:
                  and self.source(self.pin_net.get((name, "D"), ""))[1] in scan["reset_ports"]}
         second = {name for name in flops if name not in scan_flops and self.source(self.pin_net.get((name, "D"), "")) in [("inst", f) for f in first]}
         stray = sorted(set(flops) - scan_flops - first - second)
-        self.record("scan_coverage", not stray, f"{len(scan_flops)} scan flops, {len(first) + len(second)} reset synchronizer flops off the chains, {len(stray)} other plain flops" + (f", such as {stray[0]}" if stray else ""))
+        self.record("scan_coverage", not stray, f"{len(scan_flops)} scan flops, {len(first) + len(second)} reset synchronizer flops off the chains, {len(spares)} spare flops, {len(stray)} other plain flops" + (f", such as {stray[0]}" if stray else ""))
 
         faults = []
         on_chain = defaultdict(int)

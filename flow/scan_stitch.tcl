@@ -82,4 +82,5 @@ if {$index != $expected} {
 puts "scan: $index chains stitched, see $pnr/scan_chains.txt"
 
 hook scan_stitch
+source [file join [file dirname [info script]] spares.tcl]
 save_stage 5_stitch
