@@ -58,7 +58,7 @@ $(PNR_DIR)/3_scan.odb: flow/scan_swap.tcl flow/scan.tcl $(PNR_DIR)/2_pdn.odb $(P
 $(PNR_DIR)/4_gpl.odb: flow/global_place.tcl $(PNR_DIR)/3_scan.odb $(PNR_COMMON)
 	$(call pnr_stage,global_place)
 
-$(PNR_DIR)/5_stitch.odb: flow/scan_stitch.tcl flow/scan.tcl $(PNR_DIR)/4_gpl.odb $(PNR_COMMON)
+$(PNR_DIR)/5_stitch.odb: flow/scan_stitch.tcl flow/scan.tcl flow/spares.tcl $(PNR_DIR)/4_gpl.odb $(PNR_COMMON)
 	$(call pnr_stage,scan_stitch)
 
 $(PNR_DIR)/6_resize.odb: flow/resize.tcl $(PNR_DIR)/5_stitch.odb $(PNR_COMMON)
