@@ -89,6 +89,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement; the RTL declares the ports and ties scan_out low"
 
+# recovery goals of release 1.1 at TT on the locked workload; the floors on
+# slack are release 1.0's and win over the power and area goals
+[[goal]]
+figure = "power_mw"
+max = 114.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 10.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 17000
+
+[[goal]]
+figure = "placed_cells"
+max = 101000
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0036
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0083
+
 # the workload's mixed phase gives the activity for power
 [power]
 workload = "test=workload"
