@@ -69,16 +69,16 @@ estimate.
 ## Closed
 
 Every check of the sign-off command passed or had nothing to judge, and
-`signoff/pending` is empty. The closure work of issue 8 is recorded in
-`runs/signoff-second.rst` and the records it names: the fill-error and
+`signoff/pending` is empty. The closure work before the release is recorded
+in `runs/signoff-second.rst` and the records it names: the fill-error and
 looping-chain fixes (`runs/functional-weaknesses.rst`, the one RTL change
 after the freeze at 02e7b56), the clock gate copies
 (`runs/clock-tree-closure.rst`), the chain order after the tree
 (`runs/scan-order.rst`), the port strips (`runs/port-registers.rst`), the
 sensor wiring check (`runs/sensor-wiring.rst`), the decap fill
 (`runs/fill-decap.rst`) and the frozen outline (`doc/floorplan.rst`). The
-hand-off views, their read-back checks and the integration notes (issue 9)
-are below, and the plain SDC and model fixes are in `runs/views-readback.rst`.
+hand-off views, their read-back checks and the integration notes are
+below, and the plain SDC and model fixes are in `runs/views-readback.rst`.
 
 ## Open
 
