@@ -50,11 +50,12 @@ port_budget $core 550 {tbus_in*} {tbus_out*}
 # AHB-Lite, north edge
 port_budget $bus 1600 {ahb_sel ahb_ready ahb_write ahb_addr* ahb_trans* ahb_size* ahb_burst* ahb_prot* ahb_wdata*} {ahb_readyout ahb_resp ahb_irq ahb_rdata*}
 
-# reset pins change at any time; the delays give the layout a clocked start
-# for hold, and the bounds under crossings replace their setup check
-port_budget $core 400 {rst_n} {}
-port_budget $bus 400 {hresetn} {}
-port_budget $sensor 400 {sns_rst_n} {}
+# reset pins change at any time, and their bounds under crossings ignore the
+# capture flop's clock latency, so their delays count from the clock edge
+# itself and not from a register's arrival
+port_budget {-clock clk} 400 {rst_n} {}
+port_budget {-clock hclk} 400 {hresetn} {}
+port_budget {-clock sns_clk} 400 {sns_rst_n} {}
 
 # scan: the last two chains shift on hclk and sns_clk, all others on clk
 set chains [llength [get_ports {scan_in[*]}]]
@@ -90,8 +91,13 @@ set_false_path -hold -from [get_clocks sns_clk] -to [get_clocks hclk]
 set_max_delay $sns_clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks sns_clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks sns_clk]
 
-# reset pins are asynchronous and reach only the first flop of their domain's
-# reset_sync; one period of that clock bounds them, and hold stays timed
+# Reset pins are asynchronous and reach only the first flop of their domain's
+# reset_sync, which resolves a change near the edge. One period of that clock
+# bounds each pin, and hold is cut because a hold check against the clock tree
+# protects nothing there and only made the layout add delay cells.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn]
+set_false_path -hold -from [get_ports hresetn]
 set_max_delay $sns_clk_period -ignore_clock_latency -from [get_ports sns_rst_n]
+set_false_path -hold -from [get_ports sns_rst_n]
