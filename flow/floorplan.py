@@ -348,8 +348,11 @@ class Plan:
                 else:
                     loads[net].append((master, name, pins))
         for region in self.settings["regions"]:
-            x0, x1 = self.bands[region["band"]]
-            y0, y1 = self.core[1], self.core[3]
+            if "beside_port" in region:
+                x0, y0, x1, y1 = self.beside_pin(region)
+            else:
+                x0, x1 = self.bands[region["band"]]
+                y0, y1 = self.core[1], self.core[3]
             if region.get("strip") == "south":
                 y1 = self.stack_bottom
             elif region.get("strip") == "north":
@@ -374,6 +377,26 @@ class Plan:
                 raise FloorplanError(f"region {region['name']} finds no registers")
             self.regions.append({"name": region["name"], "box": (x0, y0, x1, y1), "instances": members})
         self.figures["region_registers"] = {region["name"]: len(region["instances"]) for region in self.regions}
+
+    # a box on the core's edge, centred on one pin, rows deep
+    def beside_pin(self, region):
+        pins = [pin for pin in self.pins if pin["name"] == region["beside_port"]]
+        if not pins:
+            raise FloorplanError(f"region {region['name']} is beside port {region['beside_port']}, which has no pin")
+        edge, position = pins[0]["edge"], pins[0]["position"]
+        left, bottom, right, top = self.core
+        half, depth = region["margin"], region["depth"]
+        if edge in ("north", "south"):
+            x0 = max(left, snap_down(position - half, 0.054, left))
+            x1 = min(right, snap_up(position + half, 0.054, left))
+            if edge == "south":
+                return x0, bottom, x1, snap_up(bottom + depth, 0.27, bottom)
+            return x0, snap_down(top - depth, 0.27, bottom), x1, top
+        y0 = max(bottom, snap_down(position - half, 0.27, bottom))
+        y1 = min(top, snap_up(position + half, 0.27, bottom))
+        if edge == "west":
+            return left, y0, snap_up(left + depth, 0.054, left), y1
+        return snap_down(right - depth, 0.054, left), y0, right, y1
 
     def is_repeater(self, master):
         return re.match(r"(BUF|INV|HB)", master) is not None
