@@ -9,6 +9,7 @@ open_stage 7_dpl
 # (runs/clock-tree-closure.rst). A copy takes its scan enable from one of
 # its own registers.
 set block [ord::get_db_block]
+set db [ord::get_db]
 set copies 0
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} {
@@ -45,14 +46,41 @@ foreach gate [$block getInsts] {
     }
 }
 puts "clock gates: $copies copies"
+
+# The gate of each SRAM stands at the macro's clock pin, at the largest
+# drive. Left where the placer put it, among the enable logic, an ICGx1
+# drove the 25 fF pin through a long wire, the SRAM clock pins arrived near
+# 490 ps against 386 to 409 ps without the gates, and the tree waited for
+# them.
+set macro_gates 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set macro [[$iterm getInst] getBBox]
+        set x [expr {[$pin xMin] - [$macro xMin] < [$macro xMax] - [$pin xMax] ? [$macro xMin] - 2000 : [$macro xMax] + 500}]
+        $gate swapMaster [$db findMaster ICGx5_ASAP7_75t_SL]
+        $gate setLocation $x [expr {[$pin yMin] - 500}]
+        $gate setPlacementStatus PLACED
+        incr macro_gates
+    }
+}
+puts "clock gates: $macro_gates moved to their SRAM clock pins"
 detailed_placement
 
-# Tree cells and targets. The SRAM and sensor clock pins stay on their nets:
-# the tree builder gives each its own buffer at the pin and balances it with
+# Tree cells and targets. The sensor clock pin and the SRAM gates stay on
+# their nets: the tree builder gives each its own buffer and balances it with
 # the registers, whereas taking them off and hanging them on leaves afterwards
-# doubled the leaf slews (runs/route-clock-tree.rst).
-set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set root_buffer BUFx16f_ASAP7_75t_L
+# doubled the leaf slews (runs/route-clock-tree.rst). The tree takes SLVT
+# buffers, since with the SRAM gates the LVT ones left 405 to 440 ps at the
+# registers against the bound of 400 (runs/recovery-trials.rst).
+set tree_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set root_buffer BUFx16f_ASAP7_75t_SL
 set clock_skew_target 30
 set clock_slew_target 60
 set_cts_config -buf_list $tree_buffers -root_buf $root_buffer -sink_clustering_size 24 \

@@ -162,7 +162,9 @@ proc middle_of {iterms} {
     return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
 }
 
-# the scan enable net with the fewest loads among these registers
+# The scan enable net with the fewest loads among these registers. Where
+# that net is full, the nearest net of the scan enable tree with room is
+# taken, so that the copies keep every net of the tree within its bound.
 proc quietest_enable {iterms} {
     set best NULL
     foreach iterm $iterms {
@@ -178,5 +180,40 @@ proc quietest_enable {iterms} {
     if {$best eq "NULL"} {
         error "no scan enable among the registers of a clock gate copy"
     }
-    return $best
+    if {[llength [$best getITerms]] < $::scan_enable_loads} {
+        return $best
+    }
+    lassign [middle_of $iterms] x y
+    set nearest NULL
+    set nearest_distance inf
+    foreach net [buffered_nets [[[ord::get_db_block] findBTerm $::scan_enable] getNet]] {
+        set driver [output_net_driver $net]
+        if {$driver eq "NULL" || [llength [$net getITerms]] >= $::scan_enable_loads} {
+            continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $net
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq "NULL"} {
+        error "no net of the scan enable tree has room for a clock gate copy"
+    }
+    return $nearest
 }
+
+proc output_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+set scan_enable_loads 60
+
+# Hold repair may take the kit's delay cells, which the flow bars from every
+# other step. With buffers alone it strung up to six on one path.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

@@ -8,13 +8,17 @@ open_tree_stage 8_order -placement
 set hold_margin 15
 repair_design
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 
 # legalize the tree and the repair cells, and mend what that cost
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 
