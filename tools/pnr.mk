@@ -1,5 +1,5 @@
 PNR_DIR ?= build/pnr
-PNR_THREADS ?= 4
+PNR_THREADS ?= 6
 PNR_VT ?= $(SYNTH_VT)
 PNR_NETLIST ?= $(SYNTH_DIR)/hie.v
 PNR_SDC ?= constraints/func.sdc flow/place.sdc
@@ -93,7 +93,7 @@ check-floorplan-case:
 	    --expect-fail tests/cases/floorplan_bad/expected.txt
 
 # clock tree to GDS. Routing runs on more threads than the other stages.
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 7
 FINAL_DEF = $(PNR_DIR)/hie_final.def
 FINAL_NETLIST = $(PNR_DIR)/hie_final.v
 FINAL_GDS = $(PNR_DIR)/hie.gds
