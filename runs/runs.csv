@@ -35,3 +35,7 @@ clock-tree-closure,sign-off clocks and slack (build/cts/signoff-r2),32,0.0178,0.
 signoff-second,whole sign-off (make signoff on a clean clone of 9d86674),32,0.003651,0.0,0.008308,0,0,18419,117113,signoff-second.rst
 views-readback,hand-off views of the second whole run's layout (views built again with 17b19f6),32,0.003651,0.0,0.008308,,,,,views-readback.rst
 release-1.0,whole sign-off with --release and views (make signoff on a clean clone of 17b19f6),32,0.003651,0.0,0.008308,0,0,18419,117113,release-1.0.rst
+recovery-gpl-passes,"detailed placement, synthesis clock gates, placement's repair passes on",32,0.0391,0.0,,,,15499,93777,recovery-trials.rst
+recovery-gpl-no-passes,"detailed placement, synthesis clock gates, placement's repair passes off",32,0.0536,0.0,,,,15347,90441,recovery-trials.rst
+recovery-synth-gates,"final (flow extraction), synthesis clock gates, copies of 32 within 50 um",32,-0.0279,-0.0376,0.0130,,,16853,104326,recovery-trials.rst
+recovery-sram-gates,"final (flow extraction), SRAM gates at their pins, SLVT tree, spares",32,0.0124,0.0,0.0124,,,18451,116811,recovery-trials.rst
