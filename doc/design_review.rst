@@ -238,9 +238,12 @@ fixed one. The fixes change the register map: ``IRQ_STATUS`` and
 Review of release 1.0
 ---------------------
 
-The power report of the release 1.0 sign-off run showed one fault, which the
-typical-only SRAM views make visible. Its figures rest on those views and are
-estimates.
+The release 1.0 layout and its documents were read against the sign-off
+reports. The power report showed one fault, which the typical-only SRAM
+views make visible, and whose figures rest on those views and are estimates.
+The setup report showed a second, on the reset inputs, and the README named
+work items instead of the records of the work. Each later change of the
+clock or reset structure is listed with them.
 
 .. list-table::
    :header-rows: 1
@@ -268,3 +271,50 @@ estimates.
        every cycle of a lookup or walk in ``ROW``. ``ce`` stays exact.
      - ``workload`` and every other testbench run on the RTL, mutants and
        coverage. The power figures need a new layout and sign-off run.
+   * - R20
+     - The README pointed to work by the name of its work item, which a
+       reader of the repository cannot resolve.
+     - minor
+     - The README points to the run records that hold the work.
+     - Reading of the README.
+   * - R21
+     - The worst setup path at SS was ``rst_n`` to
+       ``u_core_reset.capture`` at +3.65 ps. Its input delay counted from
+       a register whose clock arrives at 390.6 ps, while its bound of one
+       period ignored the capture flop's clock, so the path had about 210 ps
+       instead of 600. The layout also repaired hold there with six buffers
+       (205 ps), which sign-off's one-corner timing did not ask for (+32.0
+       ps at FF).
+     - major
+     - The reset pins' input delays count from the clock edge, so that the
+       bound of one period of each reset's own clock ignores the clock
+       latency at launch and capture alike. Hold from the reset pins is
+       not timed, since the first synchronizer stage resolves a change at
+       any time. Each reset synchronizer stands in a box on the core edge
+       beside its own pin.
+     - ``runs/reset-inputs.rst``; the ``slack``, ``sdc``, ``constrained``
+       and ``exceptions`` checks of each whole sign-off run; the reset
+       testbench runs.
+   * - R22
+     - With the SRAM gates of R19 placed among their enable logic, an ICGx1
+       drove each macro's 25 fF clock pin over a long wire. The tree stage
+       then put the SRAM clock pins at 480 to 495 ps and every register up
+       to 480 ps, over the clock tree's bound of 400 ps.
+     - major
+     - Each SRAM gate is moved to its macro's clock pin as an ICGx5 before
+       the tree is built, and the tree takes SLVT buffers. The tree stage
+       then gave 317 to 350 ps.
+     - ``runs/recovery-trials.rst``; the own check ``clock_tree`` and the
+       ``clocks`` and ``slack`` checks of each whole sign-off run.
+   * - R23
+     - Spare cells for metal-only changes must neither change the function
+       nor join the clock tree as gated or scanned registers, and a spare
+       flop must stay visible to the checks that count registers.
+     - minor
+     - 1,000 RVT spares (two-input gates, AOI and OAI, AO22 as a
+       multiplexer, inverters, buffers and 40 flops) are added after
+       global placement, inputs tied low, outputs open, named
+       ``spare_<kind>_<n>``. The gates are dont_touch. The flops are plain
+       flops clocked by ``clk`` and stay off the chains.
+     - ``equiv``, ``rtl``, ``lvs`` and ``structure`` of each whole sign-off
+       run; the own check ``scan_flush``; the floorplan check.

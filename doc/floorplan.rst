@@ -172,6 +172,12 @@ an early placement with scratch constraints (``runs/place-regions.rst``);
 held along their own pins, with the clock tree of
 ``runs/clock-tree-closure.rst``, the units meet timing.
 
+Both flops of each reset synchronizer (``u_core_reset``, ``u_ahb_reset``,
+``u_sensor_reset``) stand in a box on the core edge beside their own reset
+pin, 4.32 um deep and reaching 4 um past the pin on each side, so that the
+pin's wire and the hop between the stages stay short
+(``runs/reset-inputs.rst``).
+
 Pins
 ----
 
@@ -263,7 +269,7 @@ the AHB pins, next to the AHB slave and the CSR block, and ``sns_clk`` enters
 on the south edge 6 um east of ``clk``, below the sensor. The RTL places 100
 clock gates (``ICGx1``), whose test enable is ``scan_en``. Placement times the
 clocks as ideal. The tree is built in the clock-tree stage, where the SRAM
-clock pins hang on the register tree.
+clock pins hang on the register tree behind their own gates.
 
 Power grid
 ----------
@@ -568,9 +574,9 @@ need few hold buffers (``runs/scan-order.rst``).
    * - setting
      - value
    * - tree cells
-     - ``BUFx4f``, ``BUFx6f``, ``BUFx8``, ``BUFx12f`` in LVT
+     - ``BUFx4f``, ``BUFx6f``, ``BUFx8``, ``BUFx12f`` in SLVT
    * - root cell
-     - ``BUFx16f`` in LVT
+     - ``BUFx16f`` in SLVT
    * - leaf clusters
      - at most 24 sinks within 40 um
    * - distance between tree cells
@@ -585,17 +591,21 @@ need few hold buffers (``runs/scan-order.rst``).
    * - clock nets in routing
      - routed first, each within 1.5 times its span plus 10 um
 
-LVT cells are used to keep the insertion delay low, and with it the share of
-the 5% derates that clock reconvergence does not give back. Larger cells and
+SLVT cells keep the insertion delay low, and with it the share of the 5%
+derates that clock reconvergence does not give back. With the SRAM gates an
+LVT tree put the registers at 405 to 440 ps at the tree stage, and an SLVT
+tree at 320 to 347 ps (``runs/recovery-trials.rst``). Larger cells and
 clusters cut the latency by 80 ps at the tree stage but left setup 160 ps and
 hold 280 ps worse after the global-route repair (``runs/route-clock-tree.rst``).
 
-The SRAM and sensor clock pins stay on their nets while the tree is built.
-The tree builder puts a ``BUFx8`` within 2 um of each such pin and balances it
-with the registers. At the tree stage of the layout of record the SRAM clock
-pins arrive at 437 to 457 ps at SS without derates, and the registers at 434
-to 457 ps, with slews of 31 to 45 ps at the SRAM pins. Taking the pins off before the tree and
-hanging them on leaves afterwards doubled those slews.
+Each SRAM clock pin is driven by its own gate (``plan.rst``), which the
+clock-tree stage moves next to the pin as an ``ICGx5`` before the tree is
+built. The gates and the sensor clock pin stay on their nets while the tree is
+built, and the tree builder balances each with the registers. In release 1.0,
+before the gates, the tree builder put a ``BUFx8`` within 2 um of each SRAM
+pin, the pins arrived at 437 to 457 ps at SS without derates at the tree
+stage, and taking the pins off before the tree and hanging them on leaves
+afterwards doubled their slews.
 ``reports/clock_tree.rpt`` lists each macro clock pin's arrival and slew.
 
 Once the tree stands, ``clock_tree_built`` is set and the constraints are

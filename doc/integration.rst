@@ -127,15 +127,17 @@ needs no latency of its own for the block.
    :start-after: .. table: clocks
    :end-before: .. table: slack
 
-The SRAM clock pins hang on the register tree. The spread of ``clk`` at the
+The SRAM clock pins hang on the register tree, each behind its own gate.
+The spread of ``clk`` at the
 registers is 41.5 ps at SS and 35.6 ps at FF, within the 50 ps that the
 project set itself, and the latest register sees 378.7 ps at SS.
 
 ``rst_n``, ``hresetn`` and ``sns_rst_n`` are active low, one for each clock.
 Each is asserted asynchronously and released through a two-stage synchronizer
 inside the block, so the parent may drive it from any domain. Its only timing
-is a bound of one period of its clock from the pin to the synchronizer, and
-a hold check against a budget of 400 ps. A reset of one domain alone is
+is a bound of one period of its clock from the clock edge to the
+synchronizer's first flop, with the clock latency left out at both ends. It
+has no hold check, because that flop resolves a change at any time. A reset of one domain alone is
 allowed, and ``interface.rst`` states its effects.
 
 Port budgets

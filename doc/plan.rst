@@ -205,22 +205,29 @@ Clocking
 --------
 
 ``clk`` enters at the centre of the south edge, and its tree also clocks the
-SRAM macros, whose clock pins hang on the register tree rather than on a
-separate macro tree. ``hclk`` and ``hresetn`` enter on the north edge beside
-the AHB block, and ``sns_clk`` and ``sns_rst_n`` on the south edge near the
-centre.
+SRAM macros, whose clock pins hang on the register tree behind their own
+gates rather than on a separate macro tree. ``hclk`` and ``hresetn`` enter on
+the north edge beside the AHB block, and ``sns_clk`` and ``sns_rst_n`` on the
+south edge near the centre. Each ``reset_sync`` stands on the core edge
+beside its own reset pin.
+
+The tree is built of SLVT buffers. Each RTL clock gate is copied for every
+group of at most 24 of its registers within 40 um, and each copy stands among
+its group (``floorplan.rst``).
 
 Each SRAM wrapper drives its macro's clock pin through a ``clock_gate``, so
-the pin toggles only in cycles that can access the macro. The gate's enable
-must be high in every cycle in which the macro's ``ce`` is high, and may be
-wider. An ICG samples its enable at its own clock pin, which the tree reaches
-before the macro pin, so the late terms of ``ce`` that come from the bucket
-read and signature compare are left off the gate. ``ce`` itself stays exact
-at the macro. On the release 1.0 layout at SS the path from the bucket macro
-through ``hit_found`` to the pointer macro's ``ce_in`` had 130.4 ps of slack
-in bank 0 and 163 to 246 ps elsewhere. At a gate's enable it would have about
-100 ps less, because an existing gate's clock arrived about 70 ps before a
-pointer macro's pin and the gate needs 79 ps of setup where the macro needs
+the pin toggles only in cycles that can access the macro. The layout moves
+each of these gates to its macro's clock pin as an ICGx5 before the tree is
+built, because the pin loads 25 fF and the tree is balanced to it. The gate's
+enable must be high in every cycle in which the macro's ``ce`` is high, and
+may be wider. An ICG samples its enable at its own clock pin, which the tree
+reaches before the macro pin, so the late terms of ``ce`` that come from the
+bucket read and signature compare are left off the gate. ``ce`` itself stays
+exact at the macro. On the release 1.0 layout at SS the path from the bucket
+macro through ``hit_found`` to the pointer macro's ``ce_in`` had 130.4 ps of
+slack in bank 0 and 163 to 246 ps elsewhere. At a gate's enable it would have
+about 100 ps less, because an existing gate's clock arrived about 70 ps before
+a pointer macro's pin and the gate needs 79 ps of setup where the macro needs
 50 ps.
 
 .. list-table::
@@ -249,12 +256,19 @@ The test enable of these gates is ``scan_en``, as at the register clock
 gates, so in shift mode every macro is clocked at every edge. While its gate
 is closed a macro's read port holds its last word, where an ungated edge with
 ``ce`` low leaves it undefined. The design reads ``rdata`` only in the cycle
-after an edge with ``ce`` high, so the difference is never seen. Between edges 0 and 7 of the hit pipeline every register-to-register
-path must meet 1 ns at SS with 30 ps of uncertainty and 5% derate on cells
-and nets (10% on the SRAM and sensor views, which are typical only), which
-leaves about 0.9 ns of logic and wire. The SRAM's clock-to-output of 0.24 ns
-with its derate and its 0.05 ns setup make the edge 4 to 5 path, bucket row
-to pointer address, the tightest on the hit path.
+after an edge with ``ce`` high, so the difference is never seen.
+
+Between edges 0 and 7 of the hit pipeline every register-to-register path
+must meet 1 ns at SS with 30 ps of uncertainty and 5% derate on cells and
+nets (10% on the SRAM and sensor views, which are typical only), which leaves
+about 0.9 ns of logic and wire. The SRAM's clock-to-output of 0.24 ns with its
+derate and its 0.05 ns setup make the edge 4 to 5 path, bucket row to pointer
+address, the tightest on the hit path.
+
+The reset pins are asynchronous. Each is bounded by one period of its own
+clock from the clock edge to the first flop of its ``reset_sync``, with the
+clock latency left out at both ends, and has no hold check, since that flop
+resolves a change at any time.
 
 Hit pipeline
 ------------
