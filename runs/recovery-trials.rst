@@ -36,10 +36,36 @@ netlist with synthesis clock gates (next section), at detailed placement:
      - 15,347
      - +53.6
 
-The change was not kept. The four trees built on placements without the
-passes came out 30 to 70 ps later than release 1.0's, the small trees as well
-(``sns_clk`` with its 39 registers at 187 to 241 ps against 133 ps). Those
-trials carried other changes too, and the cause was not traced.
+The four trees built on those placements came out 30 to 70 ps later than
+release 1.0's, the small trees as well (``sns_clk`` with its 39 registers at
+187 to 241 ps against 133 ps), but those trials carried the clock gates from
+synthesis and other changes. With the SRAM gates at their pins and the SLVT
+tree of the last section, on the netlist without synthesis gates, the passes
+off gave fewer cells and an earlier tree, and the change was kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - cells at detailed placement
+     - area (um2)
+     - tree stage latency (ps)
+     - skew (ps)
+   * - with the passes
+     - 108,400
+     - 16,829.8
+     - 317.3 to 349.6
+     - 32.3
+   * - without
+     - 105,449
+     - 16,703.8
+     - 300.4 to 337.0
+     - 36.7
+
+A planned tree for ``scan_en`` (buffers by place, 48 pins within 60 um at the
+leaves, 667 buffers in four levels, the net kept from the placer's repair)
+saved 311 cells and 66 um2 at detailed placement, and the tree stage then gave
+340.5 to 389.2 ps with 48.7 ps of skew. It was not kept.
 
 Clock gates from synthesis
 --------------------------
