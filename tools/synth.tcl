@@ -44,6 +44,12 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Registers of one load enable, eight or more, share a clock gate in place
+# of a multiplexer each, except behind the RTL's own gates. The bridge and the sensor
+# interface keep their multiplexers: there the enable is a synchronized
+# level and the data come from the other clock, which the crossing check
+# and the scan stitch read as a qualified capture only in that form.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -not_behind_gates -except {u_bridge u_sensor_if}
 synthesize -stages $out/stages
 
 write_netlist $out/hie.v
