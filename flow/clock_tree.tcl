@@ -7,7 +7,10 @@ open_stage 7_dpl
 # over up to 90 x 257 um, and one gate beside its enable logic drove a tree
 # of its own across them, whose long nets routed far slower than estimated
 # (runs/clock-tree-closure.rst). A copy takes its scan enable from one of
-# its own registers.
+# its own registers. Each copy drives its registers without a buffer of the
+# tree between (clock_tree_options), so it takes an SLVT gate of one size
+# for each five of them, ICGx2 at least: an ICGx1 gave 95 ps of slew to
+# four registers 40 um apart.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set copies 0
@@ -42,6 +45,8 @@ foreach gate [$block getInsts] {
         }
         $copy setLocation {*}[middle_of $group]
         $copy setPlacementStatus PLACED
+        set drive [lindex {ICGx2 ICGx3 ICGx4 ICGx5} [expr {min(3, [llength $group] / 5)}]]
+        $copy swapMaster [$db findMaster ${drive}_ASAP7_75t_SL]
         incr index
     }
 }

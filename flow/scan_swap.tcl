@@ -58,5 +58,55 @@ dict for {name count} $counts {
     puts [format "scan:   %-24s %6d" $name $count]
 }
 
+# Synthesis gates the registers of one enable in sets of four to six, and
+# ties the test enable of those gates low. Gates of one clock and one enable
+# are joined here, so that the clock tree stage copies them by place like the
+# RTL's gates, and every gate takes scan_en as its test enable, since the
+# registers behind a gate must shift.
+set joined 0
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        dict lappend gates [list [[$inst findITerm CLK] getNet] [[$inst findITerm ENA] getNet]] $inst
+    }
+}
+dict for {key members} $gates {
+    set kept [lindex $members 0]
+    set output [[$kept findITerm GCLK] getNet]
+    foreach gate [lrange $members 1 end] {
+        set net [[$gate findITerm GCLK] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $output
+            }
+        }
+        odb::dbInst_destroy $gate
+        odb::dbNet_destroy $net
+        incr joined
+    }
+}
+set tested 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test [$inst findITerm SE]
+    if {[$test getNet] ne $enable_net} {
+        $test disconnect
+        $test connect $enable_net
+        incr tested
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+        set tie [output_iterm $inst]
+        if {[$tie getNet] eq "NULL" || [llength [[$tie getNet] getITerms]] == 1} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+puts "scan: [dict size $gates] clock gates after $joined of one clock and enable were joined, $tested given $scan_enable as test enable"
+
 hook scan_swap
 save_stage 3_scan
