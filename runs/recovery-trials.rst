@@ -126,12 +126,91 @@ hold its bounds in any of the trials:
      - 408.2 to 442.1
      - 33.9
 
-The tree builder reached the gates 95 to 175 ps before their last register,
-and the registers behind the gates set the latency. After the tree, setup
-repair met the gates' enables at -210 ps (``clockgate$_600/ENA``), and hold
-repair added 5,544 buffers where release 1.0 had needed 2,688. The routed
-trial reached 540 ps at its latest register. Synthesis clock gating was
-therefore left out of this release.
+The tree builder reached the gates 95 to 175 ps before their last register.
+After the tree, setup repair met the gates' enables at -210 ps
+(``clockgate$_600/ENA``), and hold repair added 5,544 buffers where release
+1.0 had needed 2,688. The routed trial reached 540 ps at its latest register.
+
+The clock path of the latest registers showed the cause. The tree builder
+built a tree of its own on the output of every gate copy, with a root buffer
+(``BUFx16f``) between the gate and its registers, so a gated register sat
+three cells below the last shared buffer (leaf buffer, gate, root buffer) and
+a free register one. The builder then delayed the free registers by about two
+cells to match. Marked as leaves of the tree, the gates drive their
+registers themselves. Their drive then has to suit their load: an ICGx1 gave
+95 ps of slew to four registers 40 um apart, against the kit's clock slew
+limit of 60 ps at TT. On the placement of the synthesis gates with the SRAM
+gates at their pins and the SLVT tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - latency (ps)
+     - skew (ps)
+     - largest slew at a register (ps)
+   * - gates sized ICGx1 to ICGx4 by eight registers
+     - 361.7 to 407.5
+     - 45.8
+     - 69.0
+   * - the same, gates as leaves
+     - 327.5 to 368.1
+     - 40.6
+     - 121.9
+   * - gates as leaves, ICGx1 to ICGx5 by five registers
+     - 325.1 to 354.4
+     - 29.2
+     - 100.8
+   * - gates as leaves, ICGx2 to ICGx5 by five registers
+     - 339.6 to 374.9
+     - 35.3
+     - 62.8
+
+The last row was kept. Built through on a placement without the placer's
+repair passes, the layout came to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - without synthesis gates
+     - with synthesis gates
+   * - cells synthesized
+     - 87,623
+     - 88,150
+     - 79,064
+   * - cells placed (taps, fill and decaps aside, spares in)
+     - 117,113
+     - 115,988
+     - 99,377
+   * - cell area (um2)
+     - 18,418.6
+     - 18,429.3
+     - 16,603.7
+   * - clock tree buffers
+     - 2,397
+     - 2,363
+     - 578
+   * - clock gates
+     - 2,545
+     - 2,624
+     - 2,251
+   * - hold cells
+     - 3,714
+     - 3,453
+     - 2,702
+   * - tree stage latency (ps)
+     - 355.9 to 386.3
+     - 300.4 to 337.0
+     - 296.1 to 335.2
+   * - setup and hold by the layout's extraction (ps)
+     - +4.0, +7.4
+     - +8.5, +14.0
+     - +46.5, +12.8
+
+The release 1.0 column counts its final netlist. Sign-off's figures for the
+kept layout are in ``runs/release-1.1.rst``.
 
 SRAM gates and the tree
 -----------------------
@@ -169,6 +248,5 @@ but 36.5 ps of skew against 32.3, so the copies stay as in release 1.0.
 What was not tried
 ------------------
 
-Power recovery by resizing (``-recover_power``) and a planned tree for the
-scan enable were not run. The gate copies of one or two registers remain, at
-the grouping of release 1.0.
+Power recovery by resizing (``-recover_power``) was not run. The gate copies
+keep the grouping of release 1.0, at most 24 registers within 40 um.

@@ -39,3 +39,5 @@ recovery-gpl-passes,"detailed placement, synthesis clock gates, placement's repa
 recovery-gpl-no-passes,"detailed placement, synthesis clock gates, placement's repair passes off",32,0.0536,0.0,,,,15347,90441,recovery-trials.rst
 recovery-synth-gates,"final (flow extraction), synthesis clock gates, copies of 32 within 50 um",32,-0.0279,-0.0376,0.0130,,,16853,104326,recovery-trials.rst
 recovery-sram-gates,"final (flow extraction), SRAM gates at their pins, SLVT tree, spares",32,0.0124,0.0,0.0124,,,18451,116811,recovery-trials.rst
+recovery-no-synth-gates,"final (flow extraction), SRAM gates at their pins, SLVT tree, placement without its repair passes, hold margin 12 ps",32,0.0085,0.0,0.0140,,,18429,115988,recovery-trials.rst
+recovery-synth-gates-leaves,"final (flow extraction), as above with synthesis clock gates as leaves of the tree",32,0.0465,0.0,0.0128,,,16604,99377,recovery-trials.rst
