@@ -318,3 +318,20 @@ clock or reset structure is listed with them.
        flops clocked by ``clk`` and stay off the chains.
      - ``equiv``, ``rtl``, ``lvs`` and ``structure`` of each whole sign-off
        run; the own check ``scan_flush``; the floorplan check.
+   * - R24
+     - Synthesis mapped 9,251 ungated registers as flops with an enable
+       multiplexer. Their select nets fanned out to up to 496 pins and drew
+       repair buffers, and those registers' clock pins toggled at every
+       edge. Turned into clock gates, the enables put a root buffer of the
+       tree under every gate copy, and the tree stage's latest register
+       came to 421 to 548 ps against the bound of 400.
+     - major
+     - Synthesis gates the load enables of eight or more registers, except
+       behind the RTL's gates and in the bridge and sensor interface. The
+       layout joins the gates of one clock and enable, gives them
+       ``scan_en`` as test enable, copies them by place, sizes each copy
+       ICGx2 to ICGx5 in SLVT by its registers, and marks every gate a leaf
+       of the tree, so that it drives its registers itself.
+     - ``equiv``, ``rtl``, ``gatesim`` and ``crossings`` of each whole
+       sign-off run; the own checks ``scan_flush`` and ``clock_tree``;
+       ``runs/recovery-trials.rst``.

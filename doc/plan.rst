@@ -211,9 +211,17 @@ the north edge beside the AHB block, and ``sns_clk`` and ``sns_rst_n`` on the
 south edge near the centre. Each ``reset_sync`` stands on the core edge
 beside its own reset pin.
 
-The tree is built of SLVT buffers. Each RTL clock gate is copied for every
-group of at most 24 of its registers within 40 um, and each copy stands among
-its group (``floorplan.rst``).
+Besides the RTL's 119 clock gates, synthesis turns the load enable of every
+set of eight or more registers into a clock gate in place of a multiplexer at
+each register. Registers behind an RTL gate keep their multiplexers, and so
+do the captures of the AHB bridge and the sensor interface, which take data
+from another clock under a synchronized level. The layout joins the gates of
+one clock and enable, and every gate takes ``scan_en`` as its test enable.
+
+The tree is built of SLVT buffers. Each clock gate is copied for every group
+of at most 24 of its registers within 40 um, and each copy stands among its
+group, drives its registers without a buffer between and is sized by their
+count (``floorplan.rst``).
 
 Each SRAM wrapper drives its macro's clock pin through a ``clock_gate``, so
 the pin toggles only in cycles that can access the macro. The layout moves
