@@ -559,12 +559,17 @@ Clock tree
 The tree is built on the detailed placement by ``flow/clock_tree.tcl`` and
 repaired by ``flow/tree_repair.tcl``. Each clock gets its own tree from its
 port, and the tree runs through the clock gates, which it balances against
-the ungated registers. Before the tree is built, each of the RTL's 100 clock
-gates is copied once for every cluster of at most 24 of its registers within
-40 um, and each copy is placed at its cluster's median, because a gate that
-stands beside its enable logic drove a tree of its own across half the die
-(``runs/clock-tree-closure.rst``). The 100 gates become 1,878. After the
-tree, ``flow/scan_order.tcl`` stitches the chains again by clock leaf and
+the ungated registers. The netlist holds the RTL's 119 clock gates and those
+that synthesis made of load enables, which the scan swap stage joins by clock
+and enable. Before the tree is built, each gate is copied once for every
+cluster of at most 24 of its registers within 40 um, and each copy is placed
+at its cluster's median, because a gate that stands beside its enable logic
+drove a tree of its own across half the die
+(``runs/clock-tree-closure.rst``). Each copy is sized by its registers, an
+SLVT ``ICGx2`` up to four registers and one size more for each five up to
+``ICGx5``, and every gate is a leaf of the tree, which drives its registers
+without a buffer between (``runs/recovery-trials.rst``). The gate of each SRAM
+is moved to its macro's clock pin as an ``ICGx5``. After the tree, ``flow/scan_order.tcl`` stitches the chains again by clock leaf and
 then by place, so that consecutive flops share a leaf and the shift paths
 need few hold buffers (``runs/scan-order.rst``).
 
