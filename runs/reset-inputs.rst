@@ -235,7 +235,12 @@ Not checked
 
 The layout was not rebuilt past placement with these changes, so whether the
 tree and route repairs recover the record path, and the final slack of a new
-layout, are not known. The first sign-off run above was stopped by a time
-limit of 45 minutes while it audited the constraints, after its timing
-sessions had finished, so it gave no verdict on the checks ``sdc``,
-``constrained`` and ``exceptions``.
+layout, are not known.
+
+Neither sign-off run gave a verdict on the checks ``sdc``, ``constrained`` and
+``exceptions``. The first was stopped by a time limit of 45 minutes while it
+audited the constraints, after its timing sessions had finished. The second
+was stopped after 82 minutes, in the audit, to free the machine for the whole
+run of the next layout (``runs/release-1.1.rst``). Its partial audit at SS in the functional mode shows each
+new ``set_false_path -hold`` covering one endpoint, and none of them among
+the exceptions between or inside clocks.
