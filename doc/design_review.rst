@@ -283,8 +283,10 @@ clock or reset structure is listed with them.
        a register whose clock arrives at 390.6 ps, while its bound of one
        period ignored the capture flop's clock, so the path had about 210 ps
        instead of 600. The layout also repaired hold there with six buffers
-       (205 ps), which sign-off's one-corner timing did not ask for (+32.0
-       ps at FF).
+       (205 ps). The hold check counted the pin's change from that
+       register's early clock, and the capture flop's clock came 45 to 71 ps
+       later. Sign-off's +32.0 ps at FF came from those buffers, and the
+       check has no meaning on an asynchronous pin.
      - major
      - The reset pins' input delays count from the clock edge, so that the
        bound of one period of each reset's own clock ignores the clock
