@@ -486,7 +486,10 @@ check_setup rejects (STA-9762). The spare flops are on no chain.
 
 On a copy of release 1.0's ``4_gpl.odb`` run through the stitch, resize and
 detailed placement stages, all 1,000 spares and 161 tie cells came out legal,
-with their masters, ties and dont_touch unchanged.
+with their masters, ties and dont_touch unchanged, spread as the table shows.
+In the release 1.1 layout all of them are placed and routed, and LVS,
+equivalence, the structure check and the own scan check passed with them
+(``runs/release-1.1.rst``).
 
 .. list-table::
    :header-rows: 1
