@@ -10,11 +10,11 @@ supply, route and time it. The port protocols are specified in
 The tables of measured figures are written into ``integration_tables.rst``
 by ``doc/integration_tables.py``, from the final DEF, the sign-off report, the
 project's own checks and the view checks of one layout. The figures here come
-from the layout of release 1.0, the release run on a clean clone of 17b19f6
-(``runs/release-1.0.rst``), which ended in SIGNOFF PASS under the release
-bars, and from the view checks on its final layout, which all passed. That
-layout is the same, DEF and netlist byte for byte, as the one of the second
-whole run (``runs/signoff-second.rst``).
+from the layout of release 1.1, the release run on a clean clone of de2256b
+(``runs/release-1.1.rst``), which ended in SIGNOFF PASS under the release
+bars, and from the view checks on its final layout, which all passed. Release
+1.1 keeps release 1.0's die, pins, clocks and port budgets, so it replaces
+release 1.0 in a parent without other changes.
 
 Views
 -----
@@ -129,8 +129,8 @@ needs no latency of its own for the block.
 
 The SRAM clock pins hang on the register tree, each behind its own gate.
 The spread of ``clk`` at the
-registers is 41.5 ps at SS and 35.6 ps at FF, within the 50 ps that the
-project set itself, and the latest register sees 378.7 ps at SS.
+registers is 38.4 ps at SS and 36.0 ps at FF, within the 50 ps that the
+project set itself, and the latest register sees 323.4 ps at SS.
 
 ``rst_n``, ``hresetn`` and ``sns_rst_n`` are active low, one for each clock.
 Each is asserted asynchronously and released through a two-stage synchronizer
@@ -410,13 +410,10 @@ Open items
 ----------
 
 - The timing models are pessimistic on the ports whose paths pass weakly
-  driven nets, by up to 23.0 ps at SS (``cmd_data[107]`` hold), because of
-  the timer that writes them (``runs/views-readback.rst``). They are never
-  more than 3.7 ps optimistic.
+  driven nets, by up to 24.9 ps at SS (``fil_data[105]`` hold), because of
+  the timer that writes them (``runs/views-readback.rst``).
 - The timing models time the reset inputs without their bound of one period,
   so they are optimistic there, and the wrapper check leaves the resets out.
   The parent must hold the block's bound itself.
-- The setup margin at SS is 3.7 ps, on the core reset input ``rst_n``, whose
-  budget of 400 ps and bound of one period set it.
 - The GDS has no metal fill for the density rules, and the sensor's hold,
   capacitance and transition figures are estimates.

@@ -43,3 +43,4 @@ recovery-no-synth-gates,"final (flow extraction), SRAM gates at their pins, SLVT
 recovery-synth-gates-leaves,"final (flow extraction), as above with synthesis clock gates as leaves of the tree",32,0.0465,0.0,0.0128,,,16604,99377,recovery-trials.rst
 reset-inputs,"timing of release 1.0's final layout with the new reset constraints",32,0.020159,0.0,0.008308,,,,,reset-inputs.rst
 record-1.1,"sign-off with --only and --record on the layout of the release 1.1 code (timing, power, routing, placement, goals)",32,0.05223,0.0,0.012297,,0,16604,99377,release-1.1.rst
+release-1.1,whole sign-off with --release and views (make signoff on a clean clone of de2256b),32,0.05223,0.0,0.012297,0,0,16604,99377,release-1.1.rst

@@ -8,7 +8,7 @@ thermal and supply sensor.
 
 ![hie: SRAM columns, the sensor with its halo at the centre, cell density and the clock wires](doc/layout_summary.png)
 
-The picture is the final layout of release 1.0, drawn by
+The picture is the final layout of release 1.1, drawn by
 `make layout-picture-summary`: the SRAM columns, the sensor and its halo at
 the centre of the bank array, the density of the standard cells and the
 clock wires.
@@ -21,88 +21,136 @@ review in `doc/design_review.rst`, the project's own sign-off scripts in
 `doc/signoff.rst`, the sensor in `doc/sensor.rst` and the notes for chip
 integration in `doc/integration.rst`.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 17b19f6. On a clean clone of it, `make signoff
-SIGNOFF_JOBS=8 SIGNOFF_RELEASE=--release` rebuilt the layout from the
-committed files and ran the sign-off command with the release bars and the
-project's own checks on it. The command printed SIGNOFF PASS, every own check
-passed, and `make views` then built the hand-off views of the same layout,
-each of which passed its read-back check (`runs/release-1.0.rst`). The
-layout is the one of the second whole run (`runs/signoff-second.rst`), DEF
-and netlist byte for byte. The commits after 17b19f6 change only run
-records, documents and this file. What stays open is listed under Open below,
-each item with its reason.
+| release | commit | run record | verdict | what changed |
+|---|---|---|---|---|
+| 1.0 | 17b19f6 | `runs/release-1.0.rst` | SIGNOFF PASS under `--release`, every own and view check passed | first hand-off |
+| 1.1 | de2256b | `runs/release-1.1.rst` | SIGNOFF PASS under `--release`, every goal, own check and view check passed | power and area recovery with the same die, pins, clocks and budgets: SRAM clock gates, clock gates from synthesis, gates as leaves of an SLVT tree, placement without its own repair passes, the reset bound, the reset synchronizers beside their pins, 1,000 spare cells |
+
+Each release is rebuilt from its own commit by `make signoff
+SIGNOFF_JOBS=8 SIGNOFF_RELEASE=--release` on a clean clone, with the lock of
+its time beside the clone.
+
+## Release 1.1
+
+Release 1.1 is commit de2256b, a drop-in replacement for release 1.0. On a
+clean clone of it, `make signoff SIGNOFF_JOBS=8 SIGNOFF_RELEASE=--release`
+rebuilt the layout from the committed files and ran the sign-off command with
+the release bars and the project's own checks on it. The command printed
+SIGNOFF PASS with every goal below met, every own check passed, and `make
+views` then built the hand-off views of the same layout, each of which passed
+its read-back check (`runs/release-1.1.rst`). The layout is the one on which
+the figures were recorded, DEF and netlist byte for byte. Release 1.0 stays
+buildable from 17b19f6. The commits after de2256b change only run records,
+documents, the picture and this file.
+
+The recovery is recorded in `runs/area-power-baseline.rst` (where release 1.0
+spent its power and area), `runs/recovery-trials.rst` (what was tried at
+placement and at the clock tree, and what was kept), `runs/reset-inputs.rst`
+(the reset inputs) and `runs/release-1.1.rst` (the release run).
+
+| figure | release 1.0 | release 1.1 | goal |
+|---|---|---|---|
+| standard cells synthesized | 87,623 | 79,064 | |
+| `placed_cells` (fill, decap and taps aside, spares in) | 117,113 | 99,377 | at most 101,000 |
+| clock gates | 2,545 | 2,251 | |
+| `cell_area_um2` | 18,418.6 | 16,603.5 | at most 17,000 |
+| `power_mw` at TT on the workload | 120.0 | 58.8 | at most 114.0 |
+| `clock_power_mw` | 13.5 | 9.52 | at most 10.0 |
+| `macro_power_mw` | 76.2 | 28.7 | |
+| `sequential_power_mw` | 15.9 | 7.6 | |
+| `combinational_power_mw` | 14.4 | 13.0 | |
+| `leakage_power_mw` | 3.0 | 3.1 | |
+| setup slack at SS | +3.65 ps (reset input) | +52.2 ps | at least +3.6 ps |
+| hold slack at FF | +8.31 ps | +12.3 ps | at least +8.3 ps |
+
+The SRAM figures rest on the macros' typical-only views and are estimates.
+The worst path of the design's own logic at SS is
+`u_csr.last_slots[1]` to `u_csr.slots_used[14]`, at +52.2 ps, which is also
+the worst setup path of the design.
 
 ## Targets
 
-Each figure comes from the release run (`runs/release-1.0.rst`), and the last
-column names the check or the own check of that run that measured it.
+Each figure comes from the release 1.1 run on a clean clone of de2256b
+(`runs/release-1.1.rst`), and the last column names the check or the own check of that run that measured it.
 
 | target | limit | measured | check |
 |---|---|---|---|
-| core clock at SS, routed, 5% OCV, 30 ps | setup slack >= 0 in both modes | +3.7 ps (func; shift +7,537.6 ps at its 100 MHz), TNS 0 | slack |
-| hold at FF, routed | hold slack >= 0 in both modes | +8.3 ps in both modes | slack |
+| core clock at SS, routed, 5% OCV, 30 ps | setup slack >= 0 in both modes | +52.2 ps (func, on the design's own logic; shift +7,451.9 ps at its 100 MHz), TNS 0 | slack |
+| hold at FF, routed | hold slack >= 0 in both modes | +12.3 ps in both modes | slack |
 | short-key commands | <= 2.0 cycles a command | 2.000 | bench |
 | long keys | >= 16 key bytes a cycle | 16.000 | bench |
 | hit latency | <= 8 cycles | 8 | bench |
 | hop latency | <= 3 cycles a hop | 2 | bench |
-| cells | about 50,000 (estimate) | 87,623 standard cells and 20 macros synthesized, 117,113 routed (fill and taps aside), 32 tracker entries | synthesis and size |
-| SLVT share | <= 25% of cells | 12.92% of 117,113 routed cells | own check slvt_share |
+| cells | about 50,000 (estimate) | 79,064 standard cells and 20 macros synthesized, 99,377 routed (fill, decap and taps aside, 1,000 spares and their 161 ties in), 32 tracker entries | synthesis, size and placement |
+| SLVT share | <= 25% of cells | 17.49% of 99,377 routed cells | own check slvt_share |
 | outline | rectangle, width 1.0 to 1.25 times height, die at most 118,000 um2 | 373.896 x 315.36 um, 117,912 um2, 1.19 | goals |
-| starting utilization | 52% | 52.05%, routed 56.7% | floorplan and own check utilization |
-| scan chains | <= 600 flops, one clock each | 40 chains, 36 to 575 flops | own check scan_flush |
-| clock tree | skew <= 50 ps, insertion <= 400 ps | clk skew 41.5 ps at SS and 35.6 ps at FF, insertion 378.7 ps at SS | own check clock_tree |
-| port registers | within the bound of each port's budget | 3,298 pairs within, record port worst 101.2 um against 192.9 | own check port_registers |
-| sensor | within 25 um of the bank array's centre, 4 um clear, no signal below M6 over it, 1% drop at its pins | 1.60 um, no cell within 4 um, 19 nets below M6 each only on its own pin, 0.51% (3.58 mV) worst | own check sensor |
-| signal layers | M1 to M7 | M2 to M7 (2,068,052 um), none on M1 or above M7 | routing |
-| static IR drop | 2% per rail | 1.44% (10.1 mV) on VDD, 1.39% on VSS | ir |
-| power | no limit | 120.0 mW at TT on the workload, 76.2 mW of it SRAM views, 3.0 mW leakage | power |
+| starting utilization | 52% | 52.05% at the freeze, routed 55.2% | floorplan and own check utilization |
+| scan chains | <= 600 flops, one clock each | 40 chains, 21,260 flops | own check scan_flush |
+| clock tree | skew <= 50 ps, insertion <= 400 ps | clk skew 38.4 ps at SS and 36.0 ps at FF, insertion 323.4 ps at SS | own check clock_tree |
+| port registers | within the bound of each port's budget | 2,650 pairs within, record port worst 68.5 um against 192.9 | own check port_registers |
+| sensor | within 25 um of the bank array's centre, 4 um clear, no signal below M6 over it, 1% drop at its pins | 1.60 um, no cell within 4 um, 19 nets below M6 each only on its own pin, 0.514% (3.60 mV) worst | own check sensor |
+| signal layers | M1 to M7 | M2 to M7 (1,860,897 um), none on M1 or above M7 | routing |
+| static IR drop | 2% per rail | 1.25% (8.74 mV) on VDD, 1.36% (9.52 mV) on VSS | ir |
+| power | goal of the project: at most 114.0 mW, clock at most 10.0 mW | 58.8 mW at TT on the workload, 28.7 mW of it SRAM views, 9.52 mW clock, 3.1 mW leakage | power and goals |
+| cell area | goal of the project: at most 17,000 um2 and 101,000 cells | 16,603.5 um2, 99,377 cells | placement and goals |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (three survivors that no port shows, `doc/verification.rst`) | mutants |
-| coverage | 90% of lines and branches | 98.6% lines, 98.6% branches, no exclusions | coverage; also in every `make ci` |
+| coverage | 90% of lines and branches | 98.6% lines, 98.7% branches, no exclusions | coverage; also in every `make ci` |
 
 `TRACKER_DEPTH` is 32, the accepted depth nearest 50,000 cells
-(`runs/synth-tracker-depth.rst`): 32 entries synthesize to about 87,600
-cells and 48 to about 107,000. The design is not cut or padded to reach the
+(`runs/synth-tracker-depth.rst`): before the clock gates from synthesis, 32
+entries synthesized to about 87,600 cells and 48 to about 107,000; with them,
+32 entries give 79,064. The design is not cut or padded to reach the
 estimate.
 
 ## Closed
 
-Every check of the sign-off command passed or had nothing to judge, and
-`signoff/pending` is empty. The closure work before the release is recorded
-in `runs/signoff-second.rst` and the records it names: the fill-error and
-looping-chain fixes (`runs/functional-weaknesses.rst`, the one RTL change
-after the freeze at 02e7b56), the clock gate copies
-(`runs/clock-tree-closure.rst`), the chain order after the tree
-(`runs/scan-order.rst`), the port strips (`runs/port-registers.rst`), the
-sensor wiring check (`runs/sensor-wiring.rst`), the decap fill
-(`runs/fill-decap.rst`) and the frozen outline (`doc/floorplan.rst`). The
-hand-off views, their read-back checks and the integration notes are
-below, and the plain SDC and model fixes are in `runs/views-readback.rst`.
+Every check of the sign-off command passed or had nothing to judge under the
+release bars, every goal of the project's own was met, and `signoff/pending`
+is empty. The two findings of the review of release 1.0 are closed. The
+README points to run records rather than work items, and the reset inputs
+are bounded by one period of their own clock with the clock latency left out
+at both ends and no hold check, with each synchronizer beside its own pin
+(`runs/reset-inputs.rst`). The core reset input now has +554.2 ps at SS
+(release 1.0: +3.65 ps, with six needless hold cells), and the worst setup
+path is the design's own logic. The release carries 1,000 spare cells for
+metal-only changes (`doc/floorplan.rst`, `doc/integration.rst`). Each change
+of the RTL and of the clock and reset structure has its row in
+`doc/design_review.rst` (R19 to R24).
 
 ## Open
 
 Each item is met or outside the limits, and is listed with its reason.
 
-- The setup margin at SS is 3.7 ps, on the core reset input (`rst_n` to the
-  first flop of its synchronizer), whose port budget and one-period bound set
-  it. It is met but thin, and it was not widened.
-- The timing models are up to 23.0 ps pessimistic against flat timing at SS
-  (`cmd_data[107]`), because the layout tool's timer, which writes them,
-  times weakly driven nets wider than sign-off's. The models also leave out
-  the reset inputs' bound of one period, which a parent must hold itself
-  (`doc/integration.rst`).
+- The timing models are up to 24.9 ps pessimistic against flat timing at
+  SS, because the layout tool's timer, which writes them, times weakly
+  driven nets wider than sign-off's (`runs/views-readback.rst`). The models
+  also leave out the reset inputs' bound of one period, which a parent must
+  hold itself (`doc/integration.rst`).
+- The clock power is 9.52 mW against its goal of 10.0, a margin of 0.48 mW.
+- 456 clock gate copies still drive one or two registers (1,112 in release
+  1.0), because the copies keep release 1.0's grouping of at most 24
+  registers within 40 um. Wider groups cut 280 copies in a trial but raised
+  the skew (`runs/recovery-trials.rst`).
+- The registers of `sensor_if` stand near the south-west corner, so the trim
+  and code nets run about 110 um to the sensor. Their slacks are large
+  (`doc/sensor.rst`), and the placement was not constrained.
+- The unit testbenches in `tb/unit`, which the lock holds and no make target
+  runs, do not build on the 1.1 RTL: their file lists lack the clock gate
+  wrapper, and the SRAM wrappers' new ports are left open there.
 - The looping-chain test needs a fault build outside the sign-off bench
   (`make bench-fault`, in CI), so mutants and coverage do not reach the hop
   limit.
-- bank_unit and pool_unit repeat about 30 lines, and 591 of the 1,878 clock
-  gate copies drive only one or two registers.
+- bank_unit and pool_unit repeat about 30 lines.
 - The short-key and hit-latency figures sit exactly on their limits.
 - The sensor Liberty's hold, capacitance and transition figures are
   estimates, since no sensor datasheet is among the reference documents
   (`doc/sensor.rst`).
 - The cell count is well above the estimate of 50,000 at every accepted
   tracker depth (`runs/synth-tracker-depth.rst`).
+- The GDS has no metal fill, and the DRC deck ran on 244 of the die's 1,216
+  windows as the command draws them.
 
 ## Hand-off
 
@@ -110,8 +158,8 @@ Each item is met or outside the limits, and is listed with its reason.
 |---|---|---|
 | `make gds` | `build/pnr/hie.gds`, the block's GDS with the SRAMs and the sensor as empty cells | `doc/integration.rst` |
 | `make views` | `build/pnr/views/`: GDS, abstract LEF, Liberty at SS, TT and FF, SPEF, final netlist with and without fill and taps, plain SDC for each mode and corner, the sensor's views, and `manifest.json` | `doc/integration.rst` |
-| `make views-check` | each view read back: manifest, GDS cells, LEF in an empty top against the final DEF, plain SDC and its slack, a wrapper timed on each model | `runs/release-1.0.rst` |
-| `make views-check-bad` | each view check run on a bad copy, which it must reject | `runs/release-1.0.rst` |
+| `make views-check` | each view read back: manifest, GDS cells, LEF in an empty top against the final DEF, plain SDC and its slack, a wrapper timed on each model | `runs/release-1.1.rst` |
+| `make views-check-bad` | each view check run on a bad copy, which it must reject | `runs/release-1.1.rst` |
 | (document) | sensor placement, keep-out, IR at its pins and interface | `doc/sensor.rst` |
 | (document) | outline, pins, clocks, budgets, power, routing over the block, scan, through-bus, what the GDS leaves out | `doc/integration.rst` |
 
