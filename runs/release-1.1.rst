@@ -13,10 +13,11 @@ an empty HOME and a copy of the lock beside the clone:
 
 The first command synthesized the RTL, built the layout to GDS, ran
 ``signoff run signoff/hie.toml -j 8 --release --out build/signoff-full`` on
-it and then the project's own checks on the same layout. The sign-off command printed SIGNOFF PASS under the
-release bars, with nothing open and ``signoff/pending`` empty, and every goal
-of the project's own in ``signoff/hie.toml`` was met. Every own check passed,
-every view check passed, and each view check rejected its bad copy.
+it and then the project's own checks on the same layout. The sign-off
+command printed SIGNOFF PASS under the release bars, with nothing open and
+``signoff/pending`` empty, and every goal of the project's own in
+``signoff/hie.toml`` was met. Every own check passed, every view check
+passed, and each view check rejected its bad copy.
 ``make ci`` passed on a clean clone of the same commit (8 of 8), run beside
 the layout stage.
 
@@ -51,8 +52,8 @@ Rebuild
     hold_wns_ss_ps 19.5
     gds: 319 cells, black boxes without layout: fakeram7_2048x39 fakeram7_256x256 fakeram_256x128 thermal_sensor
 
-The final DEF and netlist equal, byte for byte, those of the layout on which
-the figures were recorded (``signoff run --only ... --record`` with the same
+The final DEF and netlist equal, byte for byte (same SHA-256), those of the
+layout on which the figures were recorded (``signoff run --only ... --record`` with the same
 code, ``runs/recovery-trials.rst``), so the ``record`` check compared this
 run's figures with ``runs/signoff.csv`` as written from that layout.
 
