@@ -44,3 +44,5 @@ recovery-synth-gates-leaves,"final (flow extraction), as above with synthesis cl
 reset-inputs,"timing of release 1.0's final layout with the new reset constraints",32,0.020159,0.0,0.008308,,,,,reset-inputs.rst
 record-1.1,"sign-off with --only and --record on the layout of the release 1.1 code (timing, power, routing, placement, goals)",32,0.05223,0.0,0.012297,,0,16604,99377,release-1.1.rst
 release-1.1,whole sign-off with --release and views (make signoff on a clean clone of de2256b),32,0.05223,0.0,0.012297,0,0,16604,99377,release-1.1.rst
+rebuild-1.0,whole sign-off with --release (make signoff on a clean clone of 17b19f6; DEF and netlist equal to the release run's),32,0.003651,0.0,0.008308,0,0,18419,117113,release-rebuilds.rst
+rebuild-1.1,layout to GDS only (make gds on a clean clone of de2256b; DEF and netlist equal to the release run's; not signed off again),32,,,,,,,,release-rebuilds.rst

@@ -30,7 +30,14 @@ integration in `doc/integration.rst`.
 
 Each release is rebuilt from its own commit by `make signoff
 SIGNOFF_JOBS=8 SIGNOFF_RELEASE=--release` on a clean clone, with the lock of
-its time beside the clone.
+its time beside the clone. After release 1.1 was declared, release 1.0 was
+rebuilt so from 17b19f6: SIGNOFF PASS again, every own check passed, and
+the synthesized netlist, the final DEF and the final netlist came out equal
+to those of its release run (same SHA-256), the GDS equal record by record
+but for its dates, and 112 of the 113 figures of the report equal (the one
+that differs is the wall time of the RTL simulation). Release 1.1's layout
+was rebuilt from de2256b to GDS with the same result; it was not signed off
+again (`runs/release-rebuilds.rst`).
 
 ## Release 1.1
 
@@ -42,8 +49,8 @@ SIGNOFF PASS with every goal below met, every own check passed, and `make
 views` then built the hand-off views of the same layout, each of which passed
 its read-back check (`runs/release-1.1.rst`). The layout is the one on which
 the figures were recorded, DEF and netlist byte for byte. Release 1.0 stays
-buildable from 17b19f6. The commits after de2256b change only run records,
-documents, the picture and this file.
+buildable from 17b19f6. The commits after de2256b change only run records
+and their scripts, documents, the picture and this file.
 
 The recovery is recorded in `runs/area-power-baseline.rst` (where release 1.0
 spent its power and area), `runs/recovery-trials.rst` (what was tried at
