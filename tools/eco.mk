@@ -14,11 +14,11 @@ ECO_DEF = $(ECO_PNR_DIR)/hie_final.def
 ECO_NETLIST = $(ECO_PNR_DIR)/hie_final.v
 ECO_GDS = $(ECO_PNR_DIR)/hie.gds
 
-.PHONY: eco-src eco-synth eco eco-timing-base eco-views eco-views-check eco-views-check-bad
+.PHONY: eco-src eco-synth eco eco-masks eco-timing-base eco-views eco-views-check eco-views-check-bad
 
 eco-src: $(ECO_SRC)/design.json
 eco-synth: $(ECO_SYNTH_DIR)/hie.v
-eco: $(ECO_GDS) $(ECO_NETLIST)
+eco: $(ECO_GDS) $(ECO_NETLIST) eco-masks
 
 # the patched copy of the RTL and testbench, with its own design file
 $(ECO_SRC)/design.json: eco/apply.py $(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv tb/*/*)
@@ -91,6 +91,16 @@ $(ECO_GDS): flow/gds_merge.py $(ECO_DEF) $(ECO_PNR_DIR)/13_final.odb
 	    || { tail -n 20 $(ECO_PNR_DIR)/logs/gds.log; exit 1; }
 	mv $@.tmp $@
 	grep '^gds:' $(ECO_PNR_DIR)/logs/gds.log
+
+# The change may touch only M1 to M4 and V1 to V3 of the GDS (layers 19, 21,
+# 20, 25, 30, 35 and 40 of the kit's map) and no cell.
+ECO_MASKS = 19/0 21/0 20/0 25/0 30/0 35/0 40/0
+
+eco-masks: $(ECO_GDS) $(FINAL_GDS)
+	python3 runs/gds_layers.py $(FINAL_GDS) $(ECO_GDS) --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	    --allowed $(ECO_MASKS) > $(ECO_PNR_DIR)/reports/masks.txt \
+	    || { cat $(ECO_PNR_DIR)/reports/masks.txt; exit 1; }
+	grep -E '^(instances|  VIA|layers that differ|gds_layers)' $(ECO_PNR_DIR)/reports/masks.txt
 
 # Hand-off views of release 1.2, by the rules of tools/views.mk on the
 # changed layout. The layout's own files are made here and taken as they are.
