@@ -6,6 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 include tools/synth.mk
 include tools/pnr.mk
 include tools/views.mk
+include tools/eco.mk
 include model/model.mk
 include tools/sim/sim.mk
 include signoff/scripts/own.mk
@@ -21,7 +22,7 @@ SIGNOFF_RECORD ?=
 # fails
 SIGNOFF_RELEASE ?=
 
-.PHONY: reference-model check-function check-early signoff ci clean
+.PHONY: reference-model check-function check-function-eco check-early signoff signoff-base signoff-change ci clean
 
 # the reference model's own tests (CRC check value, hand-worked index cases)
 reference-model:
@@ -31,23 +32,41 @@ reference-model:
 check-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-ci-function
 
+# the same on the patched copy of release 1.2
+check-function-eco: $(ECO_SRC)/design.json
+	signoff run signoff/hie_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci-eco-function
+
 # constraints and taps on the placed design
 check-early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff-ci-early
 
-# From a clean checkout to GDS, then the sign-off command and the project's
-# own checks on the same layout. The own checks read the command's report, so
-# they run after it whatever its verdict, and the target fails if either did.
-signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
+# From a clean checkout to GDS, release 1.1's layout and the metal-only
+# change on it, then the sign-off command and the project's own checks on
+# each layout. The own checks read the command's report, so they run after
+# it whatever its verdict, and the target fails if any of them did. The two
+# layouts can be judged side by side (make -j 2 signoff SIGNOFF_JOBS=4).
+SIGNOFF_ECO = signoff run signoff/hie_eco.toml
+SIGNOFF_STEPS = signoff-full own-checks signoff-eco own-checks-eco
+
+signoff: signoff-base signoff-change
+	@for step in $(SIGNOFF_STEPS); do echo "$$step: exit $$(cat build/$$step.status)"; done
+	@for step in $(SIGNOFF_STEPS); do test "$$(cat build/$$step.status)" = 0 || exit 1; done
+
+signoff-base: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff-full; echo $$? > build/signoff-full.status
-	$(MAKE) --no-print-directory own-checks OWN_NETLIST=$(FINAL_NETLIST) OWN_DEF=$(FINAL_DEF) OWN_SIGNOFF=build/signoff-full
-	test "$$(cat build/signoff-full.status)" = 0
+	$(MAKE) --no-print-directory own-checks OWN_NETLIST=$(FINAL_NETLIST) OWN_DEF=$(FINAL_DEF) OWN_SIGNOFF=build/signoff-full; \
+	    echo $$? > build/own-checks.status
+
+signoff-change: $(ECO_GDS) $(ECO_DEF) $(ECO_NETLIST) $(ECO_SYNTH_DIR)/hie.v $(ECO_SRC)/design.json
+	$(SIGNOFF_ECO) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff-eco; echo $$? > build/signoff-eco.status
+	$(MAKE) --no-print-directory own-checks OWN_NETLIST=$(ECO_NETLIST) OWN_DEF=$(ECO_DEF) OWN_SIGNOFF=build/signoff-eco \
+	    OWN_DIR=build/own-checks-eco OWN_DESIGN=$(ECO_SRC)/design.json; echo $$? > build/own-checks-eco.status
 
 # CI runs each step in its own make, with its log under build/ci. The RTL
 # checks run beside the flow, and the three checks of the placed design run
 # side by side. A step whose prerequisite failed is skipped, which fails the
 # run as well.
-CI_STEPS = reference-model check-function bench-fault synth place equiv-place check-early check-floorplan
+CI_STEPS = reference-model check-function check-function-eco unit-benches bench-fault synth place equiv-place check-early check-floorplan
 
 ci:
 	@rm -rf build/ci
@@ -78,4 +97,5 @@ build/ci/%.done:
 	fi
 
 clean:
-	rm -rf build/ci build/synth build/equiv build/signoff-ci-function build/signoff-ci-early build/signoff-full
+	rm -rf build/ci build/synth build/equiv build/signoff-ci-function build/signoff-ci-early build/signoff-full \
+	    build/eco build/signoff-ci-eco-function build/signoff-eco

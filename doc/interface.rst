@@ -760,8 +760,25 @@ Registers
      - bits 5:0 trim written to the sensor
 
 ``HASH_SEED_LO``, ``HASH_SEED_HI`` and ``HASH_FIELDS`` can be written only
-while ``CTRL.ENABLE`` is 0; a write while it is 1 completes with OKAY and has
-no effect, so the hash cannot change under stored keys. A reserved bit reads 0.
+while ``CTRL.ENABLE`` is 0, so that the hash cannot change under stored keys.
+A write to one of them while ``CTRL.ENABLE`` is 1 has no effect, and its
+response depends on the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - response to a hash register write while ``CTRL.ENABLE`` is 1
+   * - 1.1
+     - OKAY
+   * - 1.2
+     - ERROR, with the two-cycle error response
+
+Reads of these registers, and writes while ``CTRL.ENABLE`` is 0, complete
+with OKAY in both releases. Each write is judged against ``CTRL.ENABLE`` as
+the previous access left it: a hash register write right after the write
+that sets ``CTRL.ENABLE`` is refused, and one right after the write that
+clears it takes effect. A reserved bit reads 0.
 
 Resets of one domain alone
 --------------------------
@@ -839,6 +856,10 @@ Requests that meet
      - the access completes with ERROR if the core is in reset when it
        arrives; an access that was in the core when the reset came may
        complete with ERROR or with data
+   * - hash register write against a write of ``CTRL.ENABLE``
+     - AHB accesses complete one at a time, so the hash register write sees
+       ``CTRL.ENABLE`` as the earlier write left it (from release 1.2, a
+       refused write answers ERROR)
    * - AHB against an AHB reset
      - the access is dropped; the next access waits until the core side of
        the bridge has finished the dropped one

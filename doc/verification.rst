@@ -789,3 +789,78 @@ The points not reached are these.
    * - ``spill_engine.sv`` line 428
      - A refused allocation during a fill. A pool image is allocated only
        while the fill's reservation has a bucket left.
+
+Release 1.2
+-----------
+
+Release 1.2 answers ERROR to a write of ``HASH_SEED_LO``, ``HASH_SEED_HI`` or
+``HASH_FIELDS`` while ``CTRL.ENABLE`` is 1 (``interface.rst``, Registers).
+The release's testbench stays as it is in ``tb/``, and the changes for 1.2 are
+the patch ``eco/tb.patch``, which ``make eco-src`` applies with the RTL patch
+to a copy in ``build/eco/src``. The sign-off configuration ``hie-eco`` runs
+that copy. The AHB master of the patched testbench can also put a request's
+address phase into the data phase of the one before it, and a request marked
+so that goes out alone fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks added by the patch
+   * - ``+test=registers``
+     - each of the three registers written in the transfer right after the
+       write that sets ``CTRL.ENABLE`` answers ERROR and reads back
+       unchanged, and right after the write that clears it answers OKAY and
+       reads back the new value; the writes while enabled that expected OKAY
+       expect ERROR; ``IRQ_ENABLE`` and ``SPILL_RANGE`` still take writes
+       while enabled
+   * - ``+test=reset_core``
+     - in four core resets taken while ``CTRL.ENABLE`` is 1, a write of one
+       of the three registers in turn has its address phase on the first
+       ``hclk`` edge after ``rst_n`` rises; either answer is taken, the write
+       is repeated until it answers OKAY (at most eight times), and the
+       register must read back the new value, which shows that
+       ``CTRL.ENABLE`` left the reset at 0; the writes of
+       ``reset_before_enable`` that expected OKAY expect ERROR
+   * - ``+test=reset_side``
+     - after an AHB reset ``CTRL.ENABLE`` is still 1, so a ``HASH_FIELDS``
+       write in the first cycle after it answers ERROR and leaves the value,
+       and a ``HASH_SEED_HI`` write cut by the reset leaves it too
+   * - ``tb/unit/ahb_tb.sv``
+     - the three writes while enabled expect ERROR, and each register is
+       written right after a ``CTRL`` write that sets or clears the enable
+
+In the runs of record two of the four writes after a core reset answered
+ERROR first, so both answers were taken.
+
+On the release 1.1 RTL the patched testbench fails, as it must. With
+``+keep_going`` ``registers`` stops at 6 checks (three writes right after the
+enable and three writes while enabled, each answered OKAY), ``reset_core`` at
+3 and ``reset_side`` at 1, and the unit ``ahb_tb`` at 6 of its 21,822 checks.
+
+With both patches, ``signoff run signoff/hie_eco.toml --only
+lock,design,bench,mutants,coverage`` passed: 30 of 30 mutants and 17 of 20 in
+control logic caught, with the same three control survivors as the release,
+and 98.58% of lines and 98.65% of branches covered. No mutant of that draw
+lies in the new term of ``reg_error``. Eight faults planted by hand in a copy
+of the patched RTL were run in the four-state simulator; seven were caught
+(the enable term dropped, each register's term dropped, reads refused,
+``IRQ_ENABLE`` refused as well, ``CTRL.ENABLE`` not cleared by the reset, and
+``HASH_SEED_LO`` written while enabled). The eighth, a refusal judged on
+``CTRL.ENABLE`` one cycle late, passes every run. An access reaches the core
+at least ten ``hclk`` cycles after the one before it, so no port should be
+able to show it, but that was not proved.
+
+Unit testbenches
+----------------
+
+``tb/unit`` holds five unit testbenches (``ahb``, ``bank_side``,
+``hash_crc64``, ``sensor_if``, ``sram``), each with its file list.
+``make unit-benches`` runs every one on the release RTL and on a copy with
+both ECO patches, one line a bench, and fails if any does. All ten runs
+passed in 2 s. Release 1.1 had left three of them behind: ``sram`` and
+``bank_side`` now list the clock gate wrapper and drive the SRAM wrappers'
+clock enable and test enable (a write with the gate closed is dropped, one
+through the test enable is taken), ``ahb`` connects the chain error event and
+checks eight-bit interrupt registers, and ``bank_side`` expects a pool
+candidate to carry its walk's hop count.

@@ -3,12 +3,13 @@ OWN_NETLIST ?= $(PNR_DIR)/hie_placed.v
 OWN_DEF ?= $(PNR_DIR)/hie_placed.def
 OWN_SIGNOFF ?= build/signoff-full
 OWN_DIR ?= build/own-checks
+OWN_DESIGN ?= design.json
 OWN_VIEWS = --platform $(PLATFORM_DIR) --sensor-lef $(SENSOR_LEF)
 
 OWN_CHECKS = scan_flush xprop_reset slvt_share utilization clock_tree port_registers sensor
 
 own_scan_flush = python3 signoff/scripts/scan_flush.py --netlist $(OWN_NETLIST) $(OWN_VIEWS) --work $(OWN_DIR)/scan_flush
-own_xprop_reset = python3 tools/sim/xprop_reset.py --out $(OWN_DIR)/xprop_reset
+own_xprop_reset = python3 tools/sim/xprop_reset.py --design $(OWN_DESIGN) --out $(OWN_DIR)/xprop_reset
 own_slvt_share = python3 signoff/scripts/slvt_share.py --netlist $(OWN_NETLIST)
 own_utilization = python3 signoff/scripts/utilization.py --def $(OWN_DEF) $(OWN_VIEWS)
 own_clock_tree = python3 signoff/scripts/clock_tree.py --signoff $(OWN_SIGNOFF)

@@ -97,6 +97,7 @@ module ahb_tb;
   logic             ev_fill_error;
   logic             ev_cmd_error;
   logic             ev_stale;
+  logic             ev_chain_error;
   logic             ev_bad_length;
   logic [7:0]       spill_buckets;
   logic [11:0]      spill_images;
@@ -204,6 +205,7 @@ module ahb_tb;
     .ev_fill_error   (ev_fill_error),
     .ev_cmd_error    (ev_cmd_error),
     .ev_stale        (ev_stale),
+    .ev_chain_error  (ev_chain_error),
     .ev_bad_length   (ev_bad_length),
     .spill_buckets   (spill_buckets),
     .spill_images    (spill_images),
@@ -527,7 +529,7 @@ module ahb_tb;
   function automatic logic [31:0] writable_mask(int word);
     case (word)
       1: return 32'h0000_0001;
-      4: return 32'h0000_007F;
+      4: return 32'h0000_00FF;
       5: return 32'hFFFF_FFFF;
       6: return 32'hFFFF_FFFF;
       7: return 32'h003F_3F3F;
@@ -584,7 +586,7 @@ module ahb_tb;
     model_write(8, transfers[0].wdata);
     write_ok(A_THRESHOLD, 32'(random_range(1000, 30000)));
     model_write(12, transfers[0].wdata);
-    write_ok(A_IRQ_ENABLE, 32'(random_range(1, 127)));
+    write_ok(A_IRQ_ENABLE, 32'(random_range(1, 255)));
     model_write(4, transfers[0].wdata);
   endtask
 
@@ -766,13 +768,14 @@ module ahb_tb;
     // interrupt status, enable and the AHB interrupt
     write_ok(A_IRQ_ENABLE, 32'd0);
     model_write(4, 32'd0);
-    write_ok(A_IRQ_STATUS, 32'h7F);
+    write_ok(A_IRQ_STATUS, 32'hFF);
     read_expect(A_IRQ_STATUS, 32'd0);
     pulse_event(ev_fill_done, 1);
     pulse_event(ev_fill_refused, 1);
     pulse_event(ev_fill_error, 1);
     pulse_event(ev_cmd_error, 1);
-    read_expect(A_IRQ_STATUS, 32'h1E);
+    pulse_event(ev_chain_error, 1);
+    read_expect(A_IRQ_STATUS, 32'h9E);
     repeat (8) @(posedge hclk);
     check("irq while disabled", 32'(ahb_irq), 32'd0);
     write_ok(A_IRQ_ENABLE, 32'h04);
@@ -780,10 +783,18 @@ module ahb_tb;
     repeat (8) @(posedge hclk);
     check("irq enabled", 32'(ahb_irq), 32'd1);
     write_ok(A_IRQ_STATUS, 32'h04);
-    read_expect(A_IRQ_STATUS, 32'h1A);
+    read_expect(A_IRQ_STATUS, 32'h9A);
     repeat (8) @(posedge hclk);
     check("irq after clear", 32'(ahb_irq), 32'd0);
-    write_ok(A_IRQ_STATUS, 32'h7F);
+    write_ok(A_IRQ_ENABLE, 32'h80);
+    model_write(4, 32'h80);
+    repeat (8) @(posedge hclk);
+    check("chain error irq", 32'(ahb_irq), 32'd1);
+    write_ok(A_IRQ_STATUS, 32'h80);
+    read_expect(A_IRQ_STATUS, 32'h1A);
+    repeat (8) @(posedge hclk);
+    check("irq after the chain error clear", 32'(ahb_irq), 32'd0);
+    write_ok(A_IRQ_STATUS, 32'hFF);
     read_expect(A_IRQ_STATUS, 32'h00);
 
     // an event in the cycle of a clear survives it
@@ -822,7 +833,7 @@ module ahb_tb;
     read_expect(A_ERRORS, 32'h0000_FFFF);
     write_ok(A_ERRORS, 32'h1234_5678);
     read_expect(A_ERRORS, 32'd0);
-    write_ok(A_IRQ_STATUS, 32'h7F);
+    write_ok(A_IRQ_STATUS, 32'hFF);
 
     // occupancy and the threshold bit
     total = 0;
@@ -834,7 +845,7 @@ module ahb_tb;
     read_expect(A_OCCUPANCY, {8'd0, pool_used, 1'b0, 15'(total)});
     write_ok(A_THRESHOLD, 32'(total + 1));
     model_write(12, 32'(total + 1));
-    write_ok(A_IRQ_STATUS, 32'h7F);
+    write_ok(A_IRQ_STATUS, 32'hFF);
     read_expect(A_IRQ_STATUS, 32'h00);
     write_ok(A_THRESHOLD, 32'(total));
     model_write(12, 32'(total));
@@ -948,7 +959,7 @@ module ahb_tb;
     repeat (2) @(posedge hclk);
     #0.3;
     check("irq after hresetn", 32'(ahb_irq), 32'd1);
-    write_ok(A_IRQ_STATUS, 32'h7F);
+    write_ok(A_IRQ_STATUS, 32'hFF);
     read_expect(A_IRQ_STATUS, 32'h00);
 
     $display("hresetn rounds: %0d interrupted accesses completed, %0d cut", results[0], results[1]);
@@ -1118,7 +1129,7 @@ module ahb_tb;
     ahb_prot = '0;
     ahb_wdata = '0;
     {clear_done, range_spilled, spill_running, fill_running} = '0;
-    {ev_spill_done, ev_fill_done, ev_fill_refused, ev_fill_error, ev_cmd_error, ev_stale, ev_bad_length} = '0;
+    {ev_spill_done, ev_fill_done, ev_fill_refused, ev_fill_error, ev_cmd_error, ev_stale, ev_chain_error, ev_bad_length} = '0;
     spill_buckets = '0;
     spill_images = '0;
     unit_slots = '0;

@@ -6,6 +6,7 @@ module bank_side_tb;
   logic clk = 1'b0;
   always #0.5 clk = ~clk;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
   int unsigned cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
   int errors = 0;
@@ -72,6 +73,7 @@ module bank_side_tb;
     bank_unit u_bank (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (scan_en),
       .bank_req_valid (bank_req_valid[b]),
       .bank_req_ready (bank_req_ready[b]),
       .bank_req       (bank_req[b]),
@@ -94,6 +96,7 @@ module bank_side_tb;
   pool_unit u_pool (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .pool_req_valid (pool_req_valid),
     .pool_req_ready (pool_req_ready),
     .pool_req       (pool_req),
@@ -199,8 +202,11 @@ module bank_side_tb;
     return n;
   endfunction
 
+  // A candidate from the pool reports the walk's hop count in link, counted
+  // from 0 at the first pool bucket, or from the count that a lookup resumed in
+  // the pool carries in its request.
   function automatic bank_rsp_t exp_lookup(int bank, bucket_loc_t loc, logic [13:0] sig, logic [4:0] kw,
-                                            logic [7:0] skip, int entry);
+                                            logic [7:0] skip, int entry, logic [7:0] hops = 8'd0);
     bank_rsp_t r = '0;
     bucket_loc_t cur = loc;
     bucket_loc_t prev = '0;
@@ -213,7 +219,8 @@ module bank_side_tb;
         if (m_row[u][cur.bucket].occupancy[s] && !sk[s] && m_row[u][cur.bucket].sig[s] == sig) begin
           if (m_ptr[u][cur.bucket][s].key_words == kw) begin
             r.kind = BRS_CAND; r.loc = cur; r.prev = prev; r.slot = 3'(s);
-            r.next_skip = sk | (8'd1 << s); r.ptr = m_ptr[u][cur.bucket][s]; r.link = m_row[u][cur.bucket].link;
+            r.next_skip = sk | (8'd1 << s); r.ptr = m_ptr[u][cur.bucket][s];
+            r.link = cur.is_pool ? hops : m_row[u][cur.bucket].link;
             return r;
           end
           sk[s] = 1'b1;
@@ -223,6 +230,7 @@ module bank_side_tb;
         r.kind = BRS_MISS; r.loc = cur; r.prev = prev; r.next_skip = sk;
         return r;
       end
+      if (cur.is_pool) hops++;
       prev = cur;
       cur.is_pool = 1'b1;
       cur.bucket = m_row[u][prev.bucket].link;
@@ -465,6 +473,7 @@ module bank_side_tb;
     bucket_loc_t loc;
     bucket_loc_t prev;
     logic [7:0] skip;
+    logic [7:0] carried;
     bit found = 0;
     logic [2:0] slot;
     bank_req_t r;
@@ -482,10 +491,12 @@ module bank_side_tb;
     loc = '{is_pool: 1'b0, bucket: 8'(kk)};
     prev = '0;
     skip = '0;
+    carried = '0;
     forever begin
       r = '0;
       r.op = BOP_LOOKUP; r.entry = 6'(e); r.bucket = loc.bucket; r.sig = ks; r.key_words = kw; r.skip = skip;
-      want = exp_lookup(kb, loc, ks, kw, skip, e);
+      r.link = carried;
+      want = exp_lookup(kb, loc, ks, kw, skip, e, loc.is_pool ? carried : 8'd0);
       request(loc.is_pool ? 8 : kb, r, rsp, latency);
       compare($sformatf("lookup key %0d", key), rsp, want);
       if (rsp.kind != BRS_CAND) break;
@@ -496,6 +507,7 @@ module bank_side_tb;
       u = loc.is_pool ? 8 : kb;
       if (m_key[u][loc.bucket][rsp.slot] == key) begin found = 1; slot = rsp.slot; break; end
       skip = rsp.next_skip;
+      carried = rsp.link;
     end
     if (found != key_present[key]) begin errors++; $error("key %0d found %0d, present %0d", key, found, key_present[key]); end
 

@@ -1,4 +1,6 @@
 --timescale 1ns/1ps
+${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+rtl/clock_gate.sv
 rtl/sram_256x128.sv
 rtl/sram_2048x39.sv
 rtl/sram_256x256.sv

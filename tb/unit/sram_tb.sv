@@ -1,6 +1,8 @@
 module sram_tb;
 
   logic         clk;
+  logic         clock_enable;
+  logic         scan_en;
   logic         ce;
   logic         we;
   logic [10:0]  addr;
@@ -10,30 +12,36 @@ module sram_tb;
   logic [255:0] key_rdata;
 
   sram_256x128 u_bucket (
-    .clk   (clk),
-    .ce    (ce),
-    .we    (we),
-    .addr  (addr[7:0]),
-    .wdata (wdata[127:0]),
-    .rdata (bucket_rdata)
+    .clk          (clk),
+    .clock_enable (clock_enable),
+    .scan_en      (scan_en),
+    .ce           (ce),
+    .we           (we),
+    .addr         (addr[7:0]),
+    .wdata        (wdata[127:0]),
+    .rdata        (bucket_rdata)
   );
 
   sram_2048x39 u_pointer (
-    .clk   (clk),
-    .ce    (ce),
-    .we    (we),
-    .addr  (addr),
-    .wdata (wdata[38:0]),
-    .rdata (pointer_rdata)
+    .clk          (clk),
+    .clock_enable (clock_enable),
+    .scan_en      (scan_en),
+    .ce           (ce),
+    .we           (we),
+    .addr         (addr),
+    .wdata        (wdata[38:0]),
+    .rdata        (pointer_rdata)
   );
 
   sram_256x256 u_key (
-    .clk   (clk),
-    .ce    (ce),
-    .we    (we),
-    .addr  (addr[7:0]),
-    .wdata (wdata),
-    .rdata (key_rdata)
+    .clk          (clk),
+    .clock_enable (clock_enable),
+    .scan_en      (scan_en),
+    .ce           (ce),
+    .we           (we),
+    .addr         (addr[7:0]),
+    .wdata        (wdata),
+    .rdata        (key_rdata)
   );
 
   initial begin
@@ -68,15 +76,19 @@ module sram_tb;
     end
   endtask
 
-  // inputs change on the falling edge, so every simulator sees them alike
+  // Inputs change on the falling edge, so every simulator sees them alike.
+  // The clock enable is also raised at random in idle cycles, because a user
+  // of the wrappers may hold it wider than ce.
   task automatic access(logic write, logic [10:0] where, logic [255:0] data);
     @(negedge clk);
+    clock_enable = 1'b1;
     ce = 1'b1;
     we = write;
     addr = where;
     wdata = data;
     @(posedge clk);
     #0.1;
+    clock_enable = 1'(random32());
     ce = 1'b0;
     we = 1'(random32());
     addr = 11'(random32());
@@ -99,6 +111,27 @@ module sram_tb;
     end
   endtask
 
+  // a write with the clock enable low reaches a macro only through scan_en
+  task automatic gated_write(logic test_enable, logic [10:0] where, logic [255:0] data);
+    @(negedge clk);
+    clock_enable = 1'b0;
+    scan_en = test_enable;
+    ce = 1'b1;
+    we = 1'b1;
+    addr = where;
+    wdata = data;
+    @(posedge clk);
+    #0.1;
+    scan_en = 1'b0;
+    ce = 1'b0;
+    we = 1'b0;
+    if (test_enable) begin
+      bucket_model[where[7:0]] = data[127:0];
+      pointer_model[where] = data[38:0];
+      key_model[where[7:0]] = data;
+    end
+  endtask
+
   int          seed_argument;
   logic        write;
   logic [10:0] where;
@@ -116,6 +149,8 @@ module sram_tb;
     for (int i = 0; i < 256; i++) begin
       bucket_known[i] = 1'b0;
     end
+    clock_enable = 1'b0;
+    scan_en = 1'b0;
     ce = 1'b0;
     we = 1'b0;
     addr = '0;
@@ -127,6 +162,14 @@ module sram_tb;
     access(1'b1, 11'd5, {8{32'h0000_FFFF}});
     access(1'b0, 11'd5, '0);
     check("second write replaced the first", key_rdata, {8{32'h0000_FFFF}});
+
+    // clock gate of every wrapper
+    access(1'b1, 11'd9, {8{32'h1357_9BDF}});
+    gated_write(1'b0, 11'd9, {8{32'h2468_ACE0}});
+    access(1'b0, 11'd9, '0);
+    gated_write(1'b1, 11'd9, {8{32'h0F1E_2D3C}});
+    access(1'b0, 11'd9, '0);
+    check("write through scan_en", key_rdata, {8{32'h0F1E_2D3C}});
 
     for (int i = 0; i < 20000; i++) begin
       write = random32() % 3 == 0;
