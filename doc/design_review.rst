@@ -337,3 +337,63 @@ clock or reset structure is listed with them.
      - ``equiv``, ``rtl``, ``gatesim`` and ``crossings`` of each whole
        sign-off run; the own checks ``scan_flush`` and ``clock_tree``;
        ``runs/recovery-trials.rst``.
+
+Review of the release 1.2 change
+--------------------------------
+
+The change of release 1.2 (a hash register write while ``CTRL.ENABLE`` is 1
+answers ERROR) was read against the RTL of ``csr_block`` and ``ahb_bridge``
+and against ``interface.rst`` before the patch was written. The reading
+worked three cases through the register path. None of them showed a fault in
+the plan of the change, so the rows below record the cases and what covers
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - case
+     - severity
+     - outcome
+     - covered by
+   * - R25
+     - A hash register write that meets a change of ``CTRL.ENABLE``. The
+       ``CTRL`` write sets ``enable`` at the edge where its request reaches
+       ``csr_block``, and the next access reaches the core only after the
+       bridge has answered the first, so it is judged against the new
+       value. Back-to-back AHB transfers do
+       not change this, because the second waits in its data phase.
+     - none
+     - Specified in ``interface.rst`` (Registers, and the table of
+       requests that meet): a write right after the one that sets the
+       enable answers ERROR, one right after it is cleared takes effect.
+     - ``registers`` in the patched testbench (the second write's address
+       phase in the first's data phase, for each register and both
+       edges of the enable); the unit ``ahb_tb``
+   * - R26
+     - An error write during a core reset and in the first cycle after it.
+       While ``rst_n`` is low the bridge ends a core access with ERROR
+       before ``csr_block`` sees it. After the release the first access may
+       still answer ERROR until the core side of the bridge has seen the
+       request line low, and ``CTRL.ENABLE`` leaves the reset at 0, so a
+       hash write that gets through must take effect.
+     - none
+     - No change: either answer is allowed in the first cycle, and a
+       repeated write must answer OKAY and take effect.
+     - ``reset_core`` in the patched testbench (four resets, both answers
+       seen); ``reset_side`` for an AHB reset, after which the enable is
+       still 1 and the write answers ERROR
+   * - R27
+     - The order of the response in the bridge. ``reg_error`` and
+       ``reg_ack`` are both registered from ``reg_req`` in the same cycle,
+       and the bridge loads ``answer_error`` with ``answer_rdata`` on
+       ``reg_ack`` before it raises the acknowledge that the AHB side
+       synchronizes. The new term changes the value of ``reg_error`` and
+       not its cycle, so an ERROR cannot reach another access.
+     - none
+     - No change. The new term of ``reg_error`` is built from the same
+       registered inputs as the old one and meets timing with margin.
+     - the AHB checks of every patched testbench run; ``crossings``,
+       ``equiv`` and ``rtl`` of the ``hie-eco`` sign-off run
+       (``runs/eco-1.2.rst``)

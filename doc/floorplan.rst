@@ -497,24 +497,35 @@ equivalence, the structure check and the own scan check passed with them
    * - band
      - other cells
      - spares
+     - in use from release 1.2
    * - west strip
      - 2,829 (2.6%)
      - 19 (1.9%)
+     - 0
    * - west banks
      - 14,835 (13.8%)
      - 146 (14.6%)
+     - 0
    * - centre
      - 72,834 (67.6%)
      - 692 (69.2%)
+     - 6
    * - east banks
      - 14,068 (13.1%)
      - 123 (12.3%)
+     - 0
    * - east strip
      - 3,148 (2.9%)
      - 20 (2.0%)
+     - 0
 
 The strips hold fewer spares than their share after legalization, because
 most of their area lies in the port registers' regions.
+
+Release 1.2 takes two ``nor2``, two ``and2``, one ``or2`` and one ``mux2``
+spare from the two tiles nearest ``u_csr.reg_error`` (x 164.3 to 166.9 um,
+y 291.9 to 307.8 um, in the centre band), and leaves 994
+(``runs/eco-1.2.rst``).
 
 Checks
 ------

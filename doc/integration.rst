@@ -350,44 +350,58 @@ RVT.
    * - kind
      - cell
      - count
+     - left in 1.2
    * - ``nand2``
      - ``NAND2x1_ASAP7_75t_R``
+     - 130
      - 130
    * - ``nor2``
      - ``NOR2x1_ASAP7_75t_R``
      - 110
+     - 108
    * - ``and2``
      - ``AND2x2_ASAP7_75t_R``
      - 80
+     - 78
    * - ``or2``
      - ``OR2x2_ASAP7_75t_R``
      - 70
+     - 69
    * - ``xor2``
      - ``XOR2x1_ASAP7_75t_R``
+     - 50
      - 50
    * - ``aoi21``
      - ``AOI21x1_ASAP7_75t_R``
      - 80
+     - 80
    * - ``oai21``
      - ``OAI21x1_ASAP7_75t_R``
+     - 80
      - 80
    * - ``aoi22``
      - ``AOI22x1_ASAP7_75t_R``
      - 60
+     - 60
    * - ``oai22``
      - ``OAI22x1_ASAP7_75t_R``
+     - 50
      - 50
    * - ``mux2``
      - ``AO22x1_ASAP7_75t_R``
      - 60
+     - 59
    * - ``inv``
      - ``INVx2_ASAP7_75t_R``
+     - 110
      - 110
    * - ``buf``
      - ``BUFx4_ASAP7_75t_R``
      - 80
+     - 80
    * - ``dff``
      - ``DFFHQNx1_ASAP7_75t_R``
+     - 40
      - 40
 
 The kit has no two-input mux cell, so a ``mux2`` spare is an ``AO22x1`` that
@@ -399,12 +413,48 @@ tied low and CLK on the clock tree of ``clk``, so they are timed as registers
 without a load. The spares count in the placed cells and the cell area, and
 the gates, tie cells and tie nets are dont_touch.
 
+Release 1.2 uses six of them for its change, near ``u_csr.reg_error``
+(``runs/eco-1.2.rst``), and 994 are left.
+
 In the layout tool, this lists every spare with its cell and location::
 
     foreach inst [[ord::get_db_block] getInsts] { if {[regexp {^spare_[a-z0-9]+_[0-9]+$} [$inst getName]]} { puts "[$inst getName] [[$inst getMaster] getName] [$inst getLocation]" } }
 
 In the final netlist, ``grep -E -o '\bspare_[a-z0-9]+_[0-9]+\b' hie.v | sort -u``
 gives the same names.
+
+Release 1.2 against release 1.1
+-------------------------------
+
+Release 1.2 is a metal-only change of release 1.1. Every cell, fill cell
+and pin stays where it was, and the wires and vias from V4 up are those of
+release 1.1. Sixteen nets change their pins: six new nets between six spare
+gates, eight nets that gain or lose a pin, and the tie nets of the two tiles
+that gave the spares. Only those are routed again, on M2 to M4 with vias on
+M1 pins. Seven masks change: M1 (the landings of the new V1 vias), V1, M2,
+V2, M3, V3 and M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.2 against release 1.1
+   * - GDS
+     - M1 to M4 and V1 to V3 differ; no cell instance differs
+   * - LEF
+     - the same pins, shapes and obstructions; the pins are written in
+       another order (``VDD`` and ``VSS`` first)
+   * - Liberty
+     - the same arcs; no table value differs by more than 0.81 ps at SS,
+       0.51 ps at TT and 0.32 ps at FF (``ahb_wdata[2]`` setup)
+   * - SDC
+     - the same constraints; 2,906 port budgets of each file name another
+       of the registers tied at the mean clock arrival as reference
+   * - netlist, SPEF
+     - the changed connections of the spares and ``u_csr.reg_error``
+
+The figures of the table come from ``runs/views_compare.py`` on the views of
+the release 1.1 release run and of the 1.2 layout (``runs/eco-1.2.rst``).
 
 Open items
 ----------

@@ -848,7 +848,7 @@ of the patched RTL were run in the four-state simulator; seven were caught
 ``IRQ_ENABLE`` refused as well, ``CTRL.ENABLE`` not cleared by the reset, and
 ``HASH_SEED_LO`` written while enabled). The eighth, a refusal judged on
 ``CTRL.ENABLE`` one cycle late, passes every run. An access reaches the core
-at least ten ``hclk`` cycles after the one before it, so no port should be
+only after the bridge has answered the one before it, so no port should be
 able to show it, but that was not proved.
 
 Unit testbenches
