@@ -238,10 +238,37 @@ worst hold path runs from ``reg_addr[3]`` through the old cone.
 
 Sign-off's figures for the whole design are in the verdict below.
 
-Frozen figures
---------------
+Sign-off of the change
+----------------------
 
-TO BE FILLED FROM THE RECORDING RUN
+``signoff run signoff/hie_eco.toml -j 8 --record --out build/signoff-eco``
+on this layout, with both patches, printed ``SIGNOFF PASS hie-eco: 29
+passed; not applicable: antenna, rebuilt, levels, faults, record`` in 46 min
+50 s, and wrote the 19 rows of ``hie-eco`` into ``runs/signoff.csv``, which
+the ``record`` check of later runs compares with. The ``frozen`` check
+compared the layout with the rebuilt release 1.1 final DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item or figure
+     - result
+   * - ``base_layers``, ``pins``, ``pin_order``, ``outline``
+     - 0 changes each
+   * - wires, vias and fill of V4, M5, V5, M6, V6 and M7
+     - 0 changes each
+   * - ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``
+     - 0, 0, 0, 0
+   * - ``nets_rerouted``
+     - 16 (goal at most 40)
+
+``equiv`` proved the final netlist equal to the resynthesized netlist, and
+``rtl`` to the patched RTL. Every goal of release 1.1 holds with the same
+figures, since only sixteen short nets changed: 58.80 mW (at most 114.0),
+clock 9.52 mW (at most 10.0), 16,603.5 um2 (at most 17,000), 99,377 placed
+cells (at most 101,000), setup +52.2 ps at SS (at least +3.6) on
+``u_csr.last_slots[1]`` to ``u_csr.slots_used[14]``, hold +12.3 ps at FF
+(at least +8.3). ``synth_cells`` is 79,519, the resynthesized netlist's.
 
 Checks of the scripts on bad inputs
 -----------------------------------

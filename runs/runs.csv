@@ -46,3 +46,6 @@ record-1.1,"sign-off with --only and --record on the layout of the release 1.1 c
 release-1.1,whole sign-off with --release and views (make signoff on a clean clone of de2256b),32,0.05223,0.0,0.012297,0,0,16604,99377,release-1.1.rst
 rebuild-1.0,whole sign-off with --release (make signoff on a clean clone of 17b19f6; DEF and netlist equal to the release run's),32,0.003651,0.0,0.008308,0,0,18419,117113,release-rebuilds.rst
 rebuild-1.1,layout to GDS only (make gds on a clean clone of de2256b; DEF and netlist equal to the release run's; not signed off again),32,,,,,,,,release-rebuilds.rst
+eco-1.2,metal-only change on the release 1.1 layout (make eco; six spares; 16 nets routed again on M2 to M4; timed by the layout tool's extraction),32,0.0465,0.0,0.0128,,0,16604,99377,eco-1.2.rst
+signoff-eco-first,whole sign-off of hie-eco with the RTL patch and the release testbench (bench and gatesim failed in reset_core and registers; stopped in its timing audits),32,,,,,0,,,eco-1.2.rst
+record-1.2,whole sign-off of hie-eco with both patches and --record (SIGNOFF PASS; frozen 0 cells changed and 16 nets rerouted),32,0.05223,0.0,0.012297,0,0,16604,99377,eco-1.2.rst
