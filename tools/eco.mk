@@ -115,3 +115,14 @@ eco-views-check: eco-views
 
 eco-views-check-bad: eco-views
 	$(ECO_VIEW_MAKE) views-check-bad
+
+# the change's nets over the cells around u_csr.reg_error, from the final DEF
+CHANGE_PICTURE = doc/layout_change_1.2.png
+.PHONY: eco-picture
+eco-picture: $(ECO_DEF) $(ECO_PNR_DIR)/changed_nets.txt flow/picture.tcl
+	env PLATFORM_DIR=$(PLATFORM_DIR) SENSOR_LEF=$(SENSOR_LEF) PICTURE_DEF=$(ECO_DEF) \
+	    PICTURE_PNG=$(abspath $(CHANGE_PICTURE)) PICTURE_WIDTH=800 PICTURE_STYLE=change \
+	    PICTURE_NETS=$(ECO_PNR_DIR)/changed_nets.txt PICTURE_AREA="150 284 182 314" QT_QPA_PLATFORM=offscreen \
+	    timeout 900 openroad -no_splash -gui flow/picture.tcl > $(ECO_PNR_DIR)/logs/picture_change.log 2>&1 \
+	    || { tail -n 20 $(ECO_PNR_DIR)/logs/picture_change.log; exit 1; }
+	ls -l $(CHANGE_PICTURE)
