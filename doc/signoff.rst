@@ -21,7 +21,11 @@ includes::
 
 The three variables default to the placed netlist and DEF of ``PNR_DIR`` and
 to the folder of ``make signoff``. For the finished layout they name the final
-netlist, the final DEF and the sign-off run on them. Every script runs, its
+netlist, the final DEF and the sign-off run on them. ``make signoff`` runs the
+scripts twice, on release 1.1's layout with ``build/signoff-full`` and on the
+release 1.2 change with ``build/signoff-eco``, ``OWN_DIR=build/own-checks-eco``
+and ``OWN_DESIGN=build/eco/src/design.json``, so that the reset simulation
+runs the patched RTL. Every script runs, its
 log goes to ``build/own-checks/NAME.log``, and the target fails if any of them
 failed. ``make own-checks-bad`` runs each script on its bad case in
 ``tests/cases`` and fails unless each script rejects its case with the
@@ -426,3 +430,15 @@ The record port's skid registers and part of the fill input register are
 placed in the centre band, up to 335 um from their pins on the east edge, and
 the response port's skid valid 319 um from ``rsp_ready`` on the west edge.
 Only the command port and the through-bus are held in regions.
+
+Metal-only change
+-----------------
+
+The sign-off command's ``frozen`` check compares the change's final DEF with
+release 1.1's and holds V4 to M7, the cells, the pins and the outline. The
+masks below V4 are not held there, so ``make eco-masks`` compares the two
+GDS files with ``runs/gds_layers.py``: the top cell's shapes by XOR on each
+layer, and its instances, among which the vias are. It fails if a layer other
+than M1 to M4 and V1 to V3 differs, or if an instance of a cell other than a
+via does. On a copy of the change's GDS with one M5 rectangle added it
+failed with ``layers outside the allowed set differ: 50/0``.

@@ -183,6 +183,13 @@ differs counts on every layer of its cell:
 Seven masks change, M1 only through the landings of V1 vias, and no cell
 instance differs.
 
+.. image:: ../doc/layout_change_1.2.png
+   :width: 640
+
+The picture (``make eco-picture``) shows the sixteen changed nets over the
+cells of the 32 x 30 um around ``u_csr.reg_error`` (x 150 to 182 um, y 284 to
+314 um), with every other net hidden.
+
 Timing of the changed paths
 ---------------------------
 
