@@ -43,8 +43,9 @@ check-early: $(PLACED_DEF)
 # From a clean checkout to GDS, release 1.1's layout and the metal-only
 # change on it, then the sign-off command and the project's own checks on
 # each layout. The own checks read the command's report, so they run after
-# it whatever its verdict, and the target fails if any of them did. The two
-# layouts can be judged side by side (make -j 2 signoff SIGNOFF_JOBS=4).
+# it whatever its verdict, and the target fails if any of them did. Run it
+# without -j: each sign-off run holds up to 17 GB in its own process, and two
+# side by side ran out of the machine's 48 GB.
 SIGNOFF_ECO = signoff run signoff/hie_eco.toml
 SIGNOFF_STEPS = signoff-full own-checks signoff-eco own-checks-eco
 
