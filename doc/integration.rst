@@ -10,11 +10,14 @@ supply, route and time it. The port protocols are specified in
 The tables of measured figures are written into ``integration_tables.rst``
 by ``doc/integration_tables.py``, from the final DEF, the sign-off report, the
 project's own checks and the view checks of one layout. The figures here come
-from the layout of release 1.1, the release run on a clean clone of de2256b
-(``runs/release-1.1.rst``), which ended in SIGNOFF PASS under the release
-bars, and from the view checks on its final layout, which all passed. Release
-1.1 keeps release 1.0's die, pins, clocks and port budgets, so it replaces
-release 1.0 in a parent without other changes.
+from the layout of release 1.2, the release run on a clean clone of 682404f
+(``runs/release-1.2.rst``), which ended in SIGNOFF PASS under the release
+bars for release 1.1's layout and for the change on it, and from the view
+checks on the changed layout, which all passed. Release 1.1 keeps release
+1.0's die, pins, clocks and port budgets, and release 1.2 keeps release 1.1's
+cells, pins and upper masks, so each replaces the one before in a parent
+without other changes. A figure of release 1.1 that differs is in
+``runs/release-1.1.rst``.
 
 Views
 -----
@@ -454,7 +457,7 @@ V2, M3, V3 and M4.
      - the changed connections of the spares and ``u_csr.reg_error``
 
 The figures of the table come from ``runs/views_compare.py`` on the views of
-the release 1.1 release run and of the 1.2 layout (``runs/eco-1.2.rst``).
+the release runs of 1.1 and 1.2 (``runs/release-1.2.rst``).
 
 Open items
 ----------

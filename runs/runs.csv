@@ -49,3 +49,5 @@ rebuild-1.1,layout to GDS only (make gds on a clean clone of de2256b; DEF and ne
 eco-1.2,metal-only change on the release 1.1 layout (make eco; six spares; 16 nets routed again on M2 to M4; timed by the layout tool's extraction),32,0.0465,0.0,0.0128,,0,16604,99377,eco-1.2.rst
 signoff-eco-first,whole sign-off of hie-eco with the RTL patch and the release testbench (bench and gatesim failed in reset_core and registers; stopped in its timing audits),32,,,,,0,,,eco-1.2.rst
 record-1.2,whole sign-off of hie-eco with both patches and --record (SIGNOFF PASS; frozen 0 cells changed and 16 nets rerouted),32,0.05223,0.0,0.012297,0,0,16604,99377,eco-1.2.rst
+release-1.2-first,make -j 2 signoff with four jobs each on a clean clone of 909faf3 (the hie-eco run was killed for memory; stopped),32,,,,,,,,release-1.2.rst
+release-1.2,whole sign-off of hie and hie-eco with --release and the 1.2 views (make signoff on a clean clone of 682404f; hie-eco figures),32,0.05223,0.0,0.012297,0,0,16604,99377,release-1.2.rst

@@ -11,7 +11,8 @@ thermal and supply sensor.
 The picture is the final layout of release 1.1, drawn by
 `make layout-picture-summary`: the SRAM columns, the sensor and its halo at
 the centre of the bank array, the density of the standard cells and the
-clock wires.
+clock wires. Release 1.2 changes sixteen short nets on M1 to M4 of that
+layout, which the picture does not show.
 
 The ports, registers and outcomes are specified in `doc/interface.rst`, and
 the structure, sizes and clocking in `doc/plan.rst`. The floorplan, power grid
@@ -27,10 +28,13 @@ integration in `doc/integration.rst`.
 |---|---|---|---|---|
 | 1.0 | 17b19f6 | `runs/release-1.0.rst` | SIGNOFF PASS under `--release`, every own and view check passed | first hand-off |
 | 1.1 | de2256b | `runs/release-1.1.rst` | SIGNOFF PASS under `--release`, every goal, own check and view check passed | power and area recovery with the same die, pins, clocks and budgets: SRAM clock gates, clock gates from synthesis, gates as leaves of an SLVT tree, placement without its own repair passes, the reset bound, the reset synchronizers beside their pins, 1,000 spare cells |
+| 1.2 | 682404f | `runs/release-1.2.rst` | SIGNOFF PASS under `--release` for `hie` and `hie-eco`, every goal, own check and view check passed | metal-only change on release 1.1: a hash register write while `CTRL.ENABLE` is 1 answers ERROR; six spare gates, sixteen nets on M1 to M4, no cell moved |
 
 Each release is rebuilt from its own commit by `make signoff
 SIGNOFF_JOBS=8 SIGNOFF_RELEASE=--release` on a clean clone, with the lock of
-its time beside the clone. After release 1.1 was declared, release 1.0 was
+its time beside the clone. From release 1.2 on, the same command rebuilds
+release 1.1's layout and the change on it, and judges both, one after the
+other. After release 1.1 was declared, release 1.0 was
 rebuilt so from 17b19f6: SIGNOFF PASS again, every own check passed, and
 the synthesized netlist, the final DEF and the final netlist came out equal
 to those of its release run (same SHA-256), the GDS equal record by record
@@ -38,6 +42,53 @@ but for its dates, and 112 of the 113 figures of the report equal (the one
 that differs is the wall time of the RTL simulation). Release 1.1's layout
 was rebuilt from de2256b to GDS with the same result; it was not signed off
 again (`runs/release-rebuilds.rst`).
+
+## Release 1.2
+
+Release 1.2 is commit 682404f. It makes one functional change as a
+metal-only ECO on the release 1.1 layout: a write to `HASH_SEED_LO`,
+`HASH_SEED_HI` or `HASH_FIELDS` while `CTRL.ENABLE` is 1 completes with
+ERROR, with the two-cycle response, and still has no effect
+(`doc/interface.rst`, Registers). Release 1.1's RTL and scripts stay as they
+are, so that make rebuilds its layout. The RTL and testbench changes are the
+patches `eco/rtl.patch` and `eco/tb.patch`, which make applies to a copy in
+`build/eco/src`. `make eco` checks that the rebuilt base's final DEF is
+release 1.1's by its SHA-256, builds the new term of `u_csr.reg_error` from
+six spare gates near it, routes the sixteen nets whose pins change on M2 to
+M4 in a scratch design in which every other net is held, splices them into
+a copy of the base DEF, and ends by comparing the two GDS files layer by
+layer. The change has its own sign-off configuration, `signoff/hie_eco.toml`
+(`hie-eco`), with the same limits, a `[frozen]` table that keeps the base
+layers, pins, pin order and outline and holds V4 to M7, and release 1.1's
+goals with `nets_rerouted` at most 40. The change is recorded in
+`runs/eco-1.2.rst` and the release run in `runs/release-1.2.rst`: on a clean
+clone of 682404f with an empty HOME, `make signoff SIGNOFF_JOBS=8
+SIGNOFF_RELEASE=--release` printed SIGNOFF PASS for `hie` and `hie-eco`
+(5,938 s in all), every own check passed on both layouts, and `make
+eco-views`, `eco-views-check` and `eco-views-check-bad` passed. The commits
+after 682404f change only documents, run records and the tools README. The
+picture of the change, `doc/layout_change_1.2.png`, is drawn by `make
+eco-picture`.
+
+| figure | release 1.1 | release 1.2 | goal |
+|---|---|---|---|
+| cells added, removed, resized, moved | | 0, 0, 0, 0 | |
+| `nets_rerouted` | | 16 | at most 40 |
+| masks that differ from 1.1 | | M1 (V1 landings), V1, M2, V2, M3, V3, M4 | at most these seven |
+| spare cells left | 1,000 | 994 | |
+| `placed_cells` | 99,377 | 99,377 | at most 101,000 |
+| `cell_area_um2` | 16,603.5 | 16,603.5 | at most 17,000 |
+| `power_mw` at TT on the workload | 58.8 | 58.8 | at most 114.0 |
+| `clock_power_mw` | 9.52 | 9.52 | at most 10.0 |
+| setup slack at SS | +52.2 ps | +52.2 ps | at least +3.6 ps |
+| hold slack at FF | +12.3 ps | +12.3 ps | at least +8.3 ps |
+| `u_csr.reg_error` setup at SS, hold at FF (layout tool's extraction) | +458.4 ps, +54.1 ps | +346.0 ps, +81.8 ps | |
+
+The hand-off views of release 1.2 come from the changed layout (`make
+eco-views`). Its abstract LEF has the same pins, shapes and obstructions as
+release 1.1's, with the pins written in another order, no Liberty table
+value moved by more than 0.81 ps, and the plain SDC differs only in the
+reference register that 2,906 port budgets name (`doc/integration.rst`).
 
 ## Release 1.1
 
@@ -49,8 +100,7 @@ SIGNOFF PASS with every goal below met, every own check passed, and `make
 views` then built the hand-off views of the same layout, each of which passed
 its read-back check (`runs/release-1.1.rst`). The layout is the one on which
 the figures were recorded, DEF and netlist byte for byte. Release 1.0 stays
-buildable from 17b19f6. The commits after de2256b change only run records
-and their scripts, documents, the picture and this file.
+buildable from 17b19f6.
 
 The recovery is recorded in `runs/area-power-baseline.rst` (where release 1.0
 spent its power and area), `runs/recovery-trials.rst` (what was tried at
@@ -79,8 +129,11 @@ the worst setup path of the design.
 
 ## Targets
 
-Each figure comes from the release 1.1 run on a clean clone of de2256b
-(`runs/release-1.1.rst`), and the last column names the check or the own check of that run that measured it.
+Each figure comes from the release 1.2 run on a clean clone of 682404f
+(`runs/release-1.2.rst`), from its sign-off of `hie-eco` on the changed
+layout and the own checks on that layout, and the last column names the
+check or the own check that measured it. The base `hie` run of the same
+make gave release 1.1's figures again (`runs/release-1.2.rst` lists both).
 
 | target | limit | measured | check |
 |---|---|---|---|
@@ -90,7 +143,7 @@ Each figure comes from the release 1.1 run on a clean clone of de2256b
 | long keys | >= 16 key bytes a cycle | 16.000 | bench |
 | hit latency | <= 8 cycles | 8 | bench |
 | hop latency | <= 3 cycles a hop | 2 | bench |
-| cells | about 50,000 (estimate) | 79,064 standard cells and 20 macros synthesized, 99,377 routed (fill, decap and taps aside, 1,000 spares and their 161 ties in), 32 tracker entries | synthesis, size and placement |
+| cells | about 50,000 (estimate) | 79,064 standard cells and 20 macros synthesized for the base (79,519 for the patched RTL, the reference of `equiv`), 99,377 routed (fill, decap and taps aside, 1,000 spares and their 161 ties in, six spares in use), 32 tracker entries | synthesis, size and placement |
 | SLVT share | <= 25% of cells | 17.49% of 99,377 routed cells | own check slvt_share |
 | outline | rectangle, width 1.0 to 1.25 times height, die at most 118,000 um2 | 373.896 x 315.36 um, 117,912 um2, 1.19 | goals |
 | starting utilization | 52% | 52.05% at the freeze, routed 55.2% | floorplan and own check utilization |
@@ -98,12 +151,13 @@ Each figure comes from the release 1.1 run on a clean clone of de2256b
 | clock tree | skew <= 50 ps, insertion <= 400 ps | clk skew 38.4 ps at SS and 36.0 ps at FF, insertion 323.4 ps at SS | own check clock_tree |
 | port registers | within the bound of each port's budget | 2,650 pairs within, record port worst 68.5 um against 192.9 | own check port_registers |
 | sensor | within 25 um of the bank array's centre, 4 um clear, no signal below M6 over it, 1% drop at its pins | 1.60 um, no cell within 4 um, 19 nets below M6 each only on its own pin, 0.514% (3.60 mV) worst | own check sensor |
-| signal layers | M1 to M7 | M2 to M7 (1,860,897 um), none on M1 or above M7 | routing |
+| signal layers | M1 to M7 | M2 to M7 (1,861,003 um), none on M1 or above M7 | routing |
 | static IR drop | 2% per rail | 1.25% (8.74 mV) on VDD, 1.36% (9.52 mV) on VSS | ir |
 | power | goal of the project: at most 114.0 mW, clock at most 10.0 mW | 58.8 mW at TT on the workload, 28.7 mW of it SRAM views, 9.52 mW clock, 3.1 mW leakage | power and goals |
 | cell area | goal of the project: at most 17,000 um2 and 101,000 cells | 16,603.5 um2, 99,377 cells | placement and goals |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (three survivors that no port shows, `doc/verification.rst`) | mutants |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 on the patched RTL and testbench (three survivors that no port shows, `doc/verification.rst`) | mutants |
 | coverage | 90% of lines and branches | 98.6% lines, 98.7% branches, no exclusions | coverage; also in every `make ci` |
+| metal-only change | no cell changed, only M1 to M4 and V1 to V3 | 0 cells added, removed, resized or moved, 16 nets rerouted, V4 to M7 unchanged; GDS differs on M1, V1, M2, V2, M3, V3 and M4 only | frozen, goals; `make eco-masks` |
 
 `TRACKER_DEPTH` is 32, the accepted depth nearest 50,000 cells
 (`runs/synth-tracker-depth.rst`): before the clock gates from synthesis, 32
@@ -113,39 +167,50 @@ estimate.
 
 ## Closed
 
-Every check of the sign-off command passed or had nothing to judge under the
+Release 1.2: a whole `make signoff` with `--release` on a clean clone of
+682404f gave SIGNOFF PASS for `hie` (release 1.1's layout, rebuilt) and for
+`hie-eco` (the change), with `frozen` passing on V4 to M7, every goal met,
+every own check passed on both layouts, and every view check of the 1.2
+views passed and rejected its bad copy (`runs/release-1.2.rst`). The change
+has its review rows (R25 to R27 in `doc/design_review.rst`). The patched
+testbench fails on release 1.1's RTL in exactly its new checks, and passes
+on the patched RTL and in gate simulation of the change's final netlist. The
+unit testbenches in `tb/unit` build and pass again on the release RTL and on
+the patched copy (`make unit-benches`, in CI).
+
+From release 1.1: every check of the sign-off command passed under the
 release bars, every goal of the project's own was met, and `signoff/pending`
-is empty. The two findings of the review of release 1.0 are closed. The
-README points to run records rather than work items, and the reset inputs
-are bounded by one period of their own clock with the clock latency left out
-at both ends and no hold check, with each synchronizer beside its own pin
-(`runs/reset-inputs.rst`). The core reset input now has +554.2 ps at SS
-(release 1.0: +3.65 ps, with six needless hold cells), and the worst setup
-path is the design's own logic. The release carries 1,000 spare cells for
-metal-only changes (`doc/floorplan.rst`, `doc/integration.rst`). Each change
-of the RTL and of the clock and reset structure has its row in
-`doc/design_review.rst` (R19 to R24).
+is empty. The README points to run records rather than work items, and the
+reset inputs are bounded by one period of their own clock with the clock
+latency left out at both ends and no hold check, with each synchronizer
+beside its own pin (`runs/reset-inputs.rst`). Each change of the RTL and of
+the clock and reset structure has its row in `doc/design_review.rst`.
 
 ## Open
 
-Each item is met or outside the limits, and is listed with its reason.
+Each item is met or outside the limits, and is listed with its reason. The
+items that need a new layout stay open while release 1.1's layout is frozen.
 
 - The timing models are up to 24.9 ps pessimistic against flat timing at
-  SS, because the layout tool's timer, which writes them, times weakly
-  driven nets wider than sign-off's (`runs/views-readback.rst`). The models
-  also leave out the reset inputs' bound of one period, which a parent must
-  hold itself (`doc/integration.rst`).
-- The clock power is 9.52 mW against its goal of 10.0, a margin of 0.48 mW.
-- 456 clock gate copies still drive one or two registers (1,112 in release
-  1.0), because the copies keep release 1.0's grouping of at most 24
-  registers within 40 um. Wider groups cut 280 copies in a trial but raised
-  the skew (`runs/recovery-trials.rst`).
+  SS in release 1.1, because the layout tool's timer, which writes them,
+  times weakly driven nets wider than sign-off's (`runs/views-readback.rst`).
+  The models also leave out the reset inputs' bound of one period, which a
+  parent must hold itself (`doc/integration.rst`).
+- 456 clock gate copies still drive one or two registers, because the
+  copies keep release 1.0's grouping of at most 24 registers within 40 um.
+  Wider groups cut 280 copies in a trial but raised the skew
+  (`runs/recovery-trials.rst`).
 - The registers of `sensor_if` stand near the south-west corner, so the trim
   and code nets run about 110 um to the sensor. Their slacks are large
   (`doc/sensor.rst`), and the placement was not constrained.
-- The unit testbenches in `tb/unit`, which the lock holds and no make target
-  runs, do not build on the 1.1 RTL: their file lists lack the clock gate
-  wrapper, and the SRAM wrappers' new ports are left open there.
+- The clock power is 9.52 mW against its goal of 10.0, a margin of 0.48 mW.
+- No mutant of the sign-off draw lies in the new term of `reg_error`. Of
+  eight faults planted by hand there, one (the refusal judged on
+  `CTRL.ENABLE` a cycle late) passes every run; no port should show it,
+  since an access reaches the core only after the one before it was
+  answered, but that is not proved (`doc/verification.rst`).
+- The abstract LEF of release 1.2 lists its pins in another order than
+  release 1.1's (`VDD` and `VSS` first), with the same shapes.
 - The looping-chain test needs a fault build outside the sign-off bench
   (`make bench-fault`, in CI), so mutants and coverage do not reach the hop
   limit.
@@ -161,14 +226,18 @@ Each item is met or outside the limits, and is listed with its reason.
 
 ## Hand-off
 
+The views of release 1.2 come from the changed layout; those of release 1.1
+from its own commit.
+
 | make target | result | note |
 |---|---|---|
-| `make gds` | `build/pnr/hie.gds`, the block's GDS with the SRAMs and the sensor as empty cells | `doc/integration.rst` |
-| `make views` | `build/pnr/views/`: GDS, abstract LEF, Liberty at SS, TT and FF, SPEF, final netlist with and without fill and taps, plain SDC for each mode and corner, the sensor's views, and `manifest.json` | `doc/integration.rst` |
-| `make views-check` | each view read back: manifest, GDS cells, LEF in an empty top against the final DEF, plain SDC and its slack, a wrapper timed on each model | `runs/release-1.1.rst` |
-| `make views-check-bad` | each view check run on a bad copy, which it must reject | `runs/release-1.1.rst` |
+| `make eco` | `build/eco/pnr/hie.gds`, the block's GDS of release 1.2 with the SRAMs and the sensor as empty cells | `runs/eco-1.2.rst` |
+| `make eco-views` | `build/eco/pnr/views/`: GDS, abstract LEF, Liberty at SS, TT and FF, SPEF, final netlist with and without fill and taps, plain SDC for each mode and corner, the sensor's views, and `manifest.json` | `doc/integration.rst` |
+| `make eco-views-check` | each view read back: manifest, GDS cells, LEF in an empty top against the final DEF, plain SDC and its slack, a wrapper timed on each model | `runs/release-1.2.rst` |
+| `make eco-views-check-bad` | each view check run on a bad copy, which it must reject | `runs/release-1.2.rst` |
+| `make gds`, `make views` | the same for release 1.1's layout, in `build/pnr` | `runs/release-1.1.rst` |
 | (document) | sensor placement, keep-out, IR at its pins and interface | `doc/sensor.rst` |
-| (document) | outline, pins, clocks, budgets, power, routing over the block, scan, through-bus, what the GDS leaves out | `doc/integration.rst` |
+| (document) | outline, pins, clocks, budgets, power, routing over the block, scan, through-bus, what the GDS leaves out, what differs between 1.1 and 1.2 | `doc/integration.rst` |
 
 ## Building
 
@@ -184,14 +253,19 @@ under `build/`.
 | `make place` | floorplan, grid, scan swap, placement, scan stitch, repair |
 | `make equiv-synth`, `make equiv-place` | equivalence of the synthesized or placed netlist with the RTL |
 | `make check-function` | sign-off checks of the RTL and testbench, with mutants and coverage |
+| `make check-function-eco` | the same on the patched copy of release 1.2 |
+| `make unit-benches` | the unit testbenches on the release RTL and on the patched copy |
+| `make eco-src`, `make eco-synth` | the patched copy of the RTL and testbench, and its synthesis |
+| `make eco` | the metal-only change on release 1.1's layout, to GDS, with the layer comparison |
 | `make check-early` | early sign-off of the constraints and taps on the placed design |
 | `make check-floorplan` | floorplan and scan targets of the placed design, after its bad case |
 | `make own-checks` | the project's own sign-off scripts on one layout |
 | `make bench-4state` | the testbench runs in four-state simulation |
 | `make model` | the protocol models (outside CI) |
 | `make bench-fault` | the looping-chain run of the fault build of the testbench |
-| `make signoff` | the layout from a clean checkout to GDS, every sign-off check and the own checks on it |
-| `make views`, `make views-check` | the hand-off views with their manifest, and their read-back checks |
+| `make signoff` | release 1.1's layout and the change on it from a clean checkout to GDS, every sign-off check of `hie` and `hie-eco` and the own checks on both layouts |
+| `make views`, `make views-check` | the hand-off views of release 1.1's layout with their manifest, and their read-back checks |
+| `make eco-views`, `make eco-views-check` | the same for release 1.2 |
 | `make layout-picture-summary` | the picture at the top of this file, from the final DEF |
 
 ## Testing
@@ -201,13 +275,16 @@ The test command is
     make ci
 
 which `.ci/run` calls. It runs the reference model's tests, the sign-off
-checks of the RTL and testbench (mutants and coverage included) and the
-looping-chain fault run beside the flow: synthesis, then placement with its checks, then three checks of the
-placed design side by side (equivalence of the placed netlist with the RTL,
-the early sign-off of its constraints and taps, and the floorplan and scan
-check). Each step writes its log to `build/ci/` and reports its result and
-time, and the run ends with a line of the form
-`ci: 8 passed, 0 failed, 0 skipped`. A step whose prerequisite failed is
+checks of the RTL and testbench (mutants and coverage included), the same
+checks on the patched copy of release 1.2, the unit testbenches and the
+looping-chain fault run beside the flow: synthesis, then placement with its
+checks, then three checks of the placed design side by side (equivalence of
+the placed netlist with the RTL, the early sign-off of its constraints and
+taps, and the floorplan and scan check). Each step writes its log to
+`build/ci/` and reports its result and time, and the run ends with a line of
+the form `ci: 10 passed, 0 failed, 0 skipped`. On a clean clone of acd2672
+with an empty HOME it passed in 7 min 55 s (10 min 39 s on f81db52 beside a
+sign-off run), against its aim of 20 minutes. A step whose prerequisite failed is
 skipped, and the run then fails.
 
 ## Tools
