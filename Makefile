@@ -6,7 +6,6 @@ FLOW_HOME ?= /opt/orfs/flow
 include tools/synth.mk
 include tools/pnr.mk
 include tools/views.mk
-include tools/eco.mk
 include model/model.mk
 include tools/sim/sim.mk
 include signoff/scripts/own.mk
@@ -22,7 +21,7 @@ SIGNOFF_RECORD ?=
 # fails
 SIGNOFF_RELEASE ?=
 
-.PHONY: reference-model check-function check-function-eco check-early signoff signoff-base signoff-change ci clean
+.PHONY: reference-model check-function check-bench-period speed-sdc check-early signoff ci clean
 
 # the reference model's own tests (CRC check value, hand-worked index cases)
 reference-model:
@@ -32,42 +31,57 @@ reference-model:
 check-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-ci-function
 
-# the same on the patched copy of release 1.2
-check-function-eco: $(ECO_SRC)/design.json
-	signoff run signoff/hie_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci-eco-function
+# the testbench at another core period, from a copy of the design file in
+# which only the core clock's period differs
+BENCH_PERIOD ?= 0.9375
+BENCH_PERIOD_DIR = build/period-$(BENCH_PERIOD)
+
+$(BENCH_PERIOD_DIR)/design.json: design.json
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	    [clock.update(period_ns=float(sys.argv[1])) for clock in design["clocks"] if clock["port"] == "clk"]; \
+	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $(BENCH_PERIOD) $@
+
+check-bench-period: $(BENCH_PERIOD_DIR)/design.json
+	$(SIGNOFF) -D design=$< --only design,bench --out $(BENCH_PERIOD_DIR)/signoff-bench
+
+# The constraints at another core period, for timing a layout or running the
+# flow at it: func.sdc with only the core clock's period replaced, beside
+# copies of the files that it sources.
+SPEED_PERIOD_PS ?= 937.5
+SPEED_SDC_DIR = build/speed-$(SPEED_PERIOD_PS)/constraints
+
+$(SPEED_SDC_DIR)/func.sdc: constraints/func.sdc constraints/hie.sdc constraints/shift.sdc
+	mkdir -p $(@D)
+	cp constraints/hie.sdc constraints/shift.sdc $(@D)
+	sed -E 's/^(create_clock -name clk -period) 1000 /\1 $(SPEED_PERIOD_PS) /' $< > $@
+	grep -q -x 'create_clock -name clk -period $(SPEED_PERIOD_PS) \[get_ports clk\]' $@
+
+$(SPEED_SDC_DIR)/hie.sdc $(SPEED_SDC_DIR)/shift.sdc: $(SPEED_SDC_DIR)/func.sdc
+
+speed-sdc: $(SPEED_SDC_DIR)/func.sdc
 
 # constraints and taps on the placed design
 check-early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff-ci-early
 
-# From a clean checkout to GDS, release 1.1's layout and the metal-only
-# change on it, then the sign-off command and the project's own checks on
-# each layout. The own checks read the command's report, so they run after
-# it whatever its verdict, and the target fails if any of them did. Run it
-# without -j: each sign-off run holds up to 17 GB in its own process, and two
-# side by side ran out of the machine's 48 GB.
-SIGNOFF_ECO = signoff run signoff/hie_eco.toml
-SIGNOFF_STEPS = signoff-full own-checks signoff-eco own-checks-eco
-
-signoff: signoff-base signoff-change
-	@for step in $(SIGNOFF_STEPS); do echo "$$step: exit $$(cat build/$$step.status)"; done
-	@for step in $(SIGNOFF_STEPS); do test "$$(cat build/$$step.status)" = 0 || exit 1; done
-
-signoff-base: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
+# From a clean checkout to GDS, then the sign-off command and the project's
+# own checks on the layout. The own checks read the command's report, so
+# they run after it whatever its verdict, and the target fails if either
+# failed. A sign-off run holds up to 17 GB in its own process, so only one
+# runs at a time.
+signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff-full; echo $$? > build/signoff-full.status
 	$(MAKE) --no-print-directory own-checks OWN_NETLIST=$(FINAL_NETLIST) OWN_DEF=$(FINAL_DEF) OWN_SIGNOFF=build/signoff-full; \
 	    echo $$? > build/own-checks.status
-
-signoff-change: $(ECO_GDS) $(ECO_DEF) $(ECO_NETLIST) $(ECO_SYNTH_DIR)/hie.v $(ECO_SRC)/design.json
-	$(SIGNOFF_ECO) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff-eco; echo $$? > build/signoff-eco.status
-	$(MAKE) --no-print-directory own-checks OWN_NETLIST=$(ECO_NETLIST) OWN_DEF=$(ECO_DEF) OWN_SIGNOFF=build/signoff-eco \
-	    OWN_DIR=build/own-checks-eco OWN_DESIGN=$(ECO_SRC)/design.json; echo $$? > build/own-checks-eco.status
+	@for step in signoff-full own-checks; do echo "$$step: exit $$(cat build/$$step.status)"; done
+	@for step in signoff-full own-checks; do test "$$(cat build/$$step.status)" = 0 || exit 1; done
 
 # CI runs each step in its own make, with its log under build/ci. The RTL
 # checks run beside the flow, and the three checks of the placed design run
 # side by side. A step whose prerequisite failed is skipped, which fails the
 # run as well.
-CI_STEPS = reference-model check-function check-function-eco unit-benches bench-fault synth place equiv-place check-early check-floorplan
+CI_STEPS = reference-model check-function unit-benches bench-fault synth place equiv-place check-early check-floorplan
 
 ci:
 	@rm -rf build/ci
@@ -99,4 +113,4 @@ build/ci/%.done:
 
 clean:
 	rm -rf build/ci build/synth build/equiv build/signoff-ci-function build/signoff-ci-early build/signoff-full \
-	    build/eco build/signoff-ci-eco-function build/signoff-eco
+	    build/period-* build/speed-*

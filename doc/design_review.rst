@@ -368,7 +368,7 @@ each.
      - Specified in ``interface.rst`` (Registers, and the table of
        requests that meet): a write right after the one that sets the
        enable answers ERROR, one right after it is cleared takes effect.
-     - ``registers`` in the patched testbench (the second write's address
+     - ``registers`` (the second write's address
        phase in the first's data phase, for each register and both
        edges of the enable); the unit ``ahb_tb``
    * - R26
@@ -381,7 +381,7 @@ each.
      - none
      - No change: either answer is allowed in the first cycle, and a
        repeated write must answer OKAY and take effect.
-     - ``reset_core`` in the patched testbench (four resets, both answers
+     - ``reset_core`` (four resets, both answers
        seen); ``reset_side`` for an AHB reset, after which the enable is
        still 1 and the write answers ERROR
    * - R27
@@ -394,6 +394,6 @@ each.
      - none
      - No change. The new term of ``reg_error`` is built from the same
        registered inputs as the old one and meets timing with margin.
-     - the AHB checks of every patched testbench run; ``crossings``,
-       ``equiv`` and ``rtl`` of the ``hie-eco`` sign-off run
-       (``runs/eco-1.2.rst``)
+     - the AHB checks of every testbench run; ``crossings``, ``equiv``
+       and ``rtl`` of the sign-off run of the change on release 1.1's
+       layout (``runs/eco-1.2.rst``)

@@ -33,23 +33,8 @@ if {[catch {
         gui::set_display_controls "Blockages/Placement" visible true
         select -type Inst -name u_sensor -highlight 0
     }
-    if {[info exists ::env(PICTURE_STYLE)] && $::env(PICTURE_STYLE) eq "change"} {
-        # the cells and the nets of a metal-only change, other nets hidden
-        foreach kind {Signal Clock Reset "Tie off"} {
-            gui::set_display_controls "Nets/$kind" visible false
-        }
-        gui::set_display_controls "Instances/Physical/*" visible false
-        set names [open $::env(PICTURE_NETS)]
-        foreach name [split [string trim [read $names]] \n] {
-            select -type Net -name $name -highlight 0
-        }
-        close $names
-    }
     set die [[ord::get_db_block] getDieArea]
     set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
-    if {[info exists ::env(PICTURE_AREA)]} {
-        set area $::env(PICTURE_AREA)
-    }
     save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 } message]} {
     puts stderr $message

@@ -1,9 +1,11 @@
 include = "signoff/hie.limits.toml"
-design = "design.json"
+design = "$design"
 patience = 3
 
-# -D pnr=FOLDER judges a layout built in another folder
+# -D pnr=FOLDER judges a layout built in another folder, and -D design=FILE
+# a copy of the design file, such as one at another core period
 [vars]
+design = "design.json"
 synth = "build/synth"
 pnr = "build/pnr"
 

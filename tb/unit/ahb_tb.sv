@@ -441,6 +441,26 @@ module ahb_tb;
     check($sformatf("write %h response", addr), 32'(resp), 32'(OKAY));
   endtask
 
+  task automatic write_error(logic [11:0] addr, logic [31:0] wdata);
+    logic [31:0] rdata;
+    logic        resp;
+    single(addr, 1'b1, wdata, rdata, resp);
+    check($sformatf("write %h response", addr), 32'(resp), 32'(ERROR));
+  endtask
+
+  // a write of CTRL and a second write in the next address phase
+  task automatic write_after_ctrl(logic [31:0] ctrl, logic [11:0] addr, logic [31:0] wdata);
+    transfers.delete();
+    transfers.push_back(make_transfer(A_CTRL, 1'b1, ctrl));
+    transfers.push_back(make_transfer(addr, 1'b1, wdata));
+    run_transfers();
+    check("CTRL write response", 32'(transfers[0].resp), 32'(OKAY));
+    check($sformatf("write %h after CTRL %h response", addr, ctrl), 32'(transfers[1].resp), 32'(ctrl[0] ? ERROR : OKAY));
+    model_write(1, ctrl);
+    model_write(int'(addr[5:2]), wdata);
+    read_expect(addr, model[addr[5:2]]);
+  endtask
+
   task automatic read_expect(logic [11:0] addr, logic [31:0] want);
     logic [31:0] rdata;
     logic        resp;
@@ -648,9 +668,9 @@ module ahb_tb;
     model_write(1, 32'hFFFF_FFFF);
     read_expect(A_CTRL, 32'd1);
     check("enable output", 32'(enable), 32'd1);
-    write_ok(A_HASH_SEED_LO, ~model[5]);
-    write_ok(A_HASH_SEED_HI, ~model[6]);
-    write_ok(A_HASH_FIELDS, ~model[7]);
+    write_error(A_HASH_SEED_LO, ~model[5]);
+    write_error(A_HASH_SEED_HI, ~model[6]);
+    write_error(A_HASH_FIELDS, ~model[7]);
     read_expect(A_HASH_SEED_LO, model[5]);
     read_expect(A_HASH_SEED_HI, model[6]);
     read_expect(A_HASH_FIELDS, model[7]);
@@ -662,6 +682,14 @@ module ahb_tb;
     write_ok(A_HASH_SEED_LO, 32'hA5A5_0001);
     model_write(5, 32'hA5A5_0001);
     read_expect(A_HASH_SEED_LO, 32'hA5A5_0001);
+
+    // each hash setting right after CTRL.ENABLE is set and right after it is cleared
+    for (int word = 5; word <= 7; word++) begin
+      write_after_ctrl(32'd1, 12'(4 * word), random32());
+      write_after_ctrl(32'd0, 12'(4 * word), random32());
+    end
+    check_true("seed output after the writes behind CTRL", hash_seed === {model[6], model[5]});
+    check("fields output after the writes behind CTRL", {10'd0, sig_offset, 2'd0, bucket_offset, 2'd0, bank_offset}, model[7]);
   endtask
 
   task automatic test_pipelined();
