@@ -22,12 +22,15 @@ export PLATFORM_DIR
 
 synth: $(SYNTH_DIR)/hie.v
 
-$(SYNTH_DIR)/hie.v: tools/synth.tcl design.json $(RTL_FILES) constraints/func.sdc constraints/hie.sdc $(SENSOR_LIB) $(SENSOR_LEF)
+# the core period can be moved with a copy of the constraints (make speed-sdc)
+SYNTH_SDC ?= constraints/func.sdc
+
+$(SYNTH_DIR)/hie.v: tools/synth.tcl design.json $(RTL_FILES) $(SYNTH_SDC) $(dir $(SYNTH_SDC))hie.sdc $(SENSOR_LIB) $(SENSOR_LEF)
 	rm -rf $(SYNTH_DIR)/stages $@
 	mkdir -p $(SYNTH_DIR)
 	env SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VT="$(SYNTH_VT)" \
 	    KIT_LIBS="$(KIT_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" SENSOR_LEF=$(SENSOR_LEF) RAMS="$(RAMS)" \
-	    TRACKER_DEPTH="$(TRACKER_DEPTH)" RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	    TRACKER_DEPTH="$(TRACKER_DEPTH)" RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) \
 	    gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 30 $(SYNTH_DIR)/synth.log; echo "synthesis failed, see $(SYNTH_DIR)/synth.log"; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
