@@ -21,15 +21,17 @@ includes::
 
 The three variables default to the placed netlist and DEF of ``PNR_DIR`` and
 to the folder of ``make signoff``. For the finished layout they name the final
-netlist, the final DEF and the sign-off run on them. ``make signoff`` runs the
-scripts twice, on release 1.1's layout with ``build/signoff-full`` and on the
-release 1.2 change with ``build/signoff-eco``, ``OWN_DIR=build/own-checks-eco``
-and ``OWN_DESIGN=build/eco/src/design.json``, so that the reset simulation
-runs the patched RTL. Every script runs, its
-log goes to ``build/own-checks/NAME.log``, and the target fails if any of them
-failed. ``make own-checks-bad`` runs each script on its bad case in
-``tests/cases`` and fails unless each script rejects its case with the
-expected line.
+netlist, the final DEF and the sign-off run on them, which ``make signoff``
+passes. ``OWN_DESIGN`` names the design file, ``design.json`` by default. Its
+clock list gives the clock periods that the port register bounds and the reset
+simulation follow, so a copy with another core period (``make
+build/period-0.9375/design.json``) judges a layout or the RTL at that period.
+Every script runs, its log goes to ``build/own-checks/NAME.log``, and the
+target fails if any of them failed. ``make own-checks-bad`` runs each script
+on its bad case in ``tests/cases`` and fails unless each script rejects its
+case with the expected line. ``make own-checks-period-bad`` does the same for
+the two scripts that follow the core period, with a run that must pass beside
+each bad run.
 
 .. list-table::
    :header-rows: 1
@@ -111,8 +113,14 @@ Control outputs after reset
 
 ``xprop_reset_tb.sv`` runs the RTL in the simulator's four-state mode, with
 the testbench's SRAM models and the sensor model. Every register and memory
-starts unknown. The three clocks run at their functional periods with
-unrelated phases, and every input carries random traffic that is always 0 or
+starts unknown. The three clocks run at the periods of the design file, which
+the script passes as ``+period_clk_ns``, ``+period_hclk_ns`` and
+``+period_sns_clk_ns``. A design file without a positive period for any of
+them fails the check, and the testbench stops if a plusarg is missing. The
+first edges fall at 0.3, 0.2925 and 0.1855 of each clock's period, so the
+phases are unrelated at any set of periods. The testbench keeps time to 1 fs,
+because at 1 ps a half period of 0.46875 ns would be rounded and the core clock
+would run at 0.938 ns. Every input carries random traffic that is always 0 or
 1: commands, record returns, fill beats, ready inputs, through-bus data and
 AHB transfers, mostly to mapped registers.
 
@@ -129,7 +137,9 @@ after ``rst_n`` first falls, the AHB outputs at every edge of ``hclk`` from
 the fourth edge after ``hresetn`` falls, and ``ahb_irq`` once both have
 acted. An unknown value fails the run, and a run in which nothing was judged
 fails too. The testbench counts the transfers on each port, which shows that
-the run exercised them.
+the run exercised them. Its ``XPROP PASS`` or ``XPROP FAIL`` line names the
+three periods, and the script fails a run whose line names other periods than
+it passed.
 
 SLVT share and utilization
 --------------------------
@@ -185,8 +195,12 @@ judged.
 The bound comes from the port's budget. The outside takes the budget ``B``
 of the specification, and the inside of a path has ``P - B - U``, where ``P``
 is the period of the register's clock and ``U`` the setup uncertainty of
-30 ps. Of that, 200 ps are fixed, which covers the longest of the port paths
-without wire at SS:
+30 ps. ``P`` is read from the clock list of the design file given by
+``--design``, and ``B`` and ``U`` from the specification's limits. A clock of
+the limits without a positive period in the design file fails the check, as
+does a register on a clock that has none. The periods used are printed with
+the verdict. Of the inside, 200 ps are fixed, which covers the longest of the
+port paths without wire at SS:
 
 .. list-table::
    :header-rows: 1
@@ -225,27 +239,36 @@ and hold repair add, so the bound is ``0.5 (P - B - U - 200 ps) / 0.70 ps/um``.
    * - ports
      - clock
      - budget (ns)
-     - bound (um)
+     - bound at 1.0 ns (um)
+     - bound at 0.9375 ns (um)
    * - ``cmd_*``, ``rsp_*``
      - ``clk``
      - 0.45
      - 228.6
+     - 183.9
    * - ``prb_*``
      - ``clk``
      - 0.40
      - 264.3
+     - 219.6
    * - ``rec_*``, ``spl_*``, ``fil_*``
      - ``clk``
      - 0.50
      - 192.9
+     - 148.2
    * - ``tbus_*``
      - ``clk``
      - 0.55
      - 157.1
+     - 112.5
    * - ``ahb_*``
      - ``hclk``
      - 1.6
      - 1550.0
+     - 1550.0
+
+The two columns are for a core clock of 1.0 and 0.9375 ns, with ``hclk`` at
+4.0 ns in both.
 
 Sensor
 ------
@@ -275,7 +298,11 @@ Bad cases
 ---------
 
 Each script was run once on a bad input, which ``make own-checks-bad``
-repeats.
+repeats. The two scripts that follow the core period have a second case each,
+which ``make own-checks-period-bad`` runs on design files written by the
+Makefile with ``clk`` at 1.0 and at 0.9375 ns. The pass run beside each bad
+run must pass, and the bad run must fail with the expected line and name
+``clk 0.9375 ns``.
 
 .. list-table::
    :header-rows: 1
@@ -321,6 +348,23 @@ repeats.
        past the end of its pin, and other nets cross on M5, land a via
        3 nm over the south edge and leave a patch 10 nm over the west edge
      - wiring alone fails, naming the four nets; ``trim_0`` is set apart
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - case in ``tests/cases``
+     - pass run
+     - bad run at 0.9375 ns
+   * - ``port_registers.py``
+     - ``port_period_bad``, written by its ``make_case.py``: the stage-one
+       through-bus register 135.0 um from ``tbus_in[0]``
+     - the case at 1.0 ns, bound 157.1 um
+     - the case fails, bound 112.5 um
+   * - ``xprop_reset.py``
+     - ``xprop_bad/clear_done_reset.patch``
+     - the RTL without the patch, at 0.9375 ns
+     - ``rec_ready`` unknown from 177.0 ns, in all three runs
 
 Results
 -------
@@ -434,10 +478,11 @@ Only the command port and the through-bus are held in regions.
 Metal-only change
 -----------------
 
-The sign-off command's ``frozen`` check compares the change's final DEF with
-release 1.1's and holds V4 to M7, the cells, the pins and the outline. The
-masks below V4 are not held there, so ``make eco-masks`` compares the two
-GDS files with ``runs/gds_layers.py``: the top cell's shapes by XOR on each
+Release 1.2's change was judged at commit 682404f, which builds it. The sign-off
+command's ``frozen`` check compared the change's final DEF with release 1.1's
+and held V4 to M7, the cells, the pins and the outline. The masks below V4
+are not held there, so ``make eco-masks`` of that commit compared the two GDS
+files with ``runs/gds_layers.py``: the top cell's shapes by XOR on each
 layer, and its instances, among which the vias are. It fails if a layer other
 than M1 to M4 and V1 to V3 differs, or if an instance of a cell other than a
 via does. On a copy of the change's GDS with one M5 rectangle added it

@@ -13,7 +13,7 @@ own_xprop_reset = python3 tools/sim/xprop_reset.py --design $(OWN_DESIGN) --out 
 own_slvt_share = python3 signoff/scripts/slvt_share.py --netlist $(OWN_NETLIST)
 own_utilization = python3 signoff/scripts/utilization.py --def $(OWN_DEF) $(OWN_VIEWS)
 own_clock_tree = python3 signoff/scripts/clock_tree.py --signoff $(OWN_SIGNOFF)
-own_port_registers = python3 signoff/scripts/port_registers.py --def $(OWN_DEF) $(OWN_VIEWS)
+own_port_registers = python3 signoff/scripts/port_registers.py --def $(OWN_DEF) --design $(OWN_DESIGN) $(OWN_VIEWS)
 own_sensor = python3 signoff/scripts/sensor.py --def $(OWN_DEF) $(OWN_VIEWS) --signoff $(OWN_SIGNOFF)
 
 # each bad case, and a line that its check must print on it
@@ -31,7 +31,8 @@ bad_utilization = python3 signoff/scripts/utilization.py --def $(CASES)/layout_b
 expect_utilization = 97.4% of the core
 bad_clock_tree = python3 signoff/scripts/clock_tree.py --signoff $(CASES)/layout_bad/signoff
 expect_clock_tree = clk skew 80.0 ps at SS
-bad_port_registers = python3 signoff/scripts/port_registers.py --def $(CASES)/layout_bad/hie_bad.def $(OWN_VIEWS)
+bad_port_registers = python3 signoff/scripts/port_registers.py --def $(CASES)/layout_bad/hie_bad.def --design design.json \
+	$(OWN_VIEWS)
 expect_port_registers = rsp_valid: response_valid lies 370.6 um
 # the sensor has a second case, with only its wiring wrong, which must fail on wiring alone
 # and set its one pin wire apart
@@ -43,7 +44,22 @@ bad_sensor = ( python3 signoff/scripts/sensor.py --def $(CASES)/layout_bad/hie_b
 	grep -q ', 1 only on their own pins, 4 on other shapes' $(OWN_DIR)/bad/sensor_wiring.log; } )
 expect_sensor = sensor: FAIL, position clearance wiring ir_drop
 
-.PHONY: own-checks own-checks-bad
+# the checks that follow the core period: a run that must pass, and a bad run at 0.9375 ns
+# that must fail with its line and name the period
+PERIOD_CHECKS = port_registers xprop_reset
+PERIOD_SLOW = build/period-1.0/design.json
+PERIOD_FAST = build/period-0.9375/design.json
+pass_port_registers_period = python3 signoff/scripts/port_registers.py --def $(CASES)/port_period_bad/hie_bad.def \
+	--design $(PERIOD_SLOW) $(OWN_VIEWS)
+bad_port_registers_period = python3 signoff/scripts/port_registers.py --def $(CASES)/port_period_bad/hie_bad.def \
+	--design $(PERIOD_FAST) $(OWN_VIEWS)
+expect_port_registers_period = tbus_in\[0\]: through_south lies 135.0 um from the pin, bound 112.5 um
+pass_xprop_reset_period = python3 tools/sim/xprop_reset.py --design $(PERIOD_FAST) --out $(OWN_DIR)/period/xprop_reset_clean
+bad_xprop_reset_period = python3 tools/sim/xprop_reset.py --design $(PERIOD_FAST) --out $(OWN_DIR)/period/xprop_reset \
+	--patch $(CASES)/xprop_bad/clear_done_reset.patch
+expect_xprop_reset_period = unknown rec_ready
+
+.PHONY: own-checks own-checks-bad own-checks-period-bad
 
 # every check runs, each with its log, and the target fails if any of them did
 own-checks:
@@ -64,3 +80,20 @@ own-checks-bad:
 	    elif ! grep -q -e '$(expect_$(check))' $(OWN_DIR)/bad/$(check).log; then wrong="$$wrong $(check)"; \
 	    else echo "own: $(check) rejects its bad case"; fi;) \
 	if [[ -n "$$wrong" ]]; then echo "own checks that pass a bad case or fail it for another reason:$$wrong"; exit 1; fi
+
+# the period cases, on design files that differ from design.json only in the core period
+own-checks-period-bad:
+	@$(MAKE) --no-print-directory $(PERIOD_SLOW) BENCH_PERIOD=1.0
+	@$(MAKE) --no-print-directory $(PERIOD_FAST) BENCH_PERIOD=0.9375
+	@mkdir -p $(OWN_DIR)/period
+	@wrong=""; \
+	$(foreach check,$(PERIOD_CHECKS),\
+	    logs=$(OWN_DIR)/period/$(check); \
+	    if ! $(pass_$(check)_period) > $$logs.pass.log 2>&1; then wrong="$$wrong $(check)"; \
+	    elif $(bad_$(check)_period) > $$logs.bad.log 2>&1; then wrong="$$wrong $(check)"; \
+	    elif ! grep -q -e '$(expect_$(check)_period)' $$logs.bad.log; then wrong="$$wrong $(check)"; \
+	    elif ! grep -q -e 'clk 0.9375 ns' $$logs.bad.log; then wrong="$$wrong $(check)"; \
+	    else echo "own: $(check) passes the run that must pass and rejects its bad case at 0.9375 ns"; \
+	        echo "    pass: $$(tail -n 1 $$logs.pass.log)"; \
+	        echo "    bad: $$(grep -m 1 -e '$(expect_$(check)_period)' $$logs.bad.log)"; fi;) \
+	if [[ -n "$$wrong" ]]; then echo "period checks that fail their pass run, pass a bad case or fail it for another reason:$$wrong"; exit 1; fi

@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import json
 import re
 import sys
 from collections import defaultdict
@@ -99,9 +100,27 @@ class Graph:
         return None
 
 
+def read_periods(path):
+    try:
+        clocks = json.loads(Path(path).read_text())["clocks"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise Unreadable(f"{path} gives no clock list: {error}")
+    if not isinstance(clocks, list) or not clocks:
+        raise Unreadable(f"{path} lists no clocks")
+    periods = {}
+    for clock in clocks:
+        port = clock.get("port") if isinstance(clock, dict) else None
+        period = clock.get("period_ns") if isinstance(clock, dict) else None
+        if not port or isinstance(period, bool) or not isinstance(period, (int, float)) or period <= 0:
+            raise Unreadable(f"{path} gives clock {port or clock} no period")
+        periods[port] = float(period)
+    return periods
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--design", required=True, help="design file whose clock list gives the periods")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--sensor-lef", required=True)
     parser.add_argument("--spec", default="signoff/hie.limits.toml")
@@ -111,7 +130,12 @@ def main():
     try:
         own = read_toml(args.limits)["port_registers"]
         spec = read_toml(args.spec)
-        clocks = {entry["name"]: entry for entry in spec["timing"]["clock"] if "func" in entry.get("modes", ["func"])}
+        periods = read_periods(args.design)
+        uncertainties = {entry["name"]: entry["uncertainty_ns"][1] for entry in spec["timing"]["clock"]
+                         if "func" in entry.get("modes", ["func"])}
+        unknown = sorted(set(uncertainties) - set(periods))
+        if unknown:
+            raise Unreadable(f"{args.design} gives no period for {' '.join(unknown)}")
         budgets = [entry for entry in spec["timing"]["port"] if "func" in entry.get("modes", ["func"])]
         lef = read_lef(platform_lefs(args.platform, args.sensor_lef))
         design = read_def(args.def_file)
@@ -145,11 +169,11 @@ def main():
         group["ports"] += 1
         for register in registers:
             clock_port = graph.clock_port(register)
-            clock = clocks.get(clock_port)
-            if clock is None:
-                faults.append(f"{port}: register {register} is clocked by {clock_port}, which has no period")
+            if clock_port not in periods or clock_port not in uncertainties:
+                faults.append(f"{port}: register {register} is clocked by {clock_port}, "
+                              f"which has no period in {args.design} or no uncertainty in {args.spec}")
                 continue
-            inside_ps = 1000 * (clock["period_ns"] - budget - clock["uncertainty_ns"][1]) - own["fixed_ps"]
+            inside_ps = 1000 * (periods[clock_port] - budget - uncertainties[clock_port]) - own["fixed_ps"]
             bound = max(0.0, own["wire_share"] * inside_ps / own["wire_ps_per_um"])
             box = component_box(design, lef, register)
             distance = (abs((box[0] + box[2]) / 2 - info["x"]) + abs((box[1] + box[3]) / 2 - info["y"])) / units
@@ -160,8 +184,13 @@ def main():
                 group["misses"] += 1
                 misses.append((distance - bound, port, register, distance, bound))
 
+    used = ", ".join(f"{clock} {period:g} ns" for clock, period in periods.items())
+    print(f"port_registers: periods from {args.design}")
     print(f"{'group':<7}{'ports':>6}{'pairs':>7}{'worst um':>10}{'bound um':>10}{'misses':>8}  worst port, register")
     for name, group in sorted(groups.items()):
+        if group["worst"] is None:
+            print(f"{name:<7}{group['ports']:>6}{group['registers']:>7}{'-':>10}{'-':>10}{group['misses']:>8}")
+            continue
         distance, bound, port, register = group["worst"]
         print(f"{name:<7}{group['ports']:>6}{group['registers']:>7}{distance:10.1f}{bound:10.1f}{group['misses']:>8}  {port}, {register}")
     if unread:
@@ -171,12 +200,14 @@ def main():
     for fault in faults[:8]:
         print(f"port_registers: {fault}")
     if faults or misses:
-        print(f"port_registers: FAIL, {len(misses)} port and register pairs beyond their bound, {len(faults)} ports not measurable")
+        print(f"port_registers: FAIL at {used}, {len(misses)} port and register pairs beyond their bound, "
+              f"{len(faults)} ports not measurable")
         return 1
     if not groups:
         print("port_registers: FAIL, no port was measured")
         return 1
-    print(f"port_registers: PASS, {sum(group['registers'] for group in groups.values())} port and register pairs within their bounds")
+    print(f"port_registers: PASS at {used}, {sum(group['registers'] for group in groups.values())} "
+          "port and register pairs within their bounds")
     return 0
 
 

@@ -1,4 +1,4 @@
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 module xprop_reset_tb;
 
@@ -60,22 +60,6 @@ module xprop_reset_tb;
 
   hie dut (.*);
 
-  // clocks with unrelated phases
-  initial begin
-    #0.3;
-    forever #0.5 clk = ~clk;
-  end
-
-  initial begin
-    #1.17;
-    forever #2.0 hclk = ~hclk;
-  end
-
-  initial begin
-    #3.71;
-    forever #10.0 sns_clk = ~sns_clk;
-  end
-
   // control outputs by the resets they need
   wire [7:0] core_controls = {cmd_ready, rsp_valid, prb_valid, rec_ready, spl_valid, spl_first, spl_last, fil_ready};
   wire [1:0] bus_controls = {ahb_readyout, ahb_resp};
@@ -92,6 +76,18 @@ module xprop_reset_tb;
   int unknown_count[string];
   string first_unknown[string];
   string phase = "power-up";
+  real clk_period;
+  real hclk_period;
+  real sns_period;
+  string periods;
+
+  // a clock without its period plusarg stops the run
+  function automatic real period_of(string port);
+    real value;
+    if (!$value$plusargs({"period_", port, "_ns=%f"}, value) || value <= 0.0)
+      $fatal(1, "no period for %s: +period_%s_ns is missing or not positive", port, port);
+    return value;
+  endfunction
 
   // the first unknown sample of each output is an error, the rest are counted
   task automatic unknown(string name, logic value);
@@ -210,6 +206,27 @@ module xprop_reset_tb;
     int first;
     if (!$value$plusargs("first=%d", first))
       first = 0;
+    clk_period = period_of("clk");
+    hclk_period = period_of("hclk");
+    sns_period = period_of("sns_clk");
+    periods = $sformatf("clk %g ns, hclk %g ns, sns_clk %g ns", clk_period, hclk_period, sns_period);
+
+    // clocks with unrelated phases
+    fork
+      begin
+        #(0.3 * clk_period);
+        forever #(clk_period / 2.0) clk = ~clk;
+      end
+      begin
+        #(0.2925 * hclk_period);
+        forever #(hclk_period / 2.0) hclk = ~hclk;
+      end
+      begin
+        #(0.1855 * sns_period);
+        forever #(sns_period / 2.0) sns_clk = ~sns_clk;
+      end
+    join_none
+
     scan_en = 1'b0;
     {cmd_valid, cmd_first, cmd_last, cmd_hdr, cmd_data, rsp_ready, prb_ready, spl_ready} = '0;
     {rec_valid, rec_data, rec_id, rec_addr, rec_len, rec_last} = '0;
@@ -250,15 +267,15 @@ module xprop_reset_tb;
     foreach (transfers[port])
       $display("transfers on %s: %0d", port, transfers[port]);
     if (core_checks == 0 || bus_checks == 0 || irq_checks == 0)
-      $error("nothing was judged: %0d, %0d and %0d samples", core_checks, bus_checks, irq_checks);
+      $error("nothing was judged at %s: %0d, %0d and %0d samples", periods, core_checks, bus_checks, irq_checks);
     else if (unknowns == 0)
-      $display("XPROP PASS: %0d clk, %0d hclk and %0d ahb_irq samples, no control output unknown",
-               core_checks, bus_checks, irq_checks);
+      $display("XPROP PASS at %s: %0d clk, %0d hclk and %0d ahb_irq samples, no control output unknown",
+               periods, core_checks, bus_checks, irq_checks);
     else begin
       foreach (unknown_count[name])
         $display("unknown %s: %0d samples, first at %s", name, unknown_count[name], first_unknown[name]);
-      $display("XPROP FAIL: %0d unknown control output samples of %0d clk, %0d hclk and %0d ahb_irq samples",
-               unknowns, core_checks, bus_checks, irq_checks);
+      $display("XPROP FAIL at %s: %0d unknown control output samples of %0d clk, %0d hclk and %0d ahb_irq samples",
+               periods, unknowns, core_checks, bus_checks, irq_checks);
     end
     $finish;
   end
