@@ -81,7 +81,7 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
 # checks run beside the flow, and the three checks of the placed design run
 # side by side. A step whose prerequisite failed is skipped, which fails the
 # run as well.
-CI_STEPS = reference-model check-function unit-benches bench-fault synth place equiv-place check-early check-floorplan
+CI_STEPS = reference-model check-function check-bench-period unit-benches bench-fault synth place equiv-place check-early check-floorplan
 
 ci:
 	@rm -rf build/ci

@@ -63,9 +63,9 @@ that their order within a cycle is fixed.
      - ``scan_*``
      - ``scan_en`` held low, random ``scan_in``
 
-The clocks start with unrelated phases (``clk`` at 0.3 ns, ``hclk`` at
-1.17 ns, ``sns_clk`` at 3.71 ns) and run at ``+period_ns`` (1.0 ns), 4.0 ns
-and 20.0 ns. Every run starts with all three resets low (16 ``clk``, 8
+The clocks start with unrelated phases (``clk`` after 0.3 of its period,
+``hclk`` at 1.17 ns, ``sns_clk`` at 3.71 ns) and run at ``+period_ns``
+(1.0 ns, or 0.9375 ns for the faster speed grade), 4.0 ns and 20.0 ns. Every run starts with all three resets low (16 ``clk``, 8
 ``hclk`` and 4 ``sns_clk`` periods), waits for ``STATUS`` bit 0, programs
 the hash settings and sets ``CTRL.ENABLE``. No output is judged before the
 core reset has acted, so the runs also serve gate-level simulation from a
@@ -305,11 +305,13 @@ Directed steps
        is found.
    * - ``mark_sweep``
      - ``spill``
-     - The spill command is written at a fixed time after an ``hclk`` edge
-       while one-beat puts into a range of 32 bank buckets stream in, one
-       range check a cycle, starting one cycle later in each of four rounds.
-       The last check before the mark and the first after it must be one
-       cycle apart, and the image must hold exactly the served puts. Single
+     - Every round starts on an ``hclk`` edge at one phase of ``clk`` (see
+       Core periods), and the spill command is written eight ``clk`` cycles
+       later while one-beat puts into a range of 32 bank buckets stream in,
+       one range check a cycle, starting one cycle later in each of four
+       rounds. The last check before the mark and the first after it must be
+       one cycle apart, the mark must fall on the same cycle in all four
+       rounds, and the image must hold exactly the served puts. Single
        puts, alone in a one-bucket range, are then placed so that their range
        checks fall on the five cycles around the last check before the mark.
        Each must be served or answered ``spilled`` as its cycle says, the run
@@ -511,7 +513,10 @@ Running
 The sign-off command builds the testbench with Verilator and runs each entry
 of ``bench.plusargs`` in ``design.json``. ``python3 tools/sim/run_bench.py
 --out DIR`` runs the same entries four-state in the simulator (the
-``bench-4state`` target of ``tools/sim/sim.mk``). For a run by hand with
+``bench-4state`` target of ``tools/sim/sim.mk``). ``make check-bench-period
+BENCH_PERIOD=0.9375`` runs the design and bench checks of the sign-off command
+from a copy of ``design.json`` in which only the period of ``clk`` differs,
+and ``run_bench.py --design`` takes the same copy. For a run by hand with
 Verilator, the file list is the kit's sequential cell models (for the clock
 gate cell), the RTL of ``design.json`` with
 ``macros/thermal_sensor/thermal_sensor.v`` in place of the sensor stub,
@@ -669,6 +674,12 @@ copy is not kept. A step inside a longer run was reached with
      - the drain ignores the register after the range check, with no settle
        cycle
      - image of the single put checked on the mark lacks its key
+   * - ``mark_sweep`` at 0.9375 ns
+     - a testbench copy whose rounds start on the next ``hclk`` edge, at any
+       phase (seeds 3 to 7)
+     - last check before the mark at 27 in a stream round and at 26 in round
+       0, and in three seeds a single put checked at 27 answered ``spilled``
+       against the mark after 27
    * - spill command during a fill
      - not refused outside idle
      - ``IRQ_STATUS.CMD_ERROR`` never set
@@ -790,23 +801,101 @@ The points not reached are these.
      - A refused allocation during a fill. A pool image is allocated only
        while the fill's reservation has a bucket left.
 
-Release 1.2
------------
+Core periods
+~~~~~~~~~~~~
 
-Release 1.2 answers ERROR to a write of ``HASH_SEED_LO``, ``HASH_SEED_HI`` or
-``HASH_FIELDS`` while ``CTRL.ENABLE`` is 1 (``interface.rst``, Registers).
-The release's testbench stays as it is in ``tb/``, and the changes for 1.2 are
-the patch ``eco/tb.patch``, which ``make eco-src`` applies with the RTL patch
-to a copy in ``build/eco/src``. The sign-off configuration ``hie-eco`` runs
-that copy. The AHB master of the patched testbench can also put a request's
-address phase into the data phase of the one before it, and a request marked
-so that goes out alone fails the run.
+The faster speed grade runs ``clk`` at 0.9375 ns, while ``hclk`` and
+``sns_clk`` keep 4.0 ns and 20.0 ns. The testbench takes the core period from
+``+period_ns``. Latencies, throughput, time-outs and waits of the core domain
+are counted in ``clk`` cycles, so the goal figures mean the same at both
+periods, and ``mix_start_ns`` and ``mix_end_ns`` are simulated times, as the
+power analysis reads them. Three parts rested on ``clk`` being exactly a
+quarter of ``hclk`` and failed or ran off period at 0.9375 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - fault at 0.9375 ns
+     - handling
+   * - ``clk`` generator
+     - A plain delay of half a period is rounded to 469 ps on every toggle,
+       so the clock ran at 0.938 ns.
+     - Each edge is placed on the whole picosecond at or below its exact
+       time. Periods of 937 and 938 ps alternate, and the mean is exact.
+   * - ``mark_sweep``
+     - The single puts were judged against the mark found in the first
+       stream round. The mark falls a fixed number of ``clk`` edges after
+       the ``hclk`` edge that sends the spill command across, so it stays on
+       one cycle only while every round starts at the same phase of both
+       clocks. At 0.9375 ns the phase moved from round to round, and a single
+       put checked one cycle after the mark was served.
+     - Every round starts on an ``hclk`` edge a whole number of ``clk``
+       periods after the first round's, which is every edge at 1.0 ns and
+       every fifteenth at 0.9375 ns. The crossing then meets the same order of
+       edges, and the mark falls on the same cycle. The four stream rounds
+       must find it on the same cycle, or the run fails.
+   * - write after a core reset in ``reset_core``
+     - The write was queued 3.95 ns before the release, counted from the
+       fall of ``rst_n``. For pulses of four cycles or fewer that time lies
+       before the fall, and the simulator stopped on the negative delay.
+     - The time is counted from the ``clk`` edge that starts the pulse, and
+       a pulse too short for it starts as many edges later as it needs.
+
+The single puts cannot find the mark in their own round, because any second
+command in the range would keep the drain waiting and hide the case under
+test. A simulation without delays decides each crossing by the order of the
+two clocks' edges alone, so rounds at one phase see the mark on one cycle.
+In the four resets of ``reset_core`` that write a hash setting, the address
+phase was sampled 0.4 to 3.9 ns after the release at 0.9375 ns, which is the
+first ``hclk`` edge after it.
+
+``tb/unit/ahb_tb.sv`` takes ``+period_ns`` for its ``clk`` in the same way,
+with 1.0 ns when none is given. The other unit testbenches have one clock, or
+no core clock, and run at their own periods.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - checks added by the patch
+     - 1.0 ns
+     - 0.9375 ns
+   * - design and bench checks of the sign-off command
+     - 17 of 17 bench items, mark after check 25
+     - 17 of 17 bench items, mark after check 26
+   * - goal figures
+     - 2 cycles a command, 16 bytes a cycle, hit 8 cycles, hop 2 cycles
+     - the same
+   * - mutants
+     - 30 of 30, 17 of 20 in control logic
+     - 30 of 30, 17 of 20 in control logic, the same draw and survivors
+   * - coverage
+     - 98.58% of lines, 98.65% of branches
+     - the same, with the same points not reached
+   * - four-state runs, fault build
+     - 12 of 12, ``looping_chain`` passed
+     - 12 of 12, ``looping_chain`` passed
+   * - ``random`` with seeds 2 to 9 in Verilator
+     - all passed
+     - all passed
+   * - ``ahb_tb`` with seeds 1 to 3
+     - 21,847 to 21,902 checks, passed
+     - 20,799 to 20,909 checks, passed
+
+Release 1.2
+-----------
+
+Release 1.2 answers ERROR to a write of ``HASH_SEED_LO``, ``HASH_SEED_HI`` or
+``HASH_FIELDS`` while ``CTRL.ENABLE`` is 1 (``interface.rst``, Registers).
+The testbench checks the change in the runs below. Its AHB master can also
+put a request's address phase into the data phase of the one before it, and a
+request marked so that goes out alone fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks of the change
    * - ``+test=registers``
      - each of the three registers written in the transfer right after the
        write that sets ``CTRL.ENABLE`` answers ERROR and reads back
@@ -833,17 +922,17 @@ so that goes out alone fails the run.
 In the runs of record two of the four writes after a core reset answered
 ERROR first, so both answers were taken.
 
-On the release 1.1 RTL the patched testbench fails, as it must. With
+On the release 1.1 RTL the testbench fails, as it must. With
 ``+keep_going`` ``registers`` stops at 6 checks (three writes right after the
 enable and three writes while enabled, each answered OKAY), ``reset_core`` at
 3 and ``reset_side`` at 1, and the unit ``ahb_tb`` at 6 of its 21,822 checks.
 
-With both patches, ``signoff run signoff/hie_eco.toml --only
-lock,design,bench,mutants,coverage`` passed: 30 of 30 mutants and 17 of 20 in
+The change's own sign-off run of lock, design, bench, mutants and coverage
+passed: 30 of 30 mutants and 17 of 20 in
 control logic caught, with the same three control survivors as the release,
 and 98.58% of lines and 98.65% of branches covered. No mutant of that draw
 lies in the new term of ``reg_error``. Eight faults planted by hand in a copy
-of the patched RTL were run in the four-state simulator; seven were caught
+of the release 1.2 RTL were run in the four-state simulator; seven were caught
 (the enable term dropped, each register's term dropped, reads refused,
 ``IRQ_ENABLE`` refused as well, ``CTRL.ENABLE`` not cleared by the reset, and
 ``HASH_SEED_LO`` written while enabled). The eighth, a refusal judged on
@@ -856,9 +945,8 @@ Unit testbenches
 
 ``tb/unit`` holds five unit testbenches (``ahb``, ``bank_side``,
 ``hash_crc64``, ``sensor_if``, ``sram``), each with its file list.
-``make unit-benches`` runs every one on the release RTL and on a copy with
-both ECO patches, one line a bench, and fails if any does. All ten runs
-passed in 2 s. Release 1.1 had left three of them behind: ``sram`` and
+``make unit-benches`` runs every one once, one line a bench, and fails if any
+does. All five passed in 1 s. Release 1.1 had left three of them behind: ``sram`` and
 ``bank_side`` now list the clock gate wrapper and drive the SRAM wrappers'
 clock enable and test enable (a write with the gate closed is dropped, one
 through the test enable is taken), ``ahb`` connects the chain error event and

@@ -12,6 +12,7 @@ module hie_tb;
   logic hresetn = 1'b0;
   logic sns_rst_n = 1'b0;
   real clk_period = 1.0;
+  longint clk_period_fs = 1000000;
 
   // ports
   logic cmd_valid = 1'b0;
@@ -1938,16 +1939,25 @@ module hie_tb;
       reg_expect(address, '1, data, "hash setting written in the first cycle after the core reset");
     endtask
 
-    // core_reset_pulse releases rst_n (low_cycles + 0.12) clk periods after it
-    // falls. The write is queued just under one hclk period (4 ns) before that,
-    // so that its address phase is sampled at the first hclk edge after the
-    // release.
+    // core_reset_pulse releases rst_n (low_cycles + 0.53) clk periods after the
+    // clk edge that starts it. The write is queued 3.95 ns, just under one hclk
+    // period, before the release, so that its address phase is sampled at the
+    // first hclk edge after it. A short pulse at a short period is started
+    // some clk edges later, so that the write is never due before the edge
+    // that both branches wait for.
     task automatic core_reset_then_write(int low_cycles);
+      int lead;
+      lead = 0;
+      while ((lead + low_cycles + 0.53) * clk_period < 3.95)
+        lead++;
       fork
-        core_reset_pulse(low_cycles);
         begin
-          @(negedge rst_n);
-          #((low_cycles + 0.12) * clk_period - 3.95);
+          repeat (lead) @(posedge clk);
+          core_reset_pulse(low_cycles);
+        end
+        begin
+          @(posedge clk);
+          #((lead + low_cycles + 0.53) * clk_period - 3.95);
           write_after_core_reset();
         end
       join
@@ -3559,10 +3569,31 @@ module hie_tb;
       end
     endtask
 
-    // The mark lands at a fixed time after an hclk edge, while the stream starts
-    // a cycle later in each round and checks a range every cycle until the
-    // tracker is full. Single puts, alone in their range, are then checked on
-    // the cycles around the last check before the mark.
+    // Every round starts on an hclk edge a whole number of clk periods after
+    // the first round's, so that both clocks stand at the same phase and the
+    // spill command crosses to clk over the same edges. Only then does the
+    // mark fall on the same cycle in every round. At 1.0 ns every hclk edge
+    // qualifies, at 0.9375 ns every fifteenth.
+    longint sweep_start_fs = -1;
+
+    task automatic hclk_edge_at_sweep_phase();
+      longint now_fs;
+      for (int edges = 0; edges < 64; edges++) begin
+        @(posedge hclk);
+        now_fs = longint'($realtime * 1.0e6);
+        if (sweep_start_fs < 0)
+          sweep_start_fs = now_fs;
+        if ((now_fs - sweep_start_fs) % clk_period_fs == 0)
+          return;
+      end
+      fail($sformatf("bench: no hclk edge within 64 at the phase of the first mark sweep round (clk period %0d fs)",
+                     clk_period_fs));
+      bench_fail_now();
+    endtask
+
+    // The stream starts a cycle later in each round and checks a range every
+    // cycle until the tracker is full. Single puts, alone in their range, are
+    // then checked on the cycles around the last check before the mark.
     task automatic mark_sweep();
       cmd_c window_cmds [$];
       cmd_c single;
@@ -3593,7 +3624,7 @@ module hie_tb;
         window_sigs.delete();
         cmd_gap_pct = 0;
         reg_write(R_SPILL_RANGE, {5'd0, value, 5'd0, mask});
-        @(posedge hclk);
+        hclk_edge_at_sweep_phase();
         edge_zero = cyc;
         fork
           begin
@@ -3641,6 +3672,9 @@ module hie_tb;
           fail("bench: the range checks of the mark sweep were not one cycle apart at the mark");
         if (mark_check < 0)
           mark_check = served_check;
+        else if (served_check != mark_check)
+          fail($sformatf("bench: the last check before the mark was at %0d in mark sweep round %0d and at %0d in round 0",
+                         served_check, round, mark_check));
         fill(saved_images, saved_pool, 0, $sformatf("fill of mark sweep round %0d", round));
       end
 
@@ -3652,7 +3686,7 @@ module hie_tb;
       for (int round = 0; round < 6; round++) begin
         wait_idle();
         reg_write(R_SPILL_RANGE, {5'd0, 11'(home), 5'd0, 11'h7FF});
-        @(posedge hclk);
+        hclk_edge_at_sweep_phase();
         edge_zero = cyc;
         fork
           begin
@@ -4813,16 +4847,30 @@ module hie_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 1.0;
+    clk_period_fs = longint'(clk_period * 1.0e6);
     keep_going = $test$plusargs("keep_going");
     rng = new(seed);
     model = new(rng);
-    $display("test %s seed %0d clk period %0.3f ns", test_name, seed, clk_period);
+    $display("test %s seed %0d clk period %0.4f ns", test_name, seed, clk_period);
 
     // clocks with unrelated phases
+    // clk toggles on the whole picosecond at or below each exact edge, because
+    // a plain delay of half of 0.9375 ns is rounded to 469 ps on every toggle
+    // and the clock would run at 0.938 ns
     fork
       begin
-        #(0.3 * clk_period);
-        forever #(clk_period / 2.0) clk = ~clk;
+        longint toggle;
+        longint toggle_ps;
+        longint previous_ps;
+        toggle = 0;
+        previous_ps = 0;
+        forever begin
+          toggle++;
+          toggle_ps = clk_period_fs * (3 + 5 * toggle) / 10000;
+          #((toggle_ps - previous_ps) / 1000.0);
+          previous_ps = toggle_ps;
+          clk = ~clk;
+        end
       end
       begin
         #1.17;

@@ -273,10 +273,29 @@ module ahb_tb;
   real hclk_phase;
   real sns_phase;
 
+  // clk runs at +period_ns (1.0 ns unless given) and toggles on the whole
+  // picosecond at or below each exact edge, so that a period such as
+  // 0.9375 ns keeps its mean
   initial begin
+    real period;
+    longint period_fs;
+    longint toggle;
+    longint toggle_ps;
+    longint previous_ps;
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      period = 1.0;
+    end
+    period_fs = longint'(period * 1.0e6);
+    $display("ahb_tb: clk period %0.4f ns", period);
     clk = 1'b0;
+    toggle = 0;
+    previous_ps = 0;
     forever begin
-      #0.5 clk = !clk;
+      toggle++;
+      toggle_ps = period_fs * toggle / 2000;
+      #((toggle_ps - previous_ps) / 1000.0);
+      previous_ps = toggle_ps;
+      clk = !clk;
     end
   end
 
