@@ -51,3 +51,8 @@ signoff-eco-first,whole sign-off of hie-eco with the RTL patch and the release t
 record-1.2,whole sign-off of hie-eco with both patches and --record (SIGNOFF PASS; frozen 0 cells changed and 16 nets rerouted),32,0.05223,0.0,0.012297,0,0,16604,99377,eco-1.2.rst
 release-1.2-first,make -j 2 signoff with four jobs each on a clean clone of 909faf3 (the hie-eco run was killed for memory; stopped),32,,,,,,,,release-1.2.rst
 release-1.2,whole sign-off of hie and hie-eco with --release and the 1.2 views (make signoff on a clean clone of 682404f; hie-eco figures),32,0.05223,0.0,0.012297,0,0,16604,99377,release-1.2.rst
+speed-check-1.0,"timing of the release 1.2 layout at 1.0 ns in the own sessions (sign-off's SPEF, func at SS and FF), equal to sign-off",32,0.05223,0.0,0.012297,,,,,speed-grade.rst
+speed-937.5-release,"timing of the release 1.2 layout at a 0.9375 ns core clock in the own sessions (sign-off's SPEF, func and shift at SS and FF; no change made)",32,-0.01027,-0.013001,0.012297,,,,,speed-grade.rst
+speed-937.5-release-placement,"detailed placement of release 1.2 timed at 0.9375 ns (ideal clocks, placement estimates; check of the placed form)",32,-0.036771,-0.623229,0.00524,,,,,speed-grade.rst
+speed-trial-1000,"detailed placement of the tree's RTL at 1.0 ns (own session in the placed form, ideal clocks, placement estimates)",32,0.0067,0.0,0.0108,,,15565,93453,speed-grade.rst
+speed-trial-937.5,"detailed placement of the tree's RTL synthesized and placed at a 0.9375 ns core clock (own session in the placed form, ideal clocks, placement estimates)",32,-0.0246,-0.1595,0.0107,,,15481,93454,speed-grade.rst
