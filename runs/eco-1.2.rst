@@ -3,7 +3,10 @@ Release 1.2 change: a metal-only ECO on release 1.1
 
 Release 1.2 answers ERROR to a write of ``HASH_SEED_LO``, ``HASH_SEED_HI`` or
 ``HASH_FIELDS`` while ``CTRL.ENABLE`` is 1, where release 1.1 answered OKAY
-(``doc/interface.rst``, Registers). The write still has no effect. In the RTL
+(``doc/interface.rst``, Registers). The write still has no effect. The
+patches, scripts and make rules that this record names are those of commit
+682404f, the release commit, which rebuilds the change. The tree has since
+taken the change into its own RTL and testbench and no longer holds them. In the RTL
 the next state of ``u_csr.reg_error`` gains one term:
 
 ::

@@ -32,9 +32,10 @@ integration in `doc/integration.rst`.
 
 Each release is rebuilt from its own commit by `make signoff
 SIGNOFF_JOBS=8 SIGNOFF_RELEASE=--release` on a clean clone, with the lock of
-its time beside the clone. From release 1.2 on, the same command rebuilds
-release 1.1's layout and the change on it, and judges both, one after the
-other. After release 1.1 was declared, release 1.0 was
+its time beside the clone. For releases 1.0 to 1.2 that lock holds `rtl/`
+and `signoff/hie.limits.toml` as they stand at the release's commit. At
+682404f the command rebuilds release 1.1's layout and the change of release
+1.2 on it, and judges both, one after the other. After release 1.1 was declared, release 1.0 was
 rebuilt so from 17b19f6: SIGNOFF PASS again, every own check passed, and
 the synthesized netlist, the final DEF and the final netlist came out equal
 to those of its release run (same SHA-256), the GDS equal record by record
@@ -43,16 +44,44 @@ that differs is the wall time of the RTL simulation). Release 1.1's layout
 was rebuilt from de2256b to GDS with the same result; it was not signed off
 again (`runs/release-rebuilds.rst`).
 
+## The tree after release 1.2
+
+The RTL and testbench of the tree carry release 1.2's function in their own
+files: `csr_block` answers ERROR to a hash register write while
+`CTRL.ENABLE` is 1, and the testbench checks it. This RTL has no released
+layout of its own. Release 1.2's layout is release 1.1's with the change
+made in metal, and it is rebuilt only from 682404f, where the change is
+still a patch applied to a copy. The patches, the change's sign-off
+configuration and its flow scripts were removed from the tree after that
+commit. `make signoff` on the tree builds a new layout from the RTL, which
+has not been run. Every figure in this file names the run and the commit it
+comes from.
+
+The testbench holds at the released core period of 1.0 ns and at 0.9375 ns,
+the period of the next speed grade (`make check-bench-period`, in CI), with
+mutants and coverage unchanged at both, and the own checks take the clock
+periods from the design file (`runs/bench-periods.rst`). A first look at
+timing at 0.9375 ns, with no fix made, is in `runs/speed-grade.rst`:
+
+| layout at a 0.9375 ns core clock | setup at SS | failing endpoints | hold at FF |
+|---|---|---|---|
+| release 1.2, routed, sign-off's parasitics | -10.3 ps, TNS -13.0 ps | 2, both in the occupancy sum of `u_csr` | +12.3 ps |
+| the tree's RTL synthesized and placed at 0.9375 ns, ideal clocks | -24.6 ps, TNS -159.5 ps | 22, in `u_tracker`'s issue select (14), `u_ingest` to `u_crc` (2), `u_bank` to `u_tracker` (4), `u_csr` (1) and `u_record` to `u_compare` (1) | +10.7 ps |
+
+The trial placement has 93,454 cells (taps aside, spares in), 15,481.3 um2
+of cells and 9.90% SLVT, against 93,453, 15,565.1 um2 and 7.24% for the same
+RTL placed at 1.0 ns. Shift mode is not changed by the core period.
+
 ## Release 1.2
 
 Release 1.2 is commit 682404f. It makes one functional change as a
 metal-only ECO on the release 1.1 layout: a write to `HASH_SEED_LO`,
 `HASH_SEED_HI` or `HASH_FIELDS` while `CTRL.ENABLE` is 1 completes with
 ERROR, with the two-cycle response, and still has no effect
-(`doc/interface.rst`, Registers). Release 1.1's RTL and scripts stay as they
-are, so that make rebuilds its layout. The RTL and testbench changes are the
-patches `eco/rtl.patch` and `eco/tb.patch`, which make applies to a copy in
-`build/eco/src`. `make eco` checks that the rebuilt base's final DEF is
+(`doc/interface.rst`, Registers). At that commit release 1.1's RTL and scripts
+stay as they are, so that make rebuilds its layout. The RTL and testbench
+changes are the patches `eco/rtl.patch` and `eco/tb.patch`, which make
+applies to a copy in `build/eco/src`. `make eco` checks that the rebuilt base's final DEF is
 release 1.1's by its SHA-256, builds the new term of `u_csr.reg_error` from
 six spare gates near it, routes the sixteen nets whose pins change on M2 to
 M4 in a scratch design in which every other net is held, splices them into
@@ -65,10 +94,9 @@ goals with `nets_rerouted` at most 40. The change is recorded in
 clone of 682404f with an empty HOME, `make signoff SIGNOFF_JOBS=8
 SIGNOFF_RELEASE=--release` printed SIGNOFF PASS for `hie` and `hie-eco`
 (5,938 s in all), every own check passed on both layouts, and `make
-eco-views`, `eco-views-check` and `eco-views-check-bad` passed. The commits
-after 682404f change only documents, run records and the tools README. The
-picture of the change, `doc/layout_change_1.2.png`, is drawn by `make
-eco-picture`.
+eco-views`, `eco-views-check` and `eco-views-check-bad` passed. The picture of
+the change, `doc/layout_change_1.2.png`, was drawn by `make eco-picture` at
+that commit.
 
 | figure | release 1.1 | release 1.2 | goal |
 |---|---|---|---|
@@ -85,7 +113,7 @@ eco-picture`.
 | `u_csr.reg_error` setup at SS, hold at FF (layout tool's extraction) | +458.4 ps, +54.1 ps | +346.0 ps, +81.8 ps | |
 
 The hand-off views of release 1.2 come from the changed layout (`make
-eco-views`). Its abstract LEF has the same pins, shapes and obstructions as
+eco-views` at 682404f). Its abstract LEF has the same pins, shapes and obstructions as
 release 1.1's, with the pins written in another order, no Liberty table
 value moved by more than 0.81 ps, and the plain SDC differs only in the
 reference register that 2,906 port budgets name (`doc/integration.rst`).
@@ -175,8 +203,8 @@ views passed and rejected its bad copy (`runs/release-1.2.rst`). The change
 has its review rows (R25 to R27 in `doc/design_review.rst`). The patched
 testbench fails on release 1.1's RTL in exactly its new checks, and passes
 on the patched RTL and in gate simulation of the change's final netlist. The
-unit testbenches in `tb/unit` build and pass again on the release RTL and on
-the patched copy (`make unit-benches`, in CI).
+unit testbenches in `tb/unit` build and pass (`make unit-benches`, in CI),
+since 682404f on the RTL that carries the change.
 
 From release 1.1: every check of the sign-off command passed under the
 release bars, every goal of the project's own was met, and `signoff/pending`
@@ -221,21 +249,33 @@ items that need a new layout stay open while release 1.1's layout is frozen.
   (`doc/sensor.rst`).
 - The cell count is well above the estimate of 50,000 at every accepted
   tracker depth (`runs/synth-tracker-depth.rst`).
+- At a 0.9375 ns core clock the released layout misses setup by 10.3 ps in
+  the occupancy sum of `u_csr`, and the trial placement of the tree's RTL by
+  24.6 ps, mostly in `u_tracker`'s issue select, which lies on the hit path
+  with no cycle to give (`runs/speed-grade.rst`). At that period the flow's
+  own timing, with `scan_en` free, also sees `scan_en` into the sensor
+  domain's scan enables at -237.8 ps, since 20 ns is no longer a whole number
+  of core periods and `flow/place.sdc` bounds `scan_en` only into `clk`.
+  Sign-off does not time these paths.
+- The testbench's mark sweep tests one phase of the two clocks in each run,
+  and a core period whose phase against 4 ns does not repeat within 64
+  `hclk` edges fails the bench with a message rather than passing. Gate-level
+  simulation of the changed testbench has not been run.
 - The GDS has no metal fill, and the DRC deck ran on 244 of the die's 1,216
   windows as the command draws them.
 
 ## Hand-off
 
-The views of release 1.2 come from the changed layout; those of release 1.1
-from its own commit.
+The views of release 1.2 come from the changed layout and are built at
+682404f; those of release 1.1 from its own commit.
 
 | make target | result | note |
 |---|---|---|
-| `make eco` | `build/eco/pnr/hie.gds`, the block's GDS of release 1.2 with the SRAMs and the sensor as empty cells | `runs/eco-1.2.rst` |
-| `make eco-views` | `build/eco/pnr/views/`: GDS, abstract LEF, Liberty at SS, TT and FF, SPEF, final netlist with and without fill and taps, plain SDC for each mode and corner, the sensor's views, and `manifest.json` | `doc/integration.rst` |
-| `make eco-views-check` | each view read back: manifest, GDS cells, LEF in an empty top against the final DEF, plain SDC and its slack, a wrapper timed on each model | `runs/release-1.2.rst` |
-| `make eco-views-check-bad` | each view check run on a bad copy, which it must reject | `runs/release-1.2.rst` |
-| `make gds`, `make views` | the same for release 1.1's layout, in `build/pnr` | `runs/release-1.1.rst` |
+| `make eco` at 682404f | `build/eco/pnr/hie.gds`, the block's GDS of release 1.2 with the SRAMs and the sensor as empty cells | `runs/eco-1.2.rst` |
+| `make eco-views` at 682404f | `build/eco/pnr/views/`: GDS, abstract LEF, Liberty at SS, TT and FF, SPEF, final netlist with and without fill and taps, plain SDC for each mode and corner, the sensor's views, and `manifest.json` | `doc/integration.rst` |
+| `make eco-views-check` at 682404f | each view read back: manifest, GDS cells, LEF in an empty top against the final DEF, plain SDC and its slack, a wrapper timed on each model | `runs/release-1.2.rst` |
+| `make eco-views-check-bad` at 682404f | each view check run on a bad copy, which it must reject | `runs/release-1.2.rst` |
+| `make gds`, `make views` at de2256b | the same for release 1.1's layout, in `build/pnr` | `runs/release-1.1.rst` |
 | (document) | sensor placement, keep-out, IR at its pins and interface | `doc/sensor.rst` |
 | (document) | outline, pins, clocks, budgets, power, routing over the block, scan, through-bus, what the GDS leaves out, what differs between 1.1 and 1.2 | `doc/integration.rst` |
 
@@ -253,19 +293,18 @@ under `build/`.
 | `make place` | floorplan, grid, scan swap, placement, scan stitch, repair |
 | `make equiv-synth`, `make equiv-place` | equivalence of the synthesized or placed netlist with the RTL |
 | `make check-function` | sign-off checks of the RTL and testbench, with mutants and coverage |
-| `make check-function-eco` | the same on the patched copy of release 1.2 |
-| `make unit-benches` | the unit testbenches on the release RTL and on the patched copy |
-| `make eco-src`, `make eco-synth` | the patched copy of the RTL and testbench, and its synthesis |
-| `make eco` | the metal-only change on release 1.1's layout, to GDS, with the layer comparison |
+| `make check-bench-period` | the design and bench checks with the core clock at `BENCH_PERIOD` ns (0.9375 by default), from a copy of `design.json` |
+| `make unit-benches` | the unit testbenches |
+| `make speed-sdc` | the constraints with the core clock at `SPEED_PERIOD_PS` ps (937.5 by default), in `build/speed-937.5/constraints` |
 | `make check-early` | early sign-off of the constraints and taps on the placed design |
 | `make check-floorplan` | floorplan and scan targets of the placed design, after its bad case |
 | `make own-checks` | the project's own sign-off scripts on one layout |
+| `make own-checks-bad`, `make own-checks-period-bad` | each own check on its bad case, and the two that follow the core period on a case that must pass and a bad case at 0.9375 ns |
 | `make bench-4state` | the testbench runs in four-state simulation |
 | `make model` | the protocol models (outside CI) |
 | `make bench-fault` | the looping-chain run of the fault build of the testbench |
-| `make signoff` | release 1.1's layout and the change on it from a clean checkout to GDS, every sign-off check of `hie` and `hie-eco` and the own checks on both layouts |
-| `make views`, `make views-check` | the hand-off views of release 1.1's layout with their manifest, and their read-back checks |
-| `make eco-views`, `make eco-views-check` | the same for release 1.2 |
+| `make signoff` | the layout from a clean checkout to GDS, every sign-off check and the own checks |
+| `make views`, `make views-check` | the hand-off views of the layout with their manifest, and their read-back checks |
 | `make layout-picture-summary` | the picture at the top of this file, from the final DEF |
 
 ## Testing
@@ -275,16 +314,15 @@ The test command is
     make ci
 
 which `.ci/run` calls. It runs the reference model's tests, the sign-off
-checks of the RTL and testbench (mutants and coverage included), the same
-checks on the patched copy of release 1.2, the unit testbenches and the
+checks of the RTL and testbench (mutants and coverage included), the design
+and bench checks with the core clock at 0.9375 ns, the unit testbenches and the
 looping-chain fault run beside the flow: synthesis, then placement with its
 checks, then three checks of the placed design side by side (equivalence of
 the placed netlist with the RTL, the early sign-off of its constraints and
 taps, and the floorplan and scan check). Each step writes its log to
 `build/ci/` and reports its result and time, and the run ends with a line of
-the form `ci: 10 passed, 0 failed, 0 skipped`. On a clean clone of acd2672
-with an empty HOME it passed in 7 min 55 s (10 min 39 s on f81db52 beside a
-sign-off run), against its aim of 20 minutes. A step whose prerequisite failed is
+the form `ci: 10 passed, 0 failed, 0 skipped`. On a clean clone of 9cee3d1
+with an empty HOME it passed in 6 min 15 s, against its aim of 20 minutes. A step whose prerequisite failed is
 skipped, and the run then fails.
 
 ## Tools
