@@ -81,7 +81,8 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
 # checks run beside the flow, and the three checks of the placed design run
 # side by side. A step whose prerequisite failed is skipped, which fails the
 # run as well.
-CI_STEPS = reference-model check-function check-bench-period unit-benches bench-fault synth place equiv-place check-early check-floorplan
+CI_STEPS = reference-model check-function check-bench-period own-checks-bad own-checks-period-bad unit-benches bench-fault \
+	synth place equiv-place check-early check-floorplan
 
 ci:
 	@rm -rf build/ci
@@ -97,6 +98,8 @@ ci:
 	[[ $$failed -eq 0 && $$skipped -eq 0 ]]
 
 build/ci/place.done: build/ci/synth.done
+# both write the design file at 0.9375 ns
+build/ci/own-checks-period-bad.done: build/ci/check-bench-period.done
 build/ci/equiv-place.done build/ci/check-early.done build/ci/check-floorplan.done: build/ci/place.done
 
 build/ci/%.done:

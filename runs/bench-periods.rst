@@ -25,6 +25,10 @@ checks on it, so that every run of the unchanged run list gets that period as
      - PASS, mutants 30 of 30 and 17 of 20, coverage 98.58% lines and
        98.65% branches
      - the same figures, the same mutant draw and the same uncovered points
+   * - gate-level simulation (``gatesim``) on release 1.2's synthesized
+       and final netlists
+     - 24 of 24, 277 s
+     - 24 of 24, 277 s
    * - unit testbenches
      - 5 of 5
      - ``ahb_tb`` with ``+period_ns=0.9375``, seeds 1 to 3, PASS
@@ -41,7 +45,9 @@ checks on it, so that every run of the unchanged run list gets that period as
 The "before" runs were made on the tree of 28b7d73, with the change of
 release 1.2 rolled in. The others were made on the tree of 9cee3d1 (bench)
 and 7f8ad9d (own checks). The mutant and coverage runs took 7 min 0 s and
-7 min 3 s with four jobs.
+7 min 3 s with four jobs. The gate-level runs, on e9e7638's testbench, took
+the netlists of release 1.2's release run, whose function is that of the
+tree's RTL, with ``-D synth`` and ``-D pnr`` and six jobs.
 
 Failures at 0.9375 ns
 ---------------------
@@ -144,8 +150,7 @@ On release 1.2's layout at 0.9375 ns the port registers keep these margins:
 Not run
 -------
 
-Gate-level simulation of the changed bench was not run at either period, and
-the looping-chain fault build ran only in the four-state simulator at
+The looping-chain fault build ran only in the four-state simulator at
 0.9375 ns. The mark sweep tests one phase of the two clocks in each run,
 other phases only across seeds. A core period whose phase against 4 ns does
 not repeat within 64 ``hclk`` edges (0.937 ns, say) fails the bench with a

@@ -59,7 +59,8 @@ comes from.
 
 The testbench holds at the released core period of 1.0 ns and at 0.9375 ns,
 the period of the next speed grade (`make check-bench-period`, in CI), with
-mutants and coverage unchanged at both, and the own checks take the clock
+mutants and coverage unchanged at both and gate-level simulation of release
+1.2's netlists passing at both, and the own checks take the clock
 periods from the design file (`runs/bench-periods.rst`). A first look at
 timing at 0.9375 ns, with no fix made, is in `runs/speed-grade.rst`:
 
@@ -259,8 +260,7 @@ items that need a new layout stay open while release 1.1's layout is frozen.
   Sign-off does not time these paths.
 - The testbench's mark sweep tests one phase of the two clocks in each run,
   and a core period whose phase against 4 ns does not repeat within 64
-  `hclk` edges fails the bench with a message rather than passing. Gate-level
-  simulation of the changed testbench has not been run.
+  `hclk` edges fails the bench with a message rather than passing.
 - The GDS has no metal fill, and the DRC deck ran on 244 of the die's 1,216
   windows as the command draws them.
 
@@ -315,13 +315,14 @@ The test command is
 
 which `.ci/run` calls. It runs the reference model's tests, the sign-off
 checks of the RTL and testbench (mutants and coverage included), the design
-and bench checks with the core clock at 0.9375 ns, the unit testbenches and the
+and bench checks with the core clock at 0.9375 ns, the own checks on their
+bad cases (`own-checks-bad`, `own-checks-period-bad`), the unit testbenches and the
 looping-chain fault run beside the flow: synthesis, then placement with its
 checks, then three checks of the placed design side by side (equivalence of
 the placed netlist with the RTL, the early sign-off of its constraints and
 taps, and the floorplan and scan check). Each step writes its log to
 `build/ci/` and reports its result and time, and the run ends with a line of
-the form `ci: 10 passed, 0 failed, 0 skipped`. On a clean clone of 9cee3d1
+the form `ci: 12 passed, 0 failed, 0 skipped`. On a clean clone of 9cee3d1
 with an empty HOME it passed in 6 min 15 s, against its aim of 20 minutes. A step whose prerequisite failed is
 skipped, and the run then fails.
 
