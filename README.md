@@ -322,8 +322,8 @@ checks, then three checks of the placed design side by side (equivalence of
 the placed netlist with the RTL, the early sign-off of its constraints and
 taps, and the floorplan and scan check). Each step writes its log to
 `build/ci/` and reports its result and time, and the run ends with a line of
-the form `ci: 12 passed, 0 failed, 0 skipped`. On a clean clone of 9cee3d1
-with an empty HOME it passed in 6 min 15 s, against its aim of 20 minutes. A step whose prerequisite failed is
+the form `ci: 12 passed, 0 failed, 0 skipped`. On a clean clone of 6ed37a7
+with an empty HOME it passed in 6 min 8 s, against its aim of 20 minutes. A step whose prerequisite failed is
 skipped, and the run then fails.
 
 ## Tools
