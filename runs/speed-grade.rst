@@ -328,8 +328,8 @@ The endpoints under 100 ps at SS (16) and under 20 ps at FF (407) were the
 same endpoints as in sign-off's timing report, and their slacks agreed within
 0.05 ps, the rounding of the reports.
 
-Released layout
----------------
+Margins of the other classes on the released layout
+---------------------------------------------------
 
 The SRAM writes keep 62.7 ps (bucket rows) and 74.4 ps (pointer slots), the
 only SRAM read under 100 ps (bucket rows) keeps 94.5 ps, and the other clock
