@@ -33,7 +33,7 @@ check-function:
 
 # the testbench at another core period, from a copy of the design file in
 # which only the core clock's period differs
-BENCH_PERIOD ?= 0.9375
+BENCH_PERIOD ?= 1.0
 BENCH_PERIOD_DIR = build/period-$(BENCH_PERIOD)
 
 $(BENCH_PERIOD_DIR)/design.json: design.json
@@ -48,13 +48,13 @@ check-bench-period: $(BENCH_PERIOD_DIR)/design.json
 # The constraints at another core period, for timing a layout or running the
 # flow at it: func.sdc with only the core clock's period replaced, beside
 # copies of the files that it sources.
-SPEED_PERIOD_PS ?= 937.5
+SPEED_PERIOD_PS ?= 1000
 SPEED_SDC_DIR = build/speed-$(SPEED_PERIOD_PS)/constraints
 
 $(SPEED_SDC_DIR)/func.sdc: constraints/func.sdc constraints/hie.sdc constraints/shift.sdc
 	mkdir -p $(@D)
 	cp constraints/hie.sdc constraints/shift.sdc $(@D)
-	sed -E 's/^(create_clock -name clk -period) 1000 /\1 $(SPEED_PERIOD_PS) /' $< > $@
+	sed -E 's/^(create_clock -name clk -period) [0-9.]+ /\1 $(SPEED_PERIOD_PS) /' $< > $@
 	grep -q -x 'create_clock -name clk -period $(SPEED_PERIOD_PS) \[get_ports clk\]' $@
 
 $(SPEED_SDC_DIR)/hie.sdc $(SPEED_SDC_DIR)/shift.sdc: $(SPEED_SDC_DIR)/func.sdc
@@ -65,12 +65,34 @@ speed-sdc: $(SPEED_SDC_DIR)/func.sdc
 check-early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff-ci-early
 
+# Release 1.1's final DEF, the start of sign-off's frozen check: its die,
+# rows and pins are those of releases 1.2 and 1.3. It is rebuilt from its own
+# commit in a folder of its own, with that commit's make and default thread
+# counts, and used only if its SHA-256 is that of the release run's DEF.
+FROZEN_COMMIT = de2256b
+FROZEN_SHA256 = e60e3479846c0722e2290c21985acf9d01dbf0a7cfc6151b2a5525d4d03a53fc
+FROZEN_DIR = build/release-1.1
+FROZEN_DEF = $(FROZEN_DIR)/build/pnr/hie_final.def
+
+.PHONY: frozen-start
+frozen-start: $(FROZEN_DIR)/start.sha256
+
+$(FROZEN_DIR)/start.sha256:
+	rm -rf $(FROZEN_DIR)
+	mkdir -p $(FROZEN_DIR)
+	git archive $(FROZEN_COMMIT) | tar -x -C $(FROZEN_DIR)
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(FROZEN_DIR) $(patsubst $(FROZEN_DIR)/%,%,$(FROZEN_DEF)) \
+	    > $(FROZEN_DIR)/rebuild.log 2>&1 || { tail -n 30 $(FROZEN_DIR)/rebuild.log; exit 1; }
+	echo "$(FROZEN_SHA256)  $(FROZEN_DEF)" > $@.tmp
+	sha256sum --check $@.tmp || { echo "$(FROZEN_DEF) is not release 1.1's final DEF"; exit 1; }
+	mv $@.tmp $@
+
 # From a clean checkout to GDS, then the sign-off command and the project's
 # own checks on the layout. The own checks read the command's report, so
 # they run after it whatever its verdict, and the target fails if either
 # failed. A sign-off run holds up to 17 GB in its own process, so only one
 # runs at a time.
-signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
+signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(FROZEN_DIR)/start.sha256
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff-full; echo $$? > build/signoff-full.status
 	$(MAKE) --no-print-directory own-checks OWN_NETLIST=$(FINAL_NETLIST) OWN_DEF=$(FINAL_DEF) OWN_SIGNOFF=build/signoff-full; \
 	    echo $$? > build/own-checks.status

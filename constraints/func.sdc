@@ -1,4 +1,4 @@
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 937.5 [get_ports clk]
 create_clock -name hclk -period 4000 [get_ports hclk]
 create_clock -name sns_clk -period 20000 [get_ports sns_clk]
 

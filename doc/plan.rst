@@ -5,8 +5,10 @@ Karuizawa-HIE hash index engine
 index from keys of 4 to 128 bytes to 39-bit flash record pointers, in eight
 banks of SRAM and an overflow pool, and answers get, put, delete and relocate
 commands at one command every two cycles for keys up to 32 bytes and 16 key
-bytes a cycle beyond that. It is one flat block in ASAP7 at 1.0 GHz with 19
-SRAM macros and a thermal and supply sensor. The ports, registers and
+bytes a cycle beyond that. It is one flat block in ASAP7 with 19 SRAM macros
+and a thermal and supply sensor. Release 1.3 is the 1.067 GHz speed grade
+(0.9375 ns, one eighth of the 8,533 MT/s LPDDR5X rate), a drop-in for the
+1.0 GHz releases up to 1.2. The ports, registers and
 outcomes are specified in ``interface.rst``; this document gives the
 structure that implements them.
 
@@ -29,7 +31,7 @@ Clocks, resets and modes
      - period
      - contents
    * - ``clk``
-     - 1.0 ns
+     - 0.9375 ns (1.0 ns up to release 1.2)
      - everything but the two below
    * - ``hclk``
      - 4.0 ns
@@ -50,6 +52,53 @@ chains.
 Two modes are signed off: ``func``, and ``shift`` with all three clocks at
 10 ns and ``scan_en`` held at 1. Corners are SS for setup and FF for hold,
 with TT for power. Uncertainty is 30 ps for setup and 8 ps for hold.
+
+Speed grade
+~~~~~~~~~~~
+
+The port budgets are fixed in nanoseconds outside the block, so at 0.9375 ns
+every port path keeps 62.5 ps less inside the block than at 1.0 ns. The
+time left inside is the period less the outside budget and the 30 ps of
+setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside
+     - inside at 1.0 ns
+     - inside at 0.9375 ns
+   * - ``prb_*``
+     - 400 ps
+     - 570 ps
+     - 507.5 ps
+   * - ``cmd_*``, ``rsp_*``
+     - 450 ps
+     - 520 ps
+     - 457.5 ps
+   * - ``rec_*``, ``spl_*``, ``fil_*``
+     - 500 ps
+     - 470 ps
+     - 407.5 ps
+   * - ``tbus_*``
+     - 550 ps
+     - 420 ps
+     - 357.5 ps
+   * - ``ahb_*`` (on ``hclk``)
+     - 1.6 ns
+     - 2.37 ns
+     - 2.37 ns
+
+The own check of port registers allows 200 ps of register and port logic
+and half of the rest for wire at 0.70 ps/um, so a through-bus register may
+stand at most 112.5 um from its pin, and a fill, spill or record register
+148.2 um (157.1 and 192.9 um at 1.0 ns). The clock tree's limits follow the
+period: skew at most 5% (46.9 ps) and insertion delay at most 40% (375 ps).
+Sign-off counts every port budget from the mean clock arrival at the
+registers and wants each port register's clock within 5% of the period of
+that mean, 46.9 ps. The AHB, sensor and scan budgets and the 20 ns and
+4 ns clocks are unchanged, and the shift mode runs every clock at 10 ns as
+before.
 
 Storage
 -------
@@ -267,9 +316,9 @@ is closed a macro's read port holds its last word, where an ungated edge with
 after an edge with ``ce`` high, so the difference is never seen.
 
 Between edges 0 and 7 of the hit pipeline every register-to-register path
-must meet 1 ns at SS with 30 ps of uncertainty and 5% derate on cells and
-nets (10% on the SRAM and sensor views, which are typical only), which leaves
-about 0.9 ns of logic and wire. The SRAM's clock-to-output of 0.24 ns with its
+must meet 0.9375 ns at SS with 30 ps of uncertainty and 5% derate on cells
+and nets (10% on the SRAM and sensor views, which are typical only), which
+leaves about 0.86 ns of logic and wire. The SRAM's clock-to-output of 0.24 ns with its
 derate and its 0.05 ns setup make the edge 4 to 5 path, bucket row to pointer
 address, the tightest on the hit path.
 

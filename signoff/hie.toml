@@ -8,6 +8,7 @@ patience = 3
 design = "design.json"
 synth = "build/synth"
 pnr = "build/pnr"
+frozen_start = "build/release-1.1/build/pnr/hie_final.def"
 
 [files]
 synth = "$synth/hie.v"
@@ -91,31 +92,44 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement; the RTL declares the ports and ties scan_out low"
 
-# recovery goals of release 1.1 at TT on the locked workload; the floors on
-# slack are release 1.0's and win over the power and area goals
-[[goal]]
-figure = "power_mw"
-max = 114.0
+# Release 1.3 is a drop-in for release 1.2, whose die, rows and pins are
+# release 1.1's. make rebuilds release 1.1's final DEF from its own commit and
+# checks it by its SHA-256 before this run.
+[frozen]
+start = "$frozen_start"
+keep = ["pins", "pin_order", "outline"]
+reason = "the speed grade replaces release 1.2 in a chip unchanged, with the same die, core, pin shapes and pin order"
 
+# goals of release 1.3, the 1.067 GHz speed grade: power and area are release
+# 1.1's scaled by the clock, with about 2% of power and 5% of area for the
+# repair at the faster clock, and hold keeps release 1.1's floor
 [[goal]]
-figure = "clock_power_mw"
-max = 10.0
-
-[[goal]]
-figure = "cell_area_um2"
-max = 17000
-
-[[goal]]
-figure = "placed_cells"
-max = 101000
+figure = "period_ns"
+max = 0.9375
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0036
+min = 0.0
 
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.0083
+
+[[goal]]
+figure = "power_mw"
+max = 64.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 10.2
+
+[[goal]]
+figure = "cell_area_um2"
+max = 17400
+
+[[goal]]
+figure = "placed_cells"
+max = 104000
 
 # the workload's mixed phase gives the activity for power
 [power]
