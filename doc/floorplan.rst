@@ -113,6 +113,19 @@ the rows are cut at that box before taps are placed, so that no tap lands in
 it. Routing blockages on M1 to M5 cover its body. On M4 the blockage starts
 0.3 um in from the west edge, because the signal pins lie in that strip.
 
+The registers of ``sensor_if`` on the sensor's signal pins stand in two boxes
+just west of the keep-out, one along the ``trim`` pins and one along the
+``code`` pins (see Regions), to meet the distance rule of
+``doc/sensor.rst`` (Placement). A box is 4.32 um deep, ends at the keep-out's
+west edge rounded down to the site grid, and reaches 1 um past the outer pins
+of its bus, rounded out to whole rows. Its farthest corner then lies 13.1 um
+(trim) and 17.0 um (code) from the farthest pin of its bus, measured as x plus
+y. The generator stops if a corner of a box lies beyond the rule's reach
+(``reach`` in ``flow/floorplan.toml``) from one of its pins, or if a box
+overlaps a macro's halo, a placement blockage or another region. The two
+boxes end at y 154.44 and begin at 154.71, on either side of the ``clk`` pin
+(y 154.524).
+
 Regions
 -------
 
@@ -160,6 +173,14 @@ logic is placed freely.
      - 265
      - 244.116 to 353.736, 284.88 to 313.2
      - output reaching ``tbus_out``
+   * - sensor trim
+     - 6
+     - 167.562 to 171.882, 148.77 to 154.44
+     - output reaching a ``u_sensor`` ``trim`` pin
+   * - sensor code
+     - 12
+     - 167.562 to 171.882, 154.71 to 164.43
+     - D pin loaded by a ``u_sensor`` ``code`` pin
 
 The east boxes stand 0.5 um beyond their pins, so that they do not overlap.
 A box for the record unit that reached 110 um in from the east edge, toward
@@ -532,7 +553,7 @@ Checks
 
 ``flow/check_floorplan.py`` holds the placed DEF and the flow's settings to
 these targets. ``make check-floorplan`` runs it on the placed design and on
-``tests/cases/floorplan_bad``, a small DEF that breaks 15 of the 16 checks and
+``tests/cases/floorplan_bad``, a small DEF that breaks 16 of the 17 checks and
 must fail exactly those.
 
 .. list-table::
@@ -552,6 +573,11 @@ must fail exactly those.
    * - ``sensor_position``, ``sensor_keepout``, ``sensor_blockages``
      - within 25 um of the bank array's centre, no cell within 4 um, the
        placement blockage and M1 to M5 routing blockages in place
+   * - ``sensor_registers``
+     - every register whose output reaches a ``trim`` pin, or whose D pin a
+       ``code`` pin reaches, through buffers and inverters, within 20 um of
+       that pin (x plus y, centre to centre) and outside the 4 um keep-out;
+       every pin of both buses reaches a register
    * - ``pin_sides``, ``bus_pins_between_straps``
      - every pin on its interface's edge and layer, as planned, and the bus
        pins clear of the M7 straps

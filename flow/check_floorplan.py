@@ -16,7 +16,7 @@ ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270
 # views
 
 def read_lef(paths):
-    sizes, classes, directions = {}, {}, defaultdict(dict)
+    sizes, classes, directions, shapes = {}, {}, defaultdict(dict), defaultdict(dict)
     for path in paths:
         macro = pin = None
         for line in Path(path).read_text().splitlines():
@@ -33,12 +33,14 @@ def read_lef(paths):
                 pin = words[1]
             elif macro and pin and words[0] == "DIRECTION":
                 directions[macro][pin] = words[1]
+            elif macro and pin and words[0] == "RECT" and pin not in shapes[macro]:
+                shapes[macro][pin] = tuple(float(value) for value in words[1:5])
             elif words[0] == "END" and len(words) > 1:
                 if words[1] == pin:
                     pin = None
                 elif words[1] == macro:
                     macro = None
-    return sizes, classes, directions
+    return sizes, classes, directions, shapes
 
 
 def read_def(path):
@@ -117,7 +119,7 @@ class Checker:
         self.plan = json.loads(Path(args.floorplan).read_text())
         platform = Path(args.platform)
         lefs = sorted((platform / "lef").glob("asap7sc7p5t_28_*_1x_*.lef")) + sorted((platform / "lef").glob("fakeram*.lef")) + [Path(args.sensor_lef)]
-        self.sizes, self.classes, self.directions = read_lef(lefs)
+        self.sizes, self.classes, self.directions, self.shapes = read_lef(lefs)
         self.design = read_def(args.def_file)
         self.units = self.design.get("units", 1000)
         self.results = []
@@ -308,6 +310,54 @@ class Checker:
         detail = f"placement blockage over the halo: {covered}; routing blockages missing on: {' '.join(missing) or 'none'}"
         self.record("sensor_blockages", covered and not missing, detail)
 
+    # registers on the sensor's pins, found by what they drive or load
+    def check_sensor_registers(self):
+        sensor = self.settings["sensor"]
+        regions = [region for region in self.settings["regions"] if "beside_macro" in region]
+        faults, distances = [], []
+        for region in regions:
+            name = region["beside_macro"]
+            info = self.design["components"].get(name)
+            if info is None or info["status"] == "UNPLACED":
+                faults.append(f"{name} is not placed")
+                continue
+            if info["orient"] not in ("N", "FN"):
+                faults.append(f"{name} is turned {ORIENT.get(info['orient'], info['orient'])}")
+                continue
+            body = self.box(name)
+            halo = round((sensor["halo"] if name == sensor["instance"] else self.settings["macros"]["halo"]) * self.units)
+            keep = (body[0] - halo, body[1] - halo, body[2] + halo, body[3] + halo)
+            pattern = re.compile(rf"{re.escape(region['macro_pins'])}(\[\d+\])?")
+            pins = sorted(pin for owner, pin in self.pin_net if owner == name and pattern.fullmatch(pin))
+            if not pins:
+                faults.append(f"no pin {region['macro_pins']} of {name} is connected")
+            for pin in pins:
+                net = self.pin_net[(name, pin)]
+                if self.direction(name, pin) == "INPUT":
+                    kind, owner = self.source(net)
+                    registers = [owner] if kind == "inst" and self.is_flop(owner) else []
+                else:
+                    registers = [owner for owner, load in self.loads_through_repeaters(net) if load == "D" and self.is_flop(owner)]
+                if not registers:
+                    faults.append(f"{name}/{pin} reaches no register")
+                x0, y0, x1, y1 = (round(value * self.units) for value in self.shapes[info["master"]][pin])
+                if info["orient"] == "FN":
+                    x0, x1 = body[2] - body[0] - x1, body[2] - body[0] - x0
+                centre = (body[0] + (x0 + x1) / 2, body[1] + (y0 + y1) / 2)
+                for register in registers:
+                    box = self.box(register)
+                    distance = self.um(abs((box[0] + box[2]) / 2 - centre[0]) + abs((box[1] + box[3]) / 2 - centre[1]))
+                    distances.append(distance)
+                    if distance > region["reach"]:
+                        faults.append(f"{register} lies {distance:.1f} um from {name}/{pin}, limit {region['reach']}")
+                    if self.overlaps(box, keep):
+                        faults.append(f"{register} on {name}/{pin} is inside the keep-out")
+        detail = (f"{len(distances)} registers on the pins of {', '.join(sorted({r['macro_pins'] for r in regions}))}, "
+                  f"{min(distances, default=0):.1f} to {max(distances, default=0):.1f} um from their pins (x plus y), outside the keep-out")
+        if not regions:
+            faults.append("no region beside the sensor in the settings")
+        self.record("sensor_registers", not faults, f"{len(faults)} faults, such as " + "; ".join(faults[:4]) if faults else detail)
+
     @staticmethod
     def overlaps(a, b):
         return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
@@ -474,7 +524,7 @@ class Checker:
 
     def run(self):
         for check in (self.check_outline, self.check_utilization, self.check_macros, self.check_sensor,
-                      self.check_pins, self.check_layers, self.check_supplies, self.check_scan):
+                      self.check_sensor_registers, self.check_pins, self.check_layers, self.check_supplies, self.check_scan):
             check()
         return {name for name, passed, _ in self.results if not passed}
 

@@ -32,7 +32,7 @@ def um(value):
 # views
 
 def read_lef(paths):
-    sizes, directions = {}, {}
+    sizes, directions, shapes = {}, {}, {}
     for path in paths:
         macro = pin = None
         for line in Path(path).read_text().splitlines():
@@ -40,17 +40,20 @@ def read_lef(paths):
             if len(words) >= 2 and words[0] == "MACRO":
                 macro = words[1]
                 directions[macro] = {}
+                shapes[macro] = {}
             elif macro and len(words) >= 4 and words[0] == "SIZE":
                 sizes[macro] = (float(words[1]), float(words[3]))
             elif macro and len(words) >= 2 and words[0] == "PIN":
                 pin = words[1]
             elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION":
                 directions[macro][pin] = words[1]
+            elif macro and pin and len(words) >= 5 and words[0] == "RECT" and pin not in shapes[macro]:
+                shapes[macro][pin] = tuple(float(value) for value in words[1:5])
             elif macro and words[:2] == ["END", pin]:
                 pin = None
             elif macro and words[:2] == ["END", macro]:
                 macro = None
-    return sizes, directions
+    return sizes, directions, shapes
 
 
 def read_tracks(path):
@@ -103,7 +106,16 @@ def read_netlist(path, top):
         master, name, pins = match.groups()
         if master in ("module", "input", "output", "inout", "wire", "assign"):
             continue
-        connections = {pin: net.strip().lstrip("\\").strip() for pin, net in re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", pins)}
+        connections = {}
+        for pin, net in re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", pins):
+            net = net.strip()
+            if net.startswith("{"):
+                # a bus concatenation lists its bits from the top one down
+                bits = [bit.strip().lstrip("\\").strip() for bit in net.strip("{} ").split(",")]
+                for index, bit in enumerate(reversed(bits)):
+                    connections[f"{pin}[{index}]"] = bit
+            else:
+                connections[pin] = net.lstrip("\\").strip()
         instances.append((master, name.lstrip("\\"), connections))
     return ports, instances
 
@@ -121,11 +133,12 @@ def port_bits(ports, name):
 # geometry
 
 class Plan:
-    def __init__(self, settings, sizes, instances, directions):
+    def __init__(self, settings, sizes, instances, directions, shapes):
         self.settings = settings
         self.sizes = sizes
         self.instances = instances
         self.directions = directions
+        self.shapes = shapes
         self.regions = []
         self.macros = []
         self.blockages = []
@@ -337,7 +350,8 @@ class Plan:
             boxes.append((macro["name"], box))
 
     # registers held to their band: port units by path, the through-bus
-    # stages by what their D pins and outputs reach
+    # stages by what their D pins and outputs reach, the sensor's registers
+    # by the sensor pins that they drive or load
     def place_regions(self):
         flops = [(master, name, pins) for master, name, pins in self.instances if re.match(r"(DFF|SDF)", master)]
         loads, drivers = defaultdict(list), {}
@@ -350,6 +364,8 @@ class Plan:
         for region in self.settings["regions"]:
             if "beside_port" in region:
                 x0, y0, x1, y1 = self.beside_pin(region)
+            elif "beside_macro" in region:
+                x0, y0, x1, y1 = self.beside_macro(region)
             else:
                 x0, x1 = self.bands[region["band"]]
                 y0, y1 = self.core[1], self.core[3]
@@ -373,10 +389,13 @@ class Plan:
             elif "to_port" in region:
                 port = region["to_port"]
                 members = [name for master, name, pins in flops if self.ahead_of_repeaters(pins, loads, port)]
+            elif "beside_macro" in region:
+                members = self.macro_registers(region, drivers, loads)
             if not members:
                 raise FloorplanError(f"region {region['name']} finds no registers")
             self.regions.append({"name": region["name"], "box": (x0, y0, x1, y1), "instances": members})
         self.figures["region_registers"] = {region["name"]: len(region["instances"]) for region in self.regions}
+        self.check_macro_regions()
 
     # a box on the core's edge, centred on one pin, rows deep
     def beside_pin(self, region):
@@ -397,6 +416,121 @@ class Plan:
         if edge == "west":
             return left, y0, snap_up(left + depth, 0.054, left), y1
         return snap_down(right - depth, 0.054, left), y0, right, y1
+
+    # a box along the pins of one bus of a macro, just outside its keep-out
+    def beside_macro(self, region):
+        macro = self.macro_pins(region)
+        pins = macro["pins"]
+        keep = macro["keepout"]
+        left, bottom, right, top = self.core
+        depth, margin = region["depth"], region["margin"]
+        low_x = min(box[0] for box in pins.values())
+        high_x = max(box[2] for box in pins.values())
+        low_y = min(box[1] for box in pins.values())
+        high_y = max(box[3] for box in pins.values())
+        body = macro["box"]
+        if abs(low_x - body[0]) < 1e-6:
+            x1 = snap_down(keep[0], 0.054, left)
+            box = (snap_down(x1 - depth, 0.054, left), snap_down(low_y - margin, 0.27, bottom), x1, snap_up(high_y + margin, 0.27, bottom))
+        elif abs(high_x - body[2]) < 1e-6:
+            x0 = snap_up(keep[2], 0.054, left)
+            box = (x0, snap_down(low_y - margin, 0.27, bottom), snap_up(x0 + depth, 0.054, left), snap_up(high_y + margin, 0.27, bottom))
+        elif abs(low_y - body[1]) < 1e-6:
+            y1 = snap_down(keep[1], 0.27, bottom)
+            box = (snap_down(low_x - margin, 0.054, left), snap_down(y1 - depth, 0.27, bottom), snap_up(high_x + margin, 0.054, left), y1)
+        elif abs(high_y - body[3]) < 1e-6:
+            y0 = snap_up(keep[3], 0.27, bottom)
+            box = (snap_down(low_x - margin, 0.054, left), y0, snap_up(high_x + margin, 0.054, left), snap_up(y0 + depth, 0.27, bottom))
+        else:
+            raise FloorplanError(f"region {region['name']}: pins {region['macro_pins']} of {macro['name']} are not on one edge")
+        if box[0] < left or box[1] < bottom or box[2] > right or box[3] > top:
+            raise FloorplanError(f"region {region['name']} leaves the core")
+
+        # every register in the box is within reach of its pin, measured in x plus y
+        for pin, pin_box in pins.items():
+            centre = ((pin_box[0] + pin_box[2]) / 2, (pin_box[1] + pin_box[3]) / 2)
+            farthest = max(abs(x - centre[0]) + abs(y - centre[1]) for x in (box[0], box[2]) for y in (box[1], box[3]))
+            if farthest > region["reach"]:
+                raise FloorplanError(f"region {region['name']} reaches {farthest:.2f} um from {macro['name']}/{pin}, limit {region['reach']}")
+        return box
+
+    # the placed macro, its keep-out and the shapes of the pins of one bus
+    def macro_pins(self, region):
+        name = region["beside_macro"]
+        macro = next((m for m in self.macros if m["name"] == name), None)
+        if macro is None:
+            raise FloorplanError(f"region {region['name']} is beside macro {name}, which is not placed")
+        width, height = self.sizes[macro["master"]]
+        body = (macro["x"], macro["y"], macro["x"] + width, macro["y"] + height)
+        if name == self.settings["sensor"]["instance"]:
+            keepout = self.blockages[0]["box"]
+        else:
+            halo = self.settings["macros"]["halo"]
+            keepout = (body[0] - halo, body[1] - halo, body[2] + halo, body[3] + halo)
+        pattern = re.compile(rf"{re.escape(region['macro_pins'])}(\[\d+\])?")
+        pins = {}
+        for pin, (x0, y0, x1, y1) in self.shapes.get(macro["master"], {}).items():
+            if not pattern.fullmatch(pin):
+                continue
+            if macro["orient"] == "MY":
+                x0, x1 = width - x1, width - x0
+            elif macro["orient"] != "R0":
+                raise FloorplanError(f"macro {name} is turned {macro['orient']}")
+            pins[pin] = (macro["x"] + x0, macro["y"] + y0, macro["x"] + x1, macro["y"] + y1)
+        if not pins:
+            raise FloorplanError(f"region {region['name']}: {macro['master']} has no pin {region['macro_pins']}")
+        return {"name": name, "box": body, "keepout": keepout, "pins": pins}
+
+    # registers whose output drives one of the pins, or whose D pin one of
+    # them drives, through buffers and inverters
+    def macro_registers(self, region, drivers, loads):
+        name = region["beside_macro"]
+        master, _, connections = next(item for item in self.instances if item[1] == name)
+        members = []
+        for pin in sorted(self.macro_pins(region)["pins"], key=lambda pin: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", pin)]):
+            net = connections.get(pin)
+            found = []
+            if net is None:
+                raise FloorplanError(f"region {region['name']}: {name}/{pin} is not connected")
+            if self.directions[master].get(pin) == "INPUT":
+                for _ in range(4):
+                    driver = drivers.get(net)
+                    if driver is None:
+                        break
+                    if re.match(r"(DFF|SDF)", driver[0]):
+                        found.append(driver[1])
+                        break
+                    if not self.is_repeater(driver[0]):
+                        break
+                    net = driver[2].get("A")
+            else:
+                nets = [net]
+                for _ in range(4):
+                    found += [load[1] for net in nets for load in loads.get(net, []) if re.match(r"(DFF|SDF)", load[0]) and load[2].get("D") == net]
+                    nets = [load[2].get("Y") for net in nets for load in loads.get(net, []) if self.is_repeater(load[0])]
+                    nets = [net for net in nets if net]
+            if not found:
+                raise FloorplanError(f"region {region['name']}: {name}/{pin} reaches no register")
+            members += [member for member in found if member not in members]
+        return members
+
+    # boxes beside a macro stay clear of every macro's halo, the blockages and the other regions
+    def check_macro_regions(self):
+        halo = self.settings["macros"]["halo"]
+        obstacles = [(macro["name"], (macro["x"] - halo, macro["y"] - halo, macro["x"] + self.sizes[macro["master"]][0] + halo,
+                                      macro["y"] + self.sizes[macro["master"]][1] + halo))
+                     for macro in self.macros if macro["name"] != self.settings["sensor"]["instance"]]
+        obstacles += [("a placement blockage", blockage["box"]) for blockage in self.blockages if blockage["kind"] == "placement"]
+        obstacles += [(f"region {region['name']}", region["box"]) for region in self.regions]
+        for region, settings in zip(self.regions, self.settings["regions"]):
+            if "beside_macro" not in settings:
+                continue
+            box = region["box"]
+            for name, other in obstacles:
+                if other is box:
+                    continue
+                if box[0] < other[2] - 1e-6 and other[0] < box[2] - 1e-6 and box[1] < other[3] - 1e-6 and other[1] < box[3] - 1e-6:
+                    raise FloorplanError(f"region {region['name']} overlaps {name}")
 
     def is_repeater(self, master):
         return re.match(r"(BUF|INV|HB)", master) is not None
@@ -572,13 +706,13 @@ def main():
     settings = tomllib.loads(Path(args.settings).read_text())
     platform = Path(args.platform)
     lefs = sorted((platform / "lef").glob("asap7sc7p5t_28_*_1x_*.lef")) + sorted((platform / "lef").glob("fakeram*.lef")) + [Path(args.sensor_lef)]
-    sizes, directions = read_lef(lefs)
+    sizes, directions, shapes = read_lef(lefs)
     tracks = read_tracks(platform / "openRoad" / "make_tracks.tcl")
 
     try:
         straps = read_stripe(args.pdn, "M7")
         ports, instances = read_netlist(args.netlist, args.top)
-        plan = Plan(settings, sizes, instances, directions)
+        plan = Plan(settings, sizes, instances, directions, shapes)
         found = plan.find_macros()
         unknown = sorted({master for master, _, _ in instances if master not in sizes})
         if unknown:

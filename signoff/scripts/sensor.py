@@ -10,7 +10,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from views import Unreadable, component_box, open_text, overlaps, platform_lefs, read_def, read_lef, read_toml
+from views import Unreadable, cell_base, component_box, open_text, overlaps, platform_lefs, read_def, read_lef, read_toml
 
 ORIENTS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 
@@ -281,6 +281,106 @@ def check_wiring(shapes, body, pin_shapes, sensor_pins, blocked, units):
     return nets
 
 
+def pin_paths(design, lef, instance):
+    """For each signal pin of the instance, the nets from the pin through buffers and inverters, and the registers at their end."""
+    pin_net = {}
+    for net, pins in design["nets"].items():
+        for owner, pin in pins:
+            pin_net[(owner, pin)] = net
+
+    def kind(owner):
+        if owner not in design["components"]:
+            return "port"
+        base = cell_base(design["components"][owner]["master"])[0]
+        if re.match(r"(BUF|INV|HB|CKINV)", base):
+            return "repeater"
+        if re.match(r"(DFF|SDF|ASYNC_DFF)", base):
+            return "register"
+        return "logic"
+
+    def pins_of(owner, direction):
+        master = lef["masters"].get(design["components"][owner]["master"], {})
+        return [pin for pin, info in master.get("pins", {}).items() if info["direction"] == direction and (owner, pin) in pin_net]
+
+    paths = {}
+    for (owner, pin), net in pin_net.items():
+        if owner != instance:
+            continue
+        nets, registers = [net], []
+        if pin in pins_of(instance, "OUTPUT"):
+            frontier = [net]
+            while frontier and len(nets) < 64:
+                current = frontier.pop()
+                for load, load_pin in design["nets"][current]:
+                    if load == instance or kind(load) == "port" or load_pin in pins_of(load, "OUTPUT"):
+                        continue
+                    if kind(load) == "register" and load_pin == "D":
+                        registers.append(load)
+                    elif kind(load) == "repeater":
+                        for output in pins_of(load, "OUTPUT"):
+                            nets.append(pin_net[(load, output)])
+                            frontier.append(pin_net[(load, output)])
+        else:
+            current = net
+            while len(nets) < 64:
+                drivers = [owner for owner, driver_pin in design["nets"][current]
+                           if owner != instance and kind(owner) != "port" and driver_pin in pins_of(owner, "OUTPUT")]
+                if not drivers:
+                    break
+                if kind(drivers[0]) == "register":
+                    registers.append(drivers[0])
+                if kind(drivers[0]) != "repeater" or not pins_of(drivers[0], "INPUT"):
+                    break
+                current = pin_net[(drivers[0], pins_of(drivers[0], "INPUT")[0])]
+                nets.append(current)
+        paths[pin] = {"nets": nets, "registers": registers}
+    return paths
+
+
+def report_lengths(design, lef, instance, pin_shapes, lengths, units):
+    """Prints the wire from each signal pin to its register, and the register's distance from the pin."""
+    def centre(box):
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+    def spread(net):
+        points = []
+        for owner, pin in design["nets"][net]:
+            if owner == instance:
+                points += [centre(box) for _, box in pin_shapes.get(pin, ())]
+            elif owner in design["components"] and design["components"][owner]["status"] != "UNPLACED":
+                points.append(centre(component_box(design, lef, owner)))
+        if not points:
+            return 0
+        xs, ys = [x for x, _ in points], [y for _, y in points]
+        return max(xs) - min(xs) + max(ys) - min(ys)
+
+    routed = bool(lengths)
+    measure = "routed" if routed else "half perimeter"
+    wires, distances = {}, {}
+    for pin, path in sorted(pin_paths(design, lef, instance).items(),
+                            key=lambda item: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", item[0])]):
+        each = [(lengths.get(net, 0) if routed else spread(net)) / units for net in path["nets"]]
+        wire = each[0]
+        text = f"length {pin}: net {path['nets'][0]} {wire:.2f} um {measure}"
+        if len(each) > 1:
+            text += f", {len(each)} nets to the far end through buffers and inverters, {sum(each):.2f} um with their other branches"
+        for register in path["registers"]:
+            anchor = centre(pin_shapes[pin][0][1]) if pin_shapes.get(pin) else centre(component_box(design, lef, instance))
+            middle = centre(component_box(design, lef, register))
+            distances[pin] = max(distances.get(pin, 0), (abs(middle[0] - anchor[0]) + abs(middle[1] - anchor[1])) / units)
+            text += f", register {register} {distances[pin]:.2f} um from the pin"
+            wires[pin] = wire
+        if not path["registers"]:
+            text += ", no register"
+        print(text)
+    if wires:
+        longest = max(wires, key=wires.get)
+        print(f"net lengths: {len(wires)} signal pins reach a register, their own nets {min(wires.values()):.2f} to {wires[longest]:.2f} um {measure} "
+              f"(longest {longest}), registers {min(distances.values()):.2f} to {max(distances.values()):.2f} um from their pins (x plus y)")
+    else:
+        print("net lengths: no signal pin reaches a register")
+
+
 def check_drop(folder, instance, limit):
     """Worst static drop at the instance's supply pins, as a share of the supply, from a sign-off run."""
     report = Path(folder) / "report.json"
@@ -323,7 +423,13 @@ def main():
         drop_limit = read_toml(args.limits)["sensor"]["ir_drop_share_max"]
         lef_paths = platform_lefs(args.platform, args.sensor_lef)
         lef = read_lef(lef_paths)
-        design = read_def(args.def_file)
+        lengths = {}
+
+        def add_length(net, layer, box):
+            if not layer.startswith("via:"):
+                lengths[net] = lengths.get(net, 0) + box[2] - box[0] + box[3] - box[1]
+
+        design = read_def(args.def_file, routes=add_length)
     except (Unreadable, KeyError) as error:
         print(f"sensor: FAIL, {error}")
         return 1
@@ -401,6 +507,12 @@ def main():
                 missing.append(layer)
         results.append(("wiring", not missing, "not routed yet; routing blockages missing on: "
                         + (" ".join(missing) or "none")))
+
+    # wire from each pin to its register, for the record
+    try:
+        report_lengths(design, lef, instance, pin_shapes, lengths, units)
+    except (KeyError, IndexError) as error:
+        results.append(("lengths", False, f"net lengths could not be traced: {error}"))
 
     # static drop at the supply pins
     try:

@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN hie ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 400000 200000 ) ;
-COMPONENTS 10 ;
+COMPONENTS 13 ;
     - g_bank[0].u_bank.u_pointer.u_macro fakeram7_2048x39 + FIXED ( 22032 2160 ) N ;
     - g_bank[0].u_bank.u_bucket.u_macro fakeram_256x128 + FIXED ( 60048 20250 ) FS ;
     - u_sensor thermal_sensor + FIXED ( 300024 150120 ) N ;
@@ -15,6 +15,9 @@ COMPONENTS 10 ;
     - f3 DFFHQNx1_ASAP7_75t_R + PLACED ( 130032 50040 ) N ;
     - tie0 TIELOx1_ASAP7_75t_R + PLACED ( 140040 50040 ) N ;
     - u_float BUFx2_ASAP7_75t_R ;
+    - trim_far SDFHx1_ASAP7_75t_R + PLACED ( 250000 150120 ) N ;
+    - trim_inv INVx1_ASAP7_75t_R + PLACED ( 251512 150120 ) N ;
+    - code_near SDFHx1_ASAP7_75t_R + PLACED ( 297000 156870 ) N ;
 END COMPONENTS
 PINS 10 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
@@ -81,7 +84,7 @@ SPECIALNETS 2 ;
       NEW M7 544 + SHAPE STRIPE ( 250016 2160 ) ( 250016 197840 )
       NEW M7 544 + SHAPE STRIPE ( 260256 2160 ) ( 260256 197840 ) ;
 END SPECIALNETS
-NETS 12 ;
+NETS 15 ;
     - clk ( PIN clk ) ( f0 CLK ) ( f1 CLK ) ( f3 CLK ) + USE SIGNAL ;
     - hclk ( PIN hclk ) ( f2 CLK ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( f0 SE ) ( f2 SE ) + USE SIGNAL ;
@@ -94,5 +97,8 @@ NETS 12 ;
     - data_2 ( near_sensor Y ) ( f1 D ) ( f2 D ) + USE SIGNAL ;
     - ahb_irq ( PIN ahb_irq ) ( f3 QN ) + USE SIGNAL ;
     - tbus_in[0] ( PIN tbus_in[0] ) ( u_float A ) + USE SIGNAL ;
+    - trim_q ( trim_far QN ) ( trim_inv A ) + USE SIGNAL ;
+    - trim_0 ( trim_inv Y ) ( u_sensor trim[0] ) + USE SIGNAL ;
+    - code_0 ( u_sensor code[0] ) ( code_near D ) + USE SIGNAL ;
 END NETS
 END DESIGN
