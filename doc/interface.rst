@@ -31,7 +31,7 @@ Clocks and resets
      - description
    * - ``clk``
      - in
-     - core clock, 1.0 GHz
+     - core clock, up to 1,066.7 MHz (0.9375 ns) from release 1.3, 1.0 GHz before
    * - ``rst_n``
      - in
      - core reset, active low, asynchronous to every clock
