@@ -50,9 +50,9 @@ $(VIEW_DIR)/hie_tt.spef $(VIEW_DIR)/hie_ff.spef: $(VIEW_DIR)/hie_ss.spef
 
 # The model's constraints are the committed ones less set_driving_cell, which
 # write_timing_model would count into every arc. The model leaves out path
-# exceptions (LPN-0006): it times the reset inputs as ordinary inputs of their
-# clocks, without their bound of one period, so the wrapper check leaves them
-# out.
+# exceptions (LPN-0006), so flow/views.tcl times each reset pin's synchronizer
+# flop on an ideal clock of zero latency, and its arc carries the bound of one
+# period that the exception sets.
 VIEW_MODEL_SDC = $(VIEW_DIR)/model_sdc/func.sdc $(VIEW_DIR)/model_sdc/hie.sdc
 
 $(VIEW_DIR)/model_sdc/%.sdc: constraints/%.sdc
@@ -104,7 +104,7 @@ view_sdc_plain = $(VIEW_CHECK) sdc-plain $(VIEW_SDCS)
 view_sdc_slack = $(VIEW_CHECK) sdc-slack --signoff $(VIEW_SIGNOFF)/report.json \
 	--figures $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/slack_$(mode)_$(corner).tsv))
 view_liberty = $(VIEW_CHECK) liberty --corner $(1) --flat $(VIEW_CHECK_DIR)/ports_flat_$(1).tsv \
-	--model $(VIEW_CHECK_DIR)/ports_model_$(1).tsv --skip rst_n hresetn sns_rst_n
+	--model $(VIEW_CHECK_DIR)/ports_model_$(1).tsv
 $(foreach corner,$(VIEW_CORNERS),$(eval view_liberty_$(corner) = $(call view_liberty,$(corner))))
 
 VIEW_CHECK_INPUTS = $(VIEW_CHECK_DIR)/lef/lef_dump.tsv \
@@ -165,7 +165,8 @@ $(VIEW_CHECK_DIR)/ports_model_%.tsv: flow/views_wrapper.tcl flow/views_ports.tcl
 # a pin moved and a layer opened, a GDS with a macro cell drawn in and one
 # macro gone, an SDC that sources a helper, the plain SDC with a smaller
 # uncertainty read back, the fast model timed against the slow flat layout,
-# and a manifest whose file has changed.
+# the slow model with the arcs of four pins moved by 6 ps, and a manifest
+# whose file has changed.
 VIEW_BAD = $(VIEW_CHECK_DIR)/bad
 VIEW_CASES = tests/cases/views_bad
 VIEW_SPOIL = python3 $(VIEW_CASES)/spoil.py
@@ -181,11 +182,15 @@ expect_view_sdc_plain = 'source' is not plain SDC
 bad_view_sdc_slack = $(VIEW_CHECK) sdc-slack --signoff $(VIEW_SIGNOFF)/report.json --figures $(VIEW_BAD)/slack_func_ss.tsv
 expect_view_sdc_slack = func SS setup is [-+]
 bad_view_liberty = $(VIEW_CHECK) liberty --corner ss --flat $(VIEW_CHECK_DIR)/ports_flat_ss.tsv \
-	--model $(VIEW_BAD)/ports_model_ss.tsv --skip rst_n hresetn sns_rst_n
+	--model $(VIEW_BAD)/ports_model_ss.tsv
 expect_view_liberty = liberty ss: FAIL
-VIEW_BAD_CHECKS = manifest gds lef sdc_plain sdc_slack liberty
+bad_view_liberty_shift = $(VIEW_CHECK) liberty --corner ss --flat $(VIEW_CHECK_DIR)/ports_flat_ss.tsv \
+	--model $(VIEW_BAD)/ports_model_shifted_ss.tsv
+expect_view_liberty_shift = liberty ss: FAIL, 5 problem(s)
+VIEW_BAD_CHECKS = manifest gds lef sdc_plain sdc_slack liberty liberty_shift
 
-views-check-bad: $(VIEW_BAD)/hie.gds $(VIEW_BAD)/lef/lef_dump.tsv $(VIEW_BAD)/slack_func_ss.tsv $(VIEW_BAD)/ports_model_ss.tsv
+views-check-bad: $(VIEW_BAD)/hie.gds $(VIEW_BAD)/lef/lef_dump.tsv $(VIEW_BAD)/slack_func_ss.tsv $(VIEW_BAD)/ports_model_ss.tsv \
+		$(VIEW_BAD)/ports_model_shifted_ss.tsv
 	@wrong=""; \
 	$(foreach check,$(VIEW_BAD_CHECKS),\
 	    if $(bad_view_$(check)) > $(VIEW_BAD)/$(check).log 2>&1; then wrong="$$wrong $(check)"; \
@@ -219,3 +224,14 @@ $(VIEW_BAD)/ports_model_ss.tsv: flow/views_wrapper.tcl $(VIEW_DIR)/hie_ff.lib $(
 		$(VIEW_CHECK_DIR)/ports_flat_ss.tsv
 	@mkdir -p $(@D)
 	$(call view_wrapper,$(VIEW_DIR)/hie_ff.lib,bad_ff_on_ss,ss,$@)
+
+# rec_valid and rst_n 6 ps optimistic in setup, prb_ready 6 ps pessimistic in
+# hold and rsp_valid 6 ps late at both edges: five port checks just past the
+# bound
+$(VIEW_BAD)/hie_shifted_ss.lib: tests/cases/views_model_bad/spoil.py $(VIEW_DIR)/hie_ss.lib
+	@mkdir -p $(@D)
+	python3 tests/cases/views_model_bad/spoil.py --in $(VIEW_DIR)/hie_ss.lib --out $@
+
+$(VIEW_BAD)/ports_model_shifted_ss.tsv: flow/views_wrapper.tcl $(VIEW_BAD)/hie_shifted_ss.lib $(VIEW_CHECK_DIR)/hie_wrapper.v \
+		$(VIEW_CHECK_DIR)/ports_flat_ss.tsv
+	$(call view_wrapper,$(VIEW_BAD)/hie_shifted_ss.lib,bad_shifted_ss,ss,$@)
