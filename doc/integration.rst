@@ -56,18 +56,15 @@ Each timing model is written in a session that loads only its own corner's
 libraries. With several corners loaded, a fast model takes slow
 clock-to-output delays and hides hold misses at the parent. The models are
 written from the committed constraints without ``set_driving_cell``, because
-the model would otherwise count the port's driving cell into every arc.
+the model would otherwise count the port's driving cell into every arc. The
+clock pins then have no driver and no transition of their own in that
+session, and each arc is tabled against the clock transition that the parent
+gives.
 
 A model's setup and hold arcs hold the paths inside the block with the
 block's derates, but its clock-to-output arcs carry none. The parent must
 therefore apply the block's cell derates (0.95 early, 1.05 late) to the model
 cell too, or every output is optimistic by 5% of its delay, about 40 ps at SS.
-The model leaves out the path exceptions. It times each reset input as an
-ordinary input of its clock, with the clock tree counted in, and not against
-its bound of one period, so the model shows more setup slack there than the
-block has. On the layout of ``runs/signoff-first.rst`` ``rst_n`` had 373 ps
-in the model at SS and 15 ps in the block, and the parent must hold the
-block's bound itself.
 
 The kit has one set of extraction rules, so the three SPEF files are one
 extraction, the same one that sign-off times. The SDC files are the committed
@@ -86,12 +83,76 @@ slack. In the shift mode the ``scan_en`` constant is applied after the
 budgets, because the timer would otherwise stop the clock at every clock
 gate and count the budgets from the ungated registers alone.
 
-The models are written by the layout tool's timer, whose early and late
-delays on weakly driven nets lie wider apart than sign-off's. The models are
-therefore pessimistic on the ports whose paths pass such nets, by up to
-23.0 ps at SS (``cmd_data[107]``). The check accepts a model that is up to
-30 ps more pessimistic than flat timing (the setup uncertainty) and at most
-12 ps more optimistic (the interpolation of its tables).
+Reset pins
+~~~~~~~~~~
+
+Each reset pin is bounded by one period of its clock from the clock edge to
+its synchronizer's first flop, with the clock latency left out at both ends
+and no hold check. A Liberty model cannot hold that exception. The model
+session therefore times the first flop of each synchronizer
+(``u_core_reset.capture``, ``u_ahb_reset.capture`` and
+``u_sensor_reset.capture``) on an ideal clock of zero latency. The setup arc
+from the reset pin is then the path to that flop plus its setup time, with no
+credit from the block's clock tree, and the pin has no hold arc. The parent
+applies the bound to the block's pins as the plain SDC sets it:
+
+::
+
+    set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+    set_max_delay 4000 -ignore_clock_latency -from [get_ports hresetn]
+    set_max_delay 20000 -ignore_clock_latency -from [get_ports sns_rst_n]
+    set_false_path -hold -from [get_ports {rst_n hresetn sns_rst_n}]
+
+The values are the clocks' periods, and ``clk`` has 1000 ps in release 1.2
+and 937.5 ps in release 1.3. A parent that times a reset pin as an ordinary
+input of its clock instead counts its own clock latency at the block's pin
+and the setup uncertainty into the check. On release 1.1's layout at 1.0 ns,
+``rst_n`` then read 23.5 ps less slack at SS than under the bound.
+
+Model accuracy
+~~~~~~~~~~~~~~
+
+The layout tool's timer writes the models, and by default it times two
+inputs of a gate that carry the same net as switching together. In the final
+netlist 18,756 cells have such inputs, most of them ``AO332x1``, ``OA332x1``
+and ``AO32x1``. Sign-off's timer takes each input alone, which at SS made one
+``AO32x1`` arc 24.8 ps slower than the layout tool had it. The model session
+therefore times each input alone too.
+
+Each model is checked against flat timing at every port, the reset pins
+included, and must give each port's setup and hold slack within 5 ps of it
+either way. On release 1.1's routed layout at 1.0 ns, with the models written
+as above, the largest differences (model minus flat) were these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - port checks
+     - setup
+     - hold
+     - reset pins
+   * - SS
+     - 2,855
+     - -4.1 ps (``fil_data[75]``)
+     - +3.6 ps (``fil_data[75]``)
+     - -0.2 ps
+   * - TT
+     - 2,855
+     - -4.3 ps (``fil_data[75]``)
+     - +4.6 ps (``fil_data[75]``)
+     - -0.2 ps
+   * - FF
+     - 2,855
+     - -4.1 ps (``fil_data[75]``)
+     - +4.0 ps (``fil_data[75]``)
+     - -0.1 ps
+
+What remains is each pin's own wire. The model holds it as a lumped pin
+capacitance, which the parent's driver sees without the wire's resistance.
+The net of ``fil_data[75]`` carries 10.9 fF from the pin to its input
+buffer, and the path from the pin reads about 4 ps longer through the model
+than in flat timing, early and late alike.
 
 Outline and pins
 ----------------
@@ -232,9 +293,10 @@ The view checks time the hand-off views against the same layout. The plain
 SDC is read back with ``hie.v`` and the SPEF in the timer alone, and must give
 sign-off's worst setup and hold slack of each mode and corner within 1 ps. A
 wrapper that holds the block as one cell of its model is timed with each
-port's delay counted from the clock port and with the block's derates,
-against the flat timing of that port. A negative difference means that the
-model is the more pessimistic.
+port's delay counted from the clock port, with the block's derates and with
+the reset pins' bound from the plain SDC, against the flat timing of that
+port, and must agree within 5 ps. A negative difference means that the model
+is the more pessimistic.
 
 In the shift mode OpenSTA, the timer alone, stops the clock at every clock
 gate whose test enable is held at 1, which leaves the registers behind the
@@ -462,11 +524,9 @@ the release runs of 1.1 and 1.2 (``runs/release-1.2.rst``).
 Open items
 ----------
 
-- The timing models are pessimistic on the ports whose paths pass weakly
-  driven nets, by up to 24.9 ps at SS (``fil_data[105]`` hold), because of
-  the timer that writes them (``runs/views-readback.rst``).
-- The timing models time the reset inputs without their bound of one period,
-  so they are optimistic there, and the wrapper check leaves the resets out.
-  The parent must hold the block's bound itself.
+- The models of release 1.2, whose figures the table of view checks gives,
+  were written before the changes above. They are up to 24.9 ps pessimistic
+  at SS (``fil_data[105]`` hold), and they time the reset pins with the
+  block's clock tree counted in (``runs/views-models-1.3.rst``).
 - The GDS has no metal fill for the density rules, and the sensor's hold,
   capacitance and transition figures are estimates.

@@ -1,14 +1,16 @@
-# Port delays of a plain SDC: port, kind (input or output, max or min), clock
-# and the value written, which counts from the budget's reference register.
-# The reference register of each clock goes to ::reference_pin.
+# Port delays of a plain SDC: port, kind (input or output, max or min), clock,
+# the value written and whether it counts from the budget's reference register
+# or, for the reset pins, from the clock edge itself. The reference register
+# of each clock goes to ::reference_pin.
 proc read_port_delays {sdc} {
     set delays {}
     set stream [open $sdc]
     while {[gets $stream line] >= 0} {
         if {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(max|min) .*\[get_ports \{(.+)\}\]$} \
                 $line -> direction value clock bound port]} {
-            dict set delays $port ${direction}_$bound [list $clock $value]
-            if {[regexp {\-reference_pin \[get_pins \{(\S+)\}\]} $line -> reference]} {
+            set referenced [regexp {\-reference_pin \[get_pins \{(\S+)\}\]} $line -> reference]
+            dict set delays $port ${direction}_$bound [list $clock $value $referenced]
+            if {$referenced} {
                 set ::reference_pin($clock) $reference
             }
         }
@@ -70,7 +72,11 @@ proc write_port_table {path {delays {}}} {
         foreach bound {max min} {
             set kind ${direction}_$bound
             if {[dict exists $delays $name $kind]} {
-                lassign [dict get $delays $name $kind] clock value
+                lassign [dict get $delays $name $kind] clock value referenced
+                if {!$referenced} {
+                    lappend bounds [format %.4f $value]
+                    continue
+                }
                 if {[dict exists $offsets $clock $kind]} {
                     set value [expr {$direction eq "input" ? $value + [dict get $offsets $clock $kind] \
                         : $value - [dict get $offsets $clock $kind]}]

@@ -21,6 +21,20 @@ while {[gets $environment line] >= 0} {
 }
 close $environment
 
+# The reset pins keep their bound of one period with the clock latency left
+# out and no hold check. The model cannot hold that exception, so the wrapper
+# takes it from the constraints, as a parent must on the block's pins.
+set environment [open $::env(VIEW_SDC)]
+set statements [string map [list "\\\n" " "] [read $environment]]
+close $environment
+foreach line [split $statements \n] {
+    if {[regexp {^set_(max_delay|false_path) .*-from \[} $line]
+            && ![regexp -- {-to |-through |get_clocks|get_pins|get_cells} $line]} {
+        eval $line
+        puts "views: $line"
+    }
+}
+
 # each port's delay as the flat timing counted it from the clock port
 set table [open $::env(VIEW_FLAT_PORTS)]
 gets $table

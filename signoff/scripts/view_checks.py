@@ -14,18 +14,13 @@ from views import Unreadable, open_text
 
 MACRO_MASTERS = re.compile(r"^(fakeram.*|thermal_sensor)$")
 
-# A model's check arc and the flat path differ by the interpolation in the
-# model's slew tables, a few picoseconds either way. A model built with the
-# port's driving cell, or timed without the block's derates on its
-# clock-to-output arcs, is 20 to 40 ps off.
-LIBERTY_TOLERANCE_PS = 12.0
-
-# The router's timer, which writes the model, gives weakly driven nets wider
-# early and late delays than sign-off's timer (an AO32x1 into 7.6 fF: 53
-# against 72 ps early at SS). The model is then pessimistic on such ports. It may be so by up to the setup
-# uncertainty, which a parent keeps anyway, but optimistic only by the
-# interpolation error.
-LIBERTY_PESSIMISM_PS = 30.0
+# A model's slack at a port may differ from flat timing by this much either
+# way. The model holds each pin's own wire as a lumped capacitance, which the
+# parent's driver sees without the wire's resistance, so ports behind long
+# wires differ by a few picoseconds. A model built with the clock port's
+# driving cell, or timed without the block's derates on its clock-to-output
+# arcs, is 20 to 40 ps off.
+LIBERTY_TOLERANCE_PS = 5.0
 
 # The plain SDC read back against the sign-off run's own reading. Both time
 # the same netlist and extraction, and the SDC is written from the same DEF,
@@ -53,13 +48,13 @@ class Failed(Exception):
     pass
 
 
-def report(name, problems, lines):
+def report(name, problems, lines, total=None):
     for line in lines:
         print(line)
     if problems:
         for problem in problems:
             print(f"{name}: {problem}")
-        print(f"{name}: FAIL, {len(problems)} problem(s)")
+        print(f"{name}: FAIL, {total or len(problems)} problem(s)")
         return 1
     print(f"{name}: pass")
     return 0
@@ -283,13 +278,12 @@ def slack(row, key):
 def check_liberty(args):
     flat = read_port_table(args.flat)
     model = read_port_table(args.model)
-    skip = set(args.skip)
     problems = []
     lines = []
     worst = {"setup": (0.0, None), "hold": (0.0, None)}
     compared = 0
     for port, row in sorted(flat.items()):
-        if port in skip or row["direction"] == "clock":
+        if row["direction"] == "clock":
             continue
         other = model.get(port)
         if other is None:
@@ -306,17 +300,18 @@ def check_liberty(args):
             difference = b - a
             if abs(difference) > abs(worst[check][0]):
                 worst[check] = (difference, port)
-            if difference > args.tolerance or -difference > args.pessimism:
+            if abs(difference) > args.tolerance:
                 problems.append(f"{port} {check}: model {b:.1f} ps, flat {a:.1f} ps, {difference:+.1f} ps")
-    lines.append(f"liberty {args.corner}: {compared} port checks compared, model within +{args.tolerance:.1f} "
-                 f"and -{args.pessimism:.1f} ps of flat slack")
+    lines.append(f"liberty {args.corner}: {compared} port checks compared, model within {args.tolerance:.1f} ps "
+                 f"of flat slack either way")
     for check, (difference, port) in worst.items():
         lines.append(f"liberty {args.corner}: largest {check} difference {difference:+.1f} ps (model minus flat), at {port}")
     if compared == 0:
         problems.append("no port was timed in both")
-    if len(problems) > 20:
-        problems = problems[:20] + [f"and {len(problems) - 20} more"]
-    return report(f"liberty {args.corner}", problems, lines)
+    total = len(problems)
+    if total > 20:
+        problems = problems[:20] + [f"and {total - 20} more"]
+    return report(f"liberty {args.corner}", problems, lines, total)
 
 
 # SDC: plain text that any timer reads, and the slack it gives
@@ -444,9 +439,7 @@ def main():
     liberty.add_argument("--flat", required=True)
     liberty.add_argument("--model", required=True)
     liberty.add_argument("--corner", required=True)
-    liberty.add_argument("--skip", nargs="*", default=[])
     liberty.add_argument("--tolerance", type=float, default=LIBERTY_TOLERANCE_PS)
-    liberty.add_argument("--pessimism", type=float, default=LIBERTY_PESSIMISM_PS)
 
     plain = commands.add_parser("sdc-plain", help="SDC commands only, with numbers")
     plain.add_argument("sdc", nargs="+")
