@@ -6,14 +6,18 @@ open_stage 7_dpl
 # and each copy stands among its group. A tracker entry's registers spread
 # over up to 90 x 257 um, and one gate beside its enable logic drove a tree
 # of its own across them, whose long nets routed far slower than estimated
-# (runs/clock-tree-closure.rst). A copy takes its scan enable from one of
-# its own registers. Each copy drives its registers without a buffer of the
-# tree between (clock_tree_options), so it takes an SLVT gate of one size
-# for each five of them, ICGx2 at least: an ICGx1 gave 95 ps of slew to
-# four registers 40 um apart.
+# (runs/clock-tree-closure.rst). A part of up to four registers that the
+# split leaves joins a nearby part of the same gate where the bounds allow.
+# A copy takes its scan enable from one of its own registers. Each copy
+# drives its registers without a buffer of the tree between
+# (clock_tree_options), so it takes an SLVT gate of one size for each five
+# of them, ICGx2 at least: an ICGx1 gave 95 ps of slew to four registers
+# 40 um apart.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set copies 0
+set split_sizes {}
+set joined_sizes {}
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} {
         continue
@@ -24,7 +28,10 @@ foreach gate [$block getInsts] {
             lappend sinks $iterm
         }
     }
-    set groups [split_sinks $sinks $gate_group_size $gate_group_span]
+    set parts [split_sinks $sinks $gate_group_size $gate_group_span]
+    set groups [join_small_groups $parts $gate_group_size $gate_group_span]
+    lappend split_sizes {*}[lmap part $parts {llength $part}]
+    lappend joined_sizes {*}[lmap group $groups {llength $group}]
     set index 0
     foreach group $groups {
         if {$index == 0} {
@@ -51,6 +58,8 @@ foreach gate [$block getInsts] {
     }
 }
 puts "clock gates: $copies copies"
+puts "clock gates: [llength $split_sizes] as split, by fan-out [fanout_classes $split_sizes]"
+puts "clock gates: [llength $joined_sizes] once joined, by fan-out [fanout_classes $joined_sizes]"
 
 # The gate of each SRAM stands at the macro's clock pin, at the largest
 # drive. Left where the placer put it, among the enable logic, an ICGx1
@@ -99,6 +108,26 @@ set clock_tree_options {}
 hook clock_tree_options
 estimate_parasitics -placement
 clock_tree_synthesis {*}$clock_tree_options
+
+# The tree's own nets, from the root down to the nets at the gates and
+# registers, are routed at twice the layers' spacing. Their wire makes a
+# quarter of the capacitance that the tree switches every cycle, most of it
+# to neighbouring wires. The nets behind the gates switch only when enabled
+# and keep the default rule.
+create_ndr -name clock_spacing -spacing *2 -width *1
+set spaced 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+        continue
+    }
+    set driver [output_net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    assign_ndr -ndr clock_spacing -net [$net getName]
+    incr spaced
+}
+puts "clock tree: $spaced nets of the tree spaced at twice the layer spacing"
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1

@@ -150,6 +150,72 @@ proc split_sinks {iterms size span} {
         [split_sinks [lrange $sorted $half end] $size $span]]
 }
 
+# Halving leaves parts of a few registers wherever they stand apart from the
+# rest of their half, often beside a part of the other half. A part of up to
+# four registers joins the part of the same gate whose union with it is
+# narrowest, if the union still has at most size pins within span um, so
+# that no copy drives a longer leaf net than the split allows.
+proc join_small_groups {groups size span} {
+    set joined 1
+    while {$joined} {
+        set joined 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            set group [lindex $groups $index]
+            if {[llength $group] > 4} {
+                continue
+            }
+            set target -1
+            set narrowest [expr {1000 * $span}]
+            for {set other 0} {$other < [llength $groups]} {incr other} {
+                set candidate [lindex $groups $other]
+                if {$other == $index || [llength $group] + [llength $candidate] > $size} {
+                    continue
+                }
+                set width [half_perimeter [concat $candidate $group]]
+                if {$width < $narrowest || ($target < 0 && $width == $narrowest)} {
+                    set target $other
+                    set narrowest $width
+                }
+            }
+            if {$target >= 0} {
+                lset groups $target [concat [lindex $groups $target] $group]
+                set groups [lreplace $groups $index $index]
+                set joined 1
+                break
+            }
+        }
+    }
+    return $groups
+}
+
+proc half_perimeter {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# gate copies counted by the clock pins that each drives
+proc fanout_classes {sizes} {
+    set counts {1 0 2 0 3-4 0 5-8 0 9-16 0 17-24 0 more 0}
+    foreach size $sizes {
+        set class more
+        foreach {name top} {1 1 2 2 3-4 4 5-8 8 9-16 16 17-24 24} {
+            if {$size <= $top} {
+                set class $name
+                break
+            }
+        }
+        dict incr counts $class
+    }
+    return [join [lmap {class count} $counts {string cat "$class: $count"}] ", "]
+}
+
 proc middle_of {iterms} {
     set xs {}
     set ys {}
