@@ -605,10 +605,12 @@ and enable. Before the tree is built, each gate is copied once for every
 cluster of at most 24 of its registers within 40 um, and each copy is placed
 at its cluster's median, because a gate that stands beside its enable logic
 drove a tree of its own across half the die
-(``runs/clock-tree-closure.rst``). Each copy is sized by its registers, an
-SLVT ``ICGx2`` up to four registers and one size more for each five up to
-``ICGx5``, and every gate is a leaf of the tree, which drives its registers
-without a buffer between (``runs/recovery-trials.rst``). The gate of each SRAM
+(``runs/clock-tree-closure.rst``). A cluster of up to four registers joins a
+nearby cluster of the same gate within the same bounds (see Gate copies).
+Each copy is sized by its registers, an SLVT ``ICGx2`` up to four registers
+and one size more for each five up to ``ICGx5``, and every gate is a leaf of
+the tree, which drives its registers without a buffer between
+(``runs/recovery-trials.rst``). The gate of each SRAM
 is moved to its macro's clock pin as an ``ICGx5``. After the tree, ``flow/scan_order.tcl`` stitches the chains again by clock leaf and
 then by place, so that consecutive flops share a leaf and the shift paths
 need few hold buffers (``runs/scan-order.rst``).
@@ -663,6 +665,152 @@ repair at SS and hold repair at SS and FF with a margin of 15 ps, then
 legalizes and repeats both repairs once. It ends by checking the ``scan_en``
 tree: every SE pin must be reached through buffers from the port, with at most
 64 loads on any net of the tree.
+
+Gate copies
+~~~~~~~~~~~
+
+The clusters come from halving. The registers of a gate are split in two by
+count across the longer side of their box, and each half again, until every
+part holds at most 24 registers within 40 um (half perimeter). Because the cut
+falls at the median and not at the widest gap, halving leaves a part of a few
+registers wherever a few registers stand apart from the rest of their half,
+and such a part often lies next to a part of the other half. Each part of up
+to four registers therefore joins the part of the same gate whose union with
+it has the smallest half perimeter, provided that the union still holds at
+most 24 registers within 40 um (``join_small_groups`` in ``flow/tree.tcl``).
+Parts are taken in the order of the split and joined one at a time until no
+small part can join, so the result follows from the placement alone. A part
+that stays alone has no other part of its gate that it can join within the
+bounds, and each SRAM gate drives only its macro's clock pin. The clock-tree
+stage logs the gates by the number of clock pins that each drives, as split
+and once joined, on lines that begin with ``clock gates:``.
+
+A copy drives its registers without a buffer, so the skew that it adds is set
+by the length and load of its leaf net, and the bound on the union keeps both
+within what the split already allows every other copy. The bounds of the
+split stay as they are: copies of up to 32 registers within 50 um removed 280
+copies in release 1.1 but raised the skew from 32.3 to 36.5 ps
+(``runs/recovery-trials.rst``).
+
+After the tree is built, every net of the tree that a buffer drives is routed
+at twice the layers' spacing (``clock_spacing`` in ``flow/clock_tree.tcl``).
+The clock power's largest part is the tree's buffers switching their wire
+every cycle, and most of that wire's capacitance is to its neighbours. The
+nets behind the gates switch only when enabled and keep the default rule.
+
+Gates by fan-out in the final layout of the tree at a 0.9375 ns core clock
+(``make gds`` at ff1296e, 19 SRAM gates in the first column):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates driving
+     - 1
+     - 2
+     - 3 to 4
+     - 5 to 8
+     - 9 to 16
+     - 17 to 24
+     - more
+     - all
+   * - as split
+     - 366
+     - 239
+     - 485
+     - 661
+     - 604
+     - 206
+     - 0
+     - 2,561
+   * - joined
+     - 40
+     - 82
+     - 198
+     - 628
+     - 723
+     - 230
+     - 0
+     - 1,901
+
+Four attempts, each built to GDS and judged by the sign-off command's
+``slack`` and ``power`` checks and the own check ``clock_tree`` on the slack
+check's reports, unless the row says otherwise. Runs A and B start from the
+placement of 438eb94 (before the sensor's registers were boxed), runs C to E
+from the placement of the tree with those boxes, which is also that of the
+final layout; D and E route the same detailed placement with the tree
+rebuilt. The cells and area are the final cell report's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - joined parts
+     - tree nets at twice the spacing
+     - clock gates
+     - tree buffers
+     - ``clock_power_mw``, ``power_mw`` at TT
+     - ``clk`` skew at SS and FF, latest register at SS
+     - setup at SS, hold at FF
+   * - A
+     - none
+     - no
+     - 2,696
+     - 837
+     - 11.88, 63.04
+     - 41.8 ps, 37.7 ps, 353.9 ps
+     - +20.9 ps, +15.0 ps
+   * - B
+     - up to two registers
+     - no
+     - 2,241
+     - 618
+     - 10.43, 61.58
+     - 43.2 ps, 35.8 ps, 323.1 ps
+     - +17.3 ps, +10.3 ps
+   * - B4 (layout tool only)
+     - up to four registers
+     - no
+     - 1,999
+     -
+     - 10.16 (layout tool)
+     - 48.5 ps on the layout tool's extraction, over the bound
+     - not signed off
+   * - C
+     - up to two registers
+     - no
+     - 2,150
+     - 603
+     - 10.30, 60.77
+     - 36.7 ps, 32.5 ps, 317.1 ps
+     - +31.4 ps, +14.3 ps
+   * - D
+     - up to two registers
+     - yes
+     -
+     -
+     - 10.17, 60.57
+     - not run
+     - +24.4 ps, +11.6 ps (layout tool)
+   * - E
+     - up to four registers
+     - yes
+     - 1,901
+     - 357
+     - 8.56, 58.96
+     - 34.9 ps, 28.3 ps, 276.3 ps
+     - +22.5 ps, +11.7 ps
+
+Joining parts of up to two registers removed 455 gates and 219 tree
+buffers and 1.45 mW (A to B), and left the clock power 0.1 to 0.2 mW over
+its goal of 10.2 mW (B, C). The wider spacing alone took 0.13 mW (C to D).
+Parts of up to four registers without it raised the skew over its bound on
+the layout tool's extraction (B4), with the earliest and latest registers
+on copies that were not joined: the change came from the tree above the
+gates, which the tree builder laid out anew for fewer leaves. With both, the
+tree builder had 1,901 leaves to balance and built 357 buffers for them
+where C had 603, so the clock power fell by 1.74 mW to 8.56 mW, and skew and
+latency fell too (E). The final layout is E's choice rebuilt from the
+RTL; its figures are those of ``runs/signoff.csv`` and the README.
 
 Routing
 -------

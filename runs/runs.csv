@@ -56,3 +56,8 @@ speed-937.5-release,"timing of the release 1.2 layout at a 0.9375 ns core clock 
 speed-937.5-release-placement,"detailed placement of release 1.2 timed at 0.9375 ns (ideal clocks, placement estimates; check of the placed form)",32,-0.036771,-0.623229,0.00524,,,,,speed-grade.rst
 speed-trial-1000,"detailed placement of the tree's RTL at 1.0 ns (own session in the placed form, ideal clocks, placement estimates)",32,0.0067,0.0,0.0108,,,15565,93453,speed-grade.rst
 speed-trial-937.5,"detailed placement of the tree's RTL synthesized and placed at a 0.9375 ns core clock (own session in the placed form, ideal clocks, placement estimates)",32,-0.0246,-0.1595,0.0107,,,15481,93454,speed-grade.rst
+speed-flow-1,"flow at 438eb94 to GDS at a 0.9375 ns core clock (scan_en bounded into every clock), sign-off's slack check, func setup at SS and hold at FF",32,0.0209,0.0,0.0150,,,16952,103489,speed-grade.rst
+speed-placed-3,"detailed placement with the sensor's registers boxed (558367a) timed at 0.9375 ns (own session in the placed form, func at SS, ideal clocks, placement estimates)",32,-0.0085,-0.0170,,,,,,speed-grade.rst
+speed-flow-3,"layout at 0.9375 ns with gate copies of one or two registers joined, sign-off's slack check (clock power 10.30 mW)",32,0.0314,0.0,0.0143,,,16674,100612,speed-grade.rst
+speed-gates-e,"the same placement with gate copies of up to four registers joined and the tree's nets at twice the spacing, sign-off's slack check (clock power 8.56 mW)",32,0.0225,0.0,0.0117,,,,,speed-grade.rst
+speed-record,"make signoff --record at ff1296e: the layout at 0.9375 ns from the RTL, SIGNOFF PASS, every own check passed (clock power 8.56 mW, power 58.95 mW)",32,0.022491,0.0,0.011656,,,16547,99105,signoff.csv

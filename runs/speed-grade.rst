@@ -639,3 +639,98 @@ func mode at SS and FF with ``constraints/func.sdc``.
 No fix was made or timed. Hold was judged at FF and setup at SS only, as
 sign-off judges them, and TT was not run. The SRAM views are typical only,
 so every path that starts or ends at a macro is an estimate.
+
+Closure at 0.9375 ns
+--------------------
+
+The fixes were made in this order, each judged at placement or on a layout
+built to GDS before the next. Every figure names the run that made it; the
+run names are those of ``runs/runs.csv``.
+
+The flow's own constraints (438eb94)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/place.sdc`` now bounds ``scan_en`` by ten ``clk`` periods into
+``hclk`` and ``sns_clk`` as into ``clk``. With the constraints of 438eb94
+the flow's worst paths at placement are the design's own, in the classes
+that sign-off's timing shows, and no longer the 36 paths from ``scan_en``
+into ``sns_clk``. The placement of the flow at that commit, built on to GDS
+(run ``speed-flow-1``), passed sign-off's ``slack`` check at 0.9375 ns with
+func setup +20.9 ps at SS (``rec_data[28]`` to ``u_record.head[72]``) and
+hold +15.0 ps at FF, 103,489 cells, 16,951.9 um2 and 18.91% SLVT, but
+11.88 mW of clock power against the goal of 10.2.
+
+The classes at placement, before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement of the tree with the sensor's registers boxed beside their
+pins (558367a, run ``speed-placed-3``) was timed in the placed form, func
+at SS with a bound of 50 ps, in the same session as the trial placement
+above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - trial placement (no fix)
+     - placement with the constraint fix
+   * - ``u_tracker``, issue select
+     - -24.6 ps, 14 endpoints
+     - +15.9 ps
+   * - ``u_csr``, occupancy sum
+     - -14.2 ps, 1
+     - +29.2 ps
+   * - ``u_record`` to ``u_compare``
+     - -13.4 ps, 1
+     - +36.5 ps
+   * - ``u_ingest`` to ``u_crc``, CRC step
+     - -6.4 ps, 2
+     - -8.5 ps, 2 (TNS -17.0 ps)
+   * - ``u_bank`` to ``u_tracker``
+     - -1.9 ps, 4
+     - +22.1 ps
+
+In the trial the repair at placement spent itself on the ``scan_en`` paths
+at -237.8 ps, and left the design's own classes as synthesis gave them.
+With the bound written, the same repair (Vt and sizing, with the settings
+unchanged) reached the design's own paths: every class but the CRC step
+passed at placement. The CRC step's two endpoints (``u_ingest.head[177]``
+to ``u_crc.hash[26]`` and ``u_crc.state[26]``, 20 cells, 8 RVT and 5 LVT)
+missed by 8.5 ps at placement, and the tree repair, which times with the
+built tree, mended them: no path of the class is among the routed layouts'
+failing or worst paths. So no class needed an RTL change, a macro move or a
+placement constraint: the issue select and the CRC step of the hit path are
+mended within their cycle by Vt and sizing, and the occupancy sum of
+``u_csr`` keeps its two stages, so ``OCCUPANCY`` and the threshold interrupt
+change in the same cycle as in release 1.2.
+
+Not done, since no path asked for it: a region for the banks' results into
+the tracker, a macro move, a change of the tree's latency at port registers,
+and the removal of hold buffers on port inputs. The port registers' window
+is the own check ``port_registers`` at 46.9 ps.
+
+The clock power
+~~~~~~~~~~~~~~~
+
+The clock power was the one goal that the first layouts missed (11.88 mW
+in ``speed-flow-1``, 10.30 mW once the gate copies of one or two registers
+were joined). The gate copies of up to four registers are now joined with a
+neighbouring copy of the same gate, and the tree's buffer-driven nets are
+routed at twice the spacing: 8.56 mW in the trial from the same placement.
+The attempts, one of which failed on skew, are in ``doc/floorplan.rst``
+(Gate copies).
+
+The final layout
+~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record`` at ff1296e (run
+``speed-record``, 48 min 51 s, layout to GDS by ``make gds`` in 5 min 17 s)
+printed SIGNOFF PASS for ``hie`` at 0.9375 ns, every own check passed, and
+its figures are in ``runs/signoff.csv``: setup +22.5 ps at SS, hold
++11.7 ps at FF, 58.95 mW at TT on the workload with 8.56 mW of clock,
+16,547.4 um2 and 99,105 placed cells, 18.78% SLVT, 55.1% utilization, 2,648
+port and register pairs within their bounds, static drop 1.27% (8.87 mV)
+worst, and ``frozen`` passed its three items against release 1.1's final
+DEF. These are the figures of the gate trial E to the picosecond and the
+hundredth of a milliwatt. This run was not made with ``--release``, and the
+hand-off views of this layout have not been built.
