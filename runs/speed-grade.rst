@@ -697,8 +697,8 @@ unchanged) reached the design's own paths: every class but the CRC step
 passed at placement. The CRC step's two endpoints (``u_ingest.head[177]``
 to ``u_crc.hash[26]`` and ``u_crc.state[26]``, 20 cells, 8 RVT and 5 LVT)
 missed by 8.5 ps at placement, and the tree repair, which times with the
-built tree, mended them: no path of the class is among the routed layouts'
-failing or worst paths. So no class needed an RTL change, a macro move or a
+built tree, mended them: every routed layout below passed sign-off's setup check, so
+no path of the class fails there. So no class needed an RTL change, a macro move or a
 placement constraint: the issue select and the CRC step of the hit path are
 mended within their cycle by Vt and sizing, and the occupancy sum of
 ``u_csr`` keeps its two stages, so ``OCCUPANCY`` and the threshold interrupt

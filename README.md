@@ -69,7 +69,20 @@ timing at 0.9375 ns, with no fix made, is in `runs/speed-grade.rst`:
 | release 1.2, routed, sign-off's parasitics | -10.3 ps, TNS -13.0 ps | 2, both in the occupancy sum of `u_csr` | +12.3 ps |
 | the tree's RTL synthesized and placed at 0.9375 ns, ideal clocks | -24.6 ps, TNS -159.5 ps | 22, in `u_tracker`'s issue select (14), `u_ingest` to `u_crc` (2), `u_bank` to `u_tracker` (4), `u_csr` (1) and `u_record` to `u_compare` (1) | +10.7 ps |
 
-The trial placement has 93,454 cells (taps aside, spares in), 15,481.3 um2
+Release 1.3, the 0.9375 ns speed grade, is in progress and not declared.
+At ff1296e, `make signoff SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record` built the
+tree's RTL to GDS at 0.9375 ns and printed SIGNOFF PASS for `hie`, with
+`frozen` passing against release 1.1's pins and every own check passed:
+setup +22.5 ps at SS, hold +11.7 ps at FF, 58.95 mW with 8.56 mW of clock,
+16,547.4 um2, 99,105 placed cells, 18.78% SLVT (`runs/speed-grade.rst`,
+`runs/signoff.csv`). Open for 1.3: the `--release` run on a clean clone,
+the views of this layout and their checks, the integration notes and
+README for 1.3, and the release record. The items below on models, gate
+copies, the sensor's registers and `scan_en` are addressed in that layout
+(`doc/floorplan.rst`, `doc/sensor.rst`, `runs/views-models-1.3.rst`) and
+stay listed until 1.3 is released.
+
+The first look's trial placement has 93,454 cells (taps aside, spares in), 15,481.3 um2
 of cells and 9.90% SLVT, against 93,453, 15,565.1 um2 and 7.24% for the same
 RTL placed at 1.0 ns. Shift mode is not changed by the core period.
 
