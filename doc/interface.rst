@@ -163,12 +163,15 @@ bucket are served as usual, and each whose walk has to pass the loop is
 answered ``chain error`` as well. A spill of the range removes the loop (see
 Spill and fill).
 
-The engine takes a tracker entry on the first beat of each command. The
-tracker has 32 entries (``TRACKER_DEPTH``), so at most 32 commands are in
-flight, and the first beats of up to two more wait in the input registers.
-While no entry is free, the first beat waits and ``cmd_ready`` falls. ``cmd_ready`` is low
-while ``rst_n`` holds the core in reset, during the bucket clear that follows,
-and while ``CTRL.ENABLE`` is 0.
+The engine takes a tracker entry on the first beat of each command and frees
+it when the command's response is loaded into the response port. The tracker
+has 32 entries (``TRACKER_DEPTH``). While no entry is free, the first beat
+waits and ``cmd_ready`` falls. With ``rsp_ready`` held low the engine takes
+the first beats of up to ``TRACKER_DEPTH`` + 4 commands (36), one for each
+entry, two whose responses wait in the response port and two in the input
+registers.
+``cmd_ready`` is low while ``rst_n`` holds the core in reset, during the bucket
+clear that follows, and while ``CTRL.ENABLE`` is 0.
 
 Responses
 ---------
@@ -276,9 +279,10 @@ Pointer slot layout, as stored and as reported:
 Every command gets exactly one response. Responses of commands whose keys
 lie in different bank buckets can leave in any order. Commands whose keys lie
 in the same bank bucket (same bank and bucket fields) complete in the order
-of their first beats, so their responses leave in that order. The engine
-keeps no limit on the response queue beyond the tracker: a command holds its
-tracker entry until its response is taken.
+of their first beats, so their responses leave in that order. A ``bad length``
+command has no bank bucket and is not ordered against any other command. The
+response port holds two responses, and a command frees its tracker entry when
+its response is loaded into the port, not when it is taken.
 
 Hash and bucket selection
 -------------------------
@@ -419,7 +423,8 @@ necessarily the older ones.
 The stored key equals the command's key when both lengths are equal and every
 byte within the length is equal. When they differ, the signature match was
 false and the lookup continues with the next match of the chain. ``rec_ready``
-can fall for a cycle when the key buffer is busy with a command's key.
+can fall for up to two cycles at a time when the key buffer is busy with a
+command's key.
 
 Spill and fill
 --------------
