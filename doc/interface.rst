@@ -483,19 +483,24 @@ value ANDed with the mask. Because the range names whole bank buckets, every
 chain lies wholly inside or outside it.
 
 Firmware starts a spill by writing the range to ``SPILL_RANGE`` and writing
-``SPILL_CMD.SPILL``. The engine marks the range spilled at once. Commands
-whose range check comes later are answered ``spilled``. The engine then waits
-until no command of the range is in flight, counting a command from its range
-check on, and then walks every bank bucket of the range in ascending order of
-``{bank, bucket}``. For each it sends one image and then empties the bucket and
-returns its pool buckets to the pool. When the walk ends it writes
-``SPILL_RESULT`` and sets ``IRQ_STATUS.SPILL_DONE``. The range stays spilled.
+``SPILL_CMD.SPILL``. The spill command latches ``SPILL_RANGE``, and a later
+write of it changes neither the spilled range nor its fill. The engine marks
+the range spilled at once. Commands whose range check comes later are answered
+``spilled``. The engine then waits until no command of the range is in flight,
+and then walks every bank bucket of the range in ascending order of
+``{bank, bucket}``, sending one image for each. Here a command is in flight
+from its range check until its response is loaded into the response port, so
+an image can leave before the responses of commands whose changes it shows.
+When the walk ends it writes ``SPILL_RESULT`` and sets
+``IRQ_STATUS.SPILL_DONE``. The range stays spilled.
 
-Each bucket is emptied as soon as it has been read. A chain whose links form
-a loop therefore ends at the first bucket that the walk meets a second time,
-which is sent empty (occupancy 0) and counted in ``SPILL_RESULT`` as a pool
-bucket of the image. The fill of that image rebuilds the chain without the
-loop and with an empty pool bucket at its end.
+Each bucket is emptied, and a pool bucket returned to the pool, as soon as it
+has been read and before its beats are sent, so ``OCCUPANCY`` can fall before
+the image has left. A chain whose links form a loop therefore ends at the
+first bucket that the walk meets a second time, which is sent empty
+(occupancy 0) and counted in ``SPILL_RESULT`` as a pool bucket of the image.
+The fill of that image rebuilds the chain without the loop and with an empty
+pool bucket at its end.
 
 An image is one bank bucket and its chain, four beats for each bucket, the
 bank bucket first:
@@ -542,7 +547,10 @@ the pool bucket count that the spill reported. The engine reserves that many
 pool buckets, which puts can then not take, and only then raises
 ``fil_ready``. If too few pool buckets are free, the fill is refused:
 ``IRQ_STATUS.FILL_REFUSED`` is set, no beat is taken and the range stays
-spilled. The DMA sends the images in the spill's format and order.
+spilled. The engine decides after the write has taken effect, and the write's
+response does not show the outcome. Firmware therefore waits for ``STATUS``
+bit 3, which is set once the buckets are reserved, or for ``FILL_REFUSED``.
+The DMA sends the images in the spill's format and order.
 ``fil_first`` is high on the first beat of the whole fill only, and
 ``fil_last`` on the last beat of each image. After a fill starts, beats are
 dropped until one with ``fil_first``, so that the tail of an earlier fill
@@ -553,15 +561,19 @@ spilled mark and sets ``IRQ_STATUS.FILL_DONE``. An image whose
 ascending order, or whose chain needs more pool buckets than are reserved, is
 a fill error, and so is ``fil_last`` on a beat that does not end an image or
 missing on one that does. An image ends with the fourth beat of a bucket
-whose next-bucket byte is 0.
+whose next-bucket byte is 0. A chain that needs more pool buckets than are
+reserved is found on the fourth beat of its first pool bucket beyond the
+reservation.
 
-On a fill error ``fil_ready`` falls at once, and the rest of the fill is not
-taken. The engine then walks the range as a spill does, without sending images: it empties
-every bank bucket of the range and returns every pool bucket that the fill
-had linked. It then releases the reservation and sets
-``IRQ_STATUS.FILL_ERROR``, and ``STATUS`` bit 3 stays set until then. The
-range stays spilled, exactly as the spill left it, so that a new fill of the
-same images starts from the same pool. The walk visits every bank bucket of
+Each fill beat is checked as it leaves a two-beat input buffer. On a fill
+error up to two beats that follow the failing one are taken and dropped, and
+``fil_ready`` can rise again for one cycle to take them. After that the rest
+of the fill is not taken. The engine then walks the range as a spill does,
+without sending images: it empties every bank bucket of the range and returns
+every pool bucket that the fill had linked. It then releases the reservation
+and sets ``IRQ_STATUS.FILL_ERROR``, and ``STATUS`` bit 3 stays set until then.
+The range stays spilled, exactly as the spill left it, so that a new fill of
+the same images starts from the same pool. The walk visits every bank bucket of
 the range, so its length grows with the range.
 
 A fill that firmware started but whose first beat was not yet taken when
@@ -571,8 +583,11 @@ core reset before it starts another fill, or the old transfer is taken as
 the new one.
 
 Only one range can be spilled at a time. A spill command while a range is
-spilled, or a fill command while none is, is refused with
-``IRQ_STATUS.CMD_ERROR``.
+spilled, a fill command while none is, a spill or fill command before the
+previous one has ended (with ``SPILL_DONE``, ``FILL_DONE``, ``FILL_REFUSED``
+or ``FILL_ERROR``), and a write of ``SPILL_CMD`` with both SPILL and FILL set
+are refused with ``IRQ_STATUS.CMD_ERROR`` and start nothing. A write with
+neither bit set does nothing.
 
 AHB-Lite
 --------

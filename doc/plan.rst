@@ -457,13 +457,14 @@ Spill and fill
 --------------
 
 The spill engine marks the range, then waits until no command of the range is
-in flight. A command counts as in flight from its range check on, including
-the register between ``hash_fields`` and the tracker. The walk reads each
-bank bucket of the range and its chain, streams the image, writes the bank
-bucket row to zero and frees the chain's pool buckets, counting them. A fill
-first reserves the count in the pool, then takes images, writes each bank
-bucket row and pointers, and allocates reserved pool buckets for the rest of
-the chain, writing each appended bucket before the link to it.
+in flight. A command counts as in flight from its range check until its entry
+retires, the register between ``hash_fields`` and the tracker included. The
+walk reads each bank bucket of the range and its chain one bucket at a time.
+It writes a bank bucket row to zero, or frees a pool bucket and counts it, as
+soon as the bucket has been read, and then streams that bucket's four beats.
+A fill first reserves the count in the pool, then takes images, writes each
+bank bucket row and pointers, and allocates reserved pool buckets for the rest
+of the chain, writing each appended bucket before the link to it.
 
 Error cases
 -----------
