@@ -689,7 +689,8 @@ Registers
      - core
      - RW
      - 0
-     - bit 0 ENABLE: commands and fills are taken only while it is 1
+     - bit 0 ENABLE: commands and fills are taken only while it is 1, and a
+       spill walk runs to its end whatever its value
    * - 0x008
      - ``STATUS``
      - core
@@ -752,7 +753,9 @@ Registers
      - core
      - RO
      - 0
-     - bits 14:0 slots in use, bits 23:16 pool buckets in use
+     - bits 14:0 slots in use, bits 23:16 pool buckets in use (a pool bucket
+       reserved by a fill counts once the fill places a bucket of an image
+       in it)
    * - 0x030
      - ``THRESHOLD``
      - core
@@ -762,10 +765,12 @@ Registers
    * - 0x034
      - ``ERRORS``
      - core
-     - W1C on write of any value
+     - cleared by any write
      - 0
      - bits 15:0 STALE returns drained, bits 31:16 bad length commands
-       (each count saturates)
+       (each count saturates). A bad length command is counted when the
+       engine ends it, before its response leaves, so a clear can fall
+       between the two.
    * - 0x040
      - ``SENSOR_CODE``
      - sensor
@@ -798,7 +803,8 @@ Reads of these registers, and writes while ``CTRL.ENABLE`` is 0, complete
 with OKAY in both releases. Each write is judged against ``CTRL.ENABLE`` as
 the previous access left it: a hash register write right after the write
 that sets ``CTRL.ENABLE`` is refused, and one right after the write that
-clears it takes effect. A reserved bit reads 0.
+clears it takes effect. A reserved bit reads 0. A write to a read-only
+register completes with OKAY and has no effect, and ``SPILL_CMD`` reads 0.
 
 Resets of one domain alone
 --------------------------
@@ -823,8 +829,9 @@ Resets of one domain alone
    * - ``hresetn``
      - The AHB slave and its side of the bridge return to idle. A core
        register access in flight may complete in the core or not, but no
-       later access completes with its data. Core registers keep their
-       values. ``ahb_irq`` follows ``IRQ_STATUS`` again within a few cycles.
+       later access completes with its data. Core registers and sensor
+       registers keep their values. ``ahb_irq`` follows ``IRQ_STATUS``
+       again within a few cycles.
    * - ``sns_rst_n``
      - The sensor trim returns to 0x20, and ``SENSOR_CODE.valid`` reads 0
        until a code taken after the reset has crossed to ``hclk``.
