@@ -185,7 +185,8 @@ the registers, as the mean that the port budgets count from and as the range
 over all registers. A parent that balances its tree against the block takes
 the mean of each corner as the insertion delay at the block's clock pin. The
 timing models carry the tree inside their arcs, so a parent timed with them
-needs no latency of its own for the block.
+needs no latency of its own for the block. The reset pins are the exception,
+because their bound leaves the latency out at both ends (see Reset pins).
 
 .. include:: integration_tables.rst
    :start-after: .. table: clocks
@@ -197,8 +198,8 @@ registers is 38.4 ps at SS and 36.0 ps at FF, within the 50 ps that the
 project set itself, and the latest register sees 323.4 ps at SS.
 
 ``rst_n``, ``hresetn`` and ``sns_rst_n`` are active low, one for each clock.
-Each is asserted asynchronously and released through a two-stage synchronizer
-inside the block, so the parent may drive it from any domain. Its only timing
+Each is sampled by a two-flop synchronizer inside the block, for assertion as
+well as release, so the parent may drive it from any domain. Its only timing
 is a bound of one period of its clock from the clock edge to the
 synchronizer's first flop, with the clock latency left out at both ends. It
 has no hold check, because that flop resolves a change at any time. A reset of one domain alone is

@@ -306,9 +306,9 @@ under `build/`.
 | `make place` | floorplan, grid, scan swap, placement, scan stitch, repair |
 | `make equiv-synth`, `make equiv-place` | equivalence of the synthesized or placed netlist with the RTL |
 | `make check-function` | sign-off checks of the RTL and testbench, with mutants and coverage |
-| `make check-bench-period` | the design and bench checks with the core clock at `BENCH_PERIOD` ns (0.9375 by default), from a copy of `design.json` |
+| `make check-bench-period` | the design and bench checks with the core clock at `BENCH_PERIOD` ns (1.0 by default), from a copy of `design.json` |
 | `make unit-benches` | the unit testbenches |
-| `make speed-sdc` | the constraints with the core clock at `SPEED_PERIOD_PS` ps (937.5 by default), in `build/speed-937.5/constraints` |
+| `make speed-sdc` | the constraints with the core clock at `SPEED_PERIOD_PS` ps (1000 by default), in `build/speed-$(SPEED_PERIOD_PS)/constraints` |
 | `make check-early` | early sign-off of the constraints and taps on the placed design |
 | `make check-floorplan` | floorplan and scan targets of the placed design, after its bad case |
 | `make own-checks` | the project's own sign-off scripts on one layout |
