@@ -31,7 +31,8 @@ Clocks and resets
      - description
    * - ``clk``
      - in
-     - core clock, up to 1,066.7 MHz (0.9375 ns) from release 1.3, 1.0 GHz before
+     - core clock, above 250 MHz (faster than ``hclk``), up to 1,066.7 MHz
+       (0.9375 ns) from release 1.3 and 1.0 GHz before
    * - ``rst_n``
      - in
      - core reset, active low, asynchronous to every clock
@@ -53,6 +54,14 @@ assertion as well as release. A reset pulse must therefore last at least three
 periods of its own clock, with that clock running. The domain enters reset two
 to three edges after the pin falls and leaves it two to three edges after the
 pin rises.
+
+``clk`` must be faster than ``hclk`` so that no access completes with the data
+of one that ``hresetn`` dropped. The core acknowledges a dropped access, if at
+all, less than two ``clk`` periods after the AHB side of the bridge lowers its
+request, and so less than two ``hclk`` periods after. The AHB side sees that
+acknowledge through its synchronizer before it can raise the next request,
+which comes four ``hclk`` periods after it lowered the last one at the
+earliest.
 
 Commands
 --------
