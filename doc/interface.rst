@@ -31,7 +31,8 @@ Clocks and resets
      - description
    * - ``clk``
      - in
-     - core clock, up to 1,066.7 MHz (0.9375 ns) from release 1.3, 1.0 GHz before
+     - core clock, above 250 MHz (faster than ``hclk``), up to 1,066.7 MHz
+       (0.9375 ns) from release 1.3 and 1.0 GHz before
    * - ``rst_n``
      - in
      - core reset, active low, asynchronous to every clock
@@ -53,6 +54,14 @@ assertion as well as release. A reset pulse must therefore last at least three
 periods of its own clock, with that clock running. The domain enters reset two
 to three edges after the pin falls and leaves it two to three edges after the
 pin rises.
+
+``clk`` must be faster than ``hclk`` so that no access completes with the data
+of one that ``hresetn`` dropped. The core acknowledges a dropped access, if at
+all, less than two ``clk`` periods after the AHB side of the bridge lowers its
+request, and so less than two ``hclk`` periods after. The AHB side sees that
+acknowledge through its synchronizer before it can raise the next request,
+which comes four ``hclk`` periods after it lowered the last one at the
+earliest.
 
 Commands
 --------
@@ -163,12 +172,15 @@ bucket are served as usual, and each whose walk has to pass the loop is
 answered ``chain error`` as well. A spill of the range removes the loop (see
 Spill and fill).
 
-The engine takes a tracker entry on the first beat of each command. The
-tracker has 32 entries (``TRACKER_DEPTH``), so at most 32 commands are in
-flight, and the first beats of up to two more wait in the input registers.
-While no entry is free, the first beat waits and ``cmd_ready`` falls. ``cmd_ready`` is low
-while ``rst_n`` holds the core in reset, during the bucket clear that follows,
-and while ``CTRL.ENABLE`` is 0.
+The engine takes a tracker entry on the first beat of each command and frees
+it when the command's response is loaded into the response port. The tracker
+has 32 entries (``TRACKER_DEPTH``). While no entry is free, the first beat
+waits and ``cmd_ready`` falls. With ``rsp_ready`` held low the engine takes
+the first beats of up to ``TRACKER_DEPTH`` + 4 commands (36), one for each
+entry, two whose responses wait in the response port and two in the input
+registers.
+``cmd_ready`` is low while ``rst_n`` holds the core in reset, during the bucket
+clear that follows, and while ``CTRL.ENABLE`` is 0.
 
 Responses
 ---------
@@ -276,9 +288,10 @@ Pointer slot layout, as stored and as reported:
 Every command gets exactly one response. Responses of commands whose keys
 lie in different bank buckets can leave in any order. Commands whose keys lie
 in the same bank bucket (same bank and bucket fields) complete in the order
-of their first beats, so their responses leave in that order. The engine
-keeps no limit on the response queue beyond the tracker: a command holds its
-tracker entry until its response is taken.
+of their first beats, so their responses leave in that order. A ``bad length``
+command has no bank bucket and is not ordered against any other command. The
+response port holds two responses, and a command frees its tracker entry when
+its response is loaded into the port, not when it is taken.
 
 Hash and bucket selection
 -------------------------
@@ -419,7 +432,8 @@ necessarily the older ones.
 The stored key equals the command's key when both lengths are equal and every
 byte within the length is equal. When they differ, the signature match was
 false and the lookup continues with the next match of the chain. ``rec_ready``
-can fall for a cycle when the key buffer is busy with a command's key.
+can fall for up to two cycles at a time when the key buffer is busy with a
+command's key.
 
 Spill and fill
 --------------
@@ -478,19 +492,24 @@ value ANDed with the mask. Because the range names whole bank buckets, every
 chain lies wholly inside or outside it.
 
 Firmware starts a spill by writing the range to ``SPILL_RANGE`` and writing
-``SPILL_CMD.SPILL``. The engine marks the range spilled at once. Commands
-whose range check comes later are answered ``spilled``. The engine then waits
-until no command of the range is in flight, counting a command from its range
-check on, and then walks every bank bucket of the range in ascending order of
-``{bank, bucket}``. For each it sends one image and then empties the bucket and
-returns its pool buckets to the pool. When the walk ends it writes
-``SPILL_RESULT`` and sets ``IRQ_STATUS.SPILL_DONE``. The range stays spilled.
+``SPILL_CMD.SPILL``. The spill command latches ``SPILL_RANGE``, and a later
+write of it changes neither the spilled range nor its fill. The engine marks
+the range spilled at once. Commands whose range check comes later are answered
+``spilled``. The engine then waits until no command of the range is in flight,
+and then walks every bank bucket of the range in ascending order of
+``{bank, bucket}``, sending one image for each. Here a command is in flight
+from its range check until its response is loaded into the response port, so
+an image can leave before the responses of commands whose changes it shows.
+When the walk ends it writes ``SPILL_RESULT`` and sets
+``IRQ_STATUS.SPILL_DONE``. The range stays spilled.
 
-Each bucket is emptied as soon as it has been read. A chain whose links form
-a loop therefore ends at the first bucket that the walk meets a second time,
-which is sent empty (occupancy 0) and counted in ``SPILL_RESULT`` as a pool
-bucket of the image. The fill of that image rebuilds the chain without the
-loop and with an empty pool bucket at its end.
+Each bucket is emptied, and a pool bucket returned to the pool, as soon as it
+has been read and before its beats are sent, so ``OCCUPANCY`` can fall before
+the image has left. A chain whose links form a loop therefore ends at the
+first bucket that the walk meets a second time, which is sent empty
+(occupancy 0) and counted in ``SPILL_RESULT`` as a pool bucket of the image.
+The fill of that image rebuilds the chain without the loop and with an empty
+pool bucket at its end.
 
 An image is one bank bucket and its chain, four beats for each bucket, the
 bank bucket first:
@@ -537,7 +556,10 @@ the pool bucket count that the spill reported. The engine reserves that many
 pool buckets, which puts can then not take, and only then raises
 ``fil_ready``. If too few pool buckets are free, the fill is refused:
 ``IRQ_STATUS.FILL_REFUSED`` is set, no beat is taken and the range stays
-spilled. The DMA sends the images in the spill's format and order.
+spilled. The engine decides after the write has taken effect, and the write's
+response does not show the outcome. Firmware therefore waits for ``STATUS``
+bit 3, which is set once the buckets are reserved, or for ``FILL_REFUSED``.
+The DMA sends the images in the spill's format and order.
 ``fil_first`` is high on the first beat of the whole fill only, and
 ``fil_last`` on the last beat of each image. After a fill starts, beats are
 dropped until one with ``fil_first``, so that the tail of an earlier fill
@@ -548,15 +570,19 @@ spilled mark and sets ``IRQ_STATUS.FILL_DONE``. An image whose
 ascending order, or whose chain needs more pool buckets than are reserved, is
 a fill error, and so is ``fil_last`` on a beat that does not end an image or
 missing on one that does. An image ends with the fourth beat of a bucket
-whose next-bucket byte is 0.
+whose next-bucket byte is 0. A chain that needs more pool buckets than are
+reserved is found on the fourth beat of its first pool bucket beyond the
+reservation.
 
-On a fill error ``fil_ready`` falls at once, and the rest of the fill is not
-taken. The engine then walks the range as a spill does, without sending images: it empties
-every bank bucket of the range and returns every pool bucket that the fill
-had linked. It then releases the reservation and sets
-``IRQ_STATUS.FILL_ERROR``, and ``STATUS`` bit 3 stays set until then. The
-range stays spilled, exactly as the spill left it, so that a new fill of the
-same images starts from the same pool. The walk visits every bank bucket of
+Each fill beat is checked as it leaves a two-beat input buffer. On a fill
+error up to two beats that follow the failing one are taken and dropped, and
+``fil_ready`` can rise again for one cycle to take them. After that the rest
+of the fill is not taken. The engine then walks the range as a spill does,
+without sending images: it empties every bank bucket of the range and returns
+every pool bucket that the fill had linked. It then releases the reservation
+and sets ``IRQ_STATUS.FILL_ERROR``, and ``STATUS`` bit 3 stays set until then.
+The range stays spilled, exactly as the spill left it, so that a new fill of
+the same images starts from the same pool. The walk visits every bank bucket of
 the range, so its length grows with the range.
 
 A fill that firmware started but whose first beat was not yet taken when
@@ -566,8 +592,11 @@ core reset before it starts another fill, or the old transfer is taken as
 the new one.
 
 Only one range can be spilled at a time. A spill command while a range is
-spilled, or a fill command while none is, is refused with
-``IRQ_STATUS.CMD_ERROR``.
+spilled, a fill command while none is, a spill or fill command before the
+previous one has ended (with ``SPILL_DONE``, ``FILL_DONE``, ``FILL_REFUSED``
+or ``FILL_ERROR``), and a write of ``SPILL_CMD`` with both SPILL and FILL set
+are refused with ``IRQ_STATUS.CMD_ERROR`` and start nothing. A write with
+neither bit set does nothing.
 
 AHB-Lite
 --------
@@ -669,7 +698,8 @@ Registers
      - core
      - RW
      - 0
-     - bit 0 ENABLE: commands and fills are taken only while it is 1
+     - bit 0 ENABLE: commands and fills are taken only while it is 1, and a
+       spill walk runs to its end whatever its value
    * - 0x008
      - ``STATUS``
      - core
@@ -732,7 +762,9 @@ Registers
      - core
      - RO
      - 0
-     - bits 14:0 slots in use, bits 23:16 pool buckets in use
+     - bits 14:0 slots in use, bits 23:16 pool buckets in use (a pool bucket
+       reserved by a fill counts once the fill places a bucket of an image
+       in it)
    * - 0x030
      - ``THRESHOLD``
      - core
@@ -742,10 +774,12 @@ Registers
    * - 0x034
      - ``ERRORS``
      - core
-     - W1C on write of any value
+     - cleared by any write
      - 0
      - bits 15:0 STALE returns drained, bits 31:16 bad length commands
-       (each count saturates)
+       (each count saturates). A bad length command is counted when the
+       engine ends it, before its response leaves, so a clear can fall
+       between the two.
    * - 0x040
      - ``SENSOR_CODE``
      - sensor
@@ -778,7 +812,8 @@ Reads of these registers, and writes while ``CTRL.ENABLE`` is 0, complete
 with OKAY in both releases. Each write is judged against ``CTRL.ENABLE`` as
 the previous access left it: a hash register write right after the write
 that sets ``CTRL.ENABLE`` is refused, and one right after the write that
-clears it takes effect. A reserved bit reads 0.
+clears it takes effect. A reserved bit reads 0. A write to a read-only
+register completes with OKAY and has no effect, and ``SPILL_CMD`` reads 0.
 
 Resets of one domain alone
 --------------------------
@@ -803,8 +838,9 @@ Resets of one domain alone
    * - ``hresetn``
      - The AHB slave and its side of the bridge return to idle. A core
        register access in flight may complete in the core or not, but no
-       later access completes with its data. Core registers keep their
-       values. ``ahb_irq`` follows ``IRQ_STATUS`` again within a few cycles.
+       later access completes with its data. Core registers and sensor
+       registers keep their values. ``ahb_irq`` follows ``IRQ_STATUS``
+       again within a few cycles.
    * - ``sns_rst_n``
      - The sensor trim returns to 0x20, and ``SENSOR_CODE.valid`` reads 0
        until a code taken after the reset has crossed to ``hclk``.
