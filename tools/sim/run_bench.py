@@ -29,6 +29,8 @@ def main():
     parser.add_argument("--out", default="build/sim")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--only", default="", help="runs whose plusargs contain this text")
+    parser.add_argument("--run", action="append", default=[],
+                        help="plusargs of a run outside design.json, such as '+test=NAME'; may repeat")
     parser.add_argument("--fault", action="store_true",
                         help="the fault build of tb/chain_fault_tb.sv and its looping_chain run instead")
     arguments = parser.parse_args()
@@ -43,7 +45,7 @@ def main():
 
     period = design["clocks"][0]["period_ns"]
     top = design["bench"]["top"]
-    runs = design["bench"]["plusargs"]
+    runs = arguments.run or design["bench"]["plusargs"]
     if arguments.fault:
         with open(list_path, "a") as handle:
             handle.write(FAULT_BENCH + "\n")
