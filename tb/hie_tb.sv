@@ -278,6 +278,7 @@ module hie_tb;
     int found_node = -1;
     longint first_cycle = -1;
     longint last_cycle = -1;
+    longint key_cycle = -1;
     longint probe_cycle = -1;
     longint rsp_cycle = -1;
     longint shown_cycle = -1;
@@ -1134,6 +1135,8 @@ module hie_tb;
     if (beat_index == 0)
       c.first_cycle = cyc;
     beat_index++;
+    if (beat_index == key_beats(c.length))
+      c.key_cycle = cyc;
     if (beat_index == c.beats.size()) begin
       c.last_cycle = cyc;
       c.all_sent = 1;
@@ -2336,13 +2339,31 @@ module hie_tb;
                beats, accept_slope, response_slope, bytes_per_cycle);
     endtask
 
-    task automatic isolated_get(logic [1023:0] key, int length, output cmd_c c);
+    task automatic isolated_command(int op, logic [1023:0] key, int length, int mode, output cmd_c c);
       wait_idle();
       wait_cycles(4);
-      c = model.make_cmd(OP_GET, key, length);
+      c = model.make_cmd(op, key, length);
+      c.relocate_mode = mode;
       issue(c);
       wait_idle();
     endtask
+
+    task automatic isolated_get(logic [1023:0] key, int length, output cmd_c c);
+      isolated_command(OP_GET, key, length, 0, c);
+    endtask
+
+    // cycles from the edge that takes the last key beat to the edge that
+    // takes the probe; a relocate's address beat must follow at once
+    function automatic int hit_latency(cmd_c c, string what);
+      if (c.found_node != c.bank_bucket || c.exp_probes.size() != 1 || c.probe_cycle < 0) begin
+        fail($sformatf("bench: %s is no first-bucket match with one probe: %s", what, c.text()));
+        return 0;
+      end
+      if (c.op == OP_RELOCATE && c.last_cycle != c.key_cycle + 1)
+        fail($sformatf("bench: %s took its address beat %0d cycles after the last key beat", what,
+                       c.last_cycle - c.key_cycle));
+      return int'(c.probe_cycle - c.key_cycle);
+    endfunction
 
     task automatic run_workload();
       key_set_c sets [$];
@@ -2402,8 +2423,13 @@ module hie_tb;
           isolated_get(entry.key, entry.length, c);
           if (c.found_node != c.bank_bucket || c.exp_probes.size() != 1)
             continue;
-          latency = int'(c.probe_cycle - c.last_cycle);
+          latency = hit_latency(c, "get");
           $display("hit latency, %0d-beat key in bank %0d: %0d cycles", beats, c.bank_bucket / 256, latency);
+          if (latency > hit_worst)
+            hit_worst = latency;
+          isolated_command(OP_RELOCATE, entry.key, entry.length, 1, c);
+          latency = hit_latency(c, "relocate");
+          $display("hit latency, %0d-beat relocate in bank %0d: %0d cycles", beats, c.bank_bucket / 256, latency);
           if (latency > hit_worst)
             hit_worst = latency;
           if (++taken == 2)
@@ -4814,6 +4840,53 @@ module hie_tb;
       check_counts("looping_chain: after the spill and fill");
     endtask
 
+    // first-bucket hits of every opcode, the engine idle
+    task automatic run_relocate_latency();
+      key_c stored [$];
+      logic [1023:0] key;
+      string names [4];
+      cmd_c c;
+      int length;
+      int latency;
+      int worst [4];
+
+      power_up(rnd64(S_TEST), FIELDS_RESET);
+      shape_fast();
+      for (int beats = 1; beats <= 8; beats++)
+        for (int index = 0; index < 2; index++) begin
+          length = (beats == 1) ? urange(S_TEST, 4, 16) : 16 * beats - urange(S_TEST, 0, 15);
+          key = model.random_key(length);
+          put(key, length);
+          stored.push_back(new_entry(key, length));
+        end
+      wait_idle();
+
+      names = '{"get", "put", "delete", "relocate"};
+      worst = '{0, 0, 0, 0};
+      foreach (stored[index]) begin
+        for (int step = 0; step < 5; step++) begin
+          case (step)
+            0: isolated_command(OP_GET, stored[index].key, stored[index].length, 0, c);
+            1: isolated_command(OP_PUT, stored[index].key, stored[index].length, 0, c);
+            2: isolated_command(OP_RELOCATE, stored[index].key, stored[index].length, 1, c);
+            3: isolated_command(OP_RELOCATE, stored[index].key, stored[index].length, 2, c);
+            default: isolated_command(OP_DELETE, stored[index].key, stored[index].length, 0, c);
+          endcase
+          latency = hit_latency(c, names[c.op]);
+          $display("%s answered %s, %0d-beat key in bank %0d: probe %0d cycles after the last key beat",
+                   names[c.op], status_name(c.status_seen), key_beats(c.length), c.bank_bucket / 256, latency);
+          if (latency > 8)
+            fail($sformatf("%s of a first-bucket key: probe %0d cycles after the last key beat, limit 8",
+                           names[c.op], latency));
+          if (latency > worst[c.op])
+            worst[c.op] = latency;
+        end
+      end
+      $display("first-bucket probe latency: get %0d, put %0d, delete %0d, relocate %0d cycles",
+               worst[OP_GET], worst[OP_PUT], worst[OP_DELETE], worst[OP_RELOCATE]);
+      check_counts("after the latency run");
+    endtask
+
     task automatic run_test(int seed);
       case (test_name)
         "workload": run_workload();
@@ -4828,6 +4901,7 @@ module hie_tb;
         "registers": run_registers();
         "vectors": run_vectors();
         "looping_chain": run_looping_chain();
+        "relocate_latency": run_relocate_latency();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
