@@ -1434,6 +1434,7 @@ module hie_tb;
     logic [1:0] raw_trans;
     bit raw_stall;
     bit follows;
+    int waits;
   endclass
 
   ahb_request_c ahb_requests [$];
@@ -1442,6 +1443,10 @@ module hie_tb;
   int ahb_state = 0;
   int ahb_step = 0;
   bit ahb_error_first = 0;
+
+  // The next request goes on the bus at the last edge of an AHB reset, so
+  // that its address phase is sampled at the first edge after the release.
+  bit ahb_early = 0;
 
   // Called at the edge that takes the current address phase. A request
   // marked to follow drives its own address phase during this data phase.
@@ -1474,7 +1479,21 @@ module hie_tb;
   // rising edges goes on the bus after the first of them and is sampled at
   // the second
   always @(posedge hclk) begin : ahb_master
-    if (hresetn !== 1'b1) begin
+    if (hresetn !== 1'b1 && ahb_early && ahb_requests.size() != 0) begin
+      ahb_early = 0;
+      ahb_current = ahb_requests.pop_front();
+      ahb_current.rdata = 'x;
+      ahb_current.resp = AHB_DROPPED;
+      ahb_sel <= 1'b1;
+      ahb_trans <= 2'b10;
+      ahb_addr <= ahb_current.address;
+      ahb_write <= ahb_current.write;
+      ahb_size <= ahb_current.size;
+      ahb_dphase <= 1'b0;
+      other_ready <= 1'b1;
+      ahb_step = 0;
+      ahb_state = 1;
+    end else if (hresetn !== 1'b1) begin
       if (ahb_current != null) begin
         ahb_current.resp = AHB_DROPPED;
         ahb_current.done = 1;
@@ -1533,6 +1552,7 @@ module hie_tb;
             if (ahb_current.resp == AHB_OKAY && !ahb_current.write && $isunknown(ahb_current.rdata))
               fail($sformatf("read data unknown at %h", ahb_current.address));
             ahb_waits_last = ahb_step;
+            ahb_current.waits = ahb_step;
             ahb_current.done = 1;
             if (ahb_next != null) begin
               ahb_current = ahb_next;
@@ -1629,6 +1649,8 @@ module hie_tb;
 
     int after_reset_writes = 0;
     int after_reset_refused = 0;
+    int release_answers [2];
+    int release_waits [$];
 
     // command issue
     task automatic issue(cmd_c c);
@@ -3115,6 +3137,9 @@ module hie_tb;
       wait_cycles(50);
       wait_idle();
       check_counts("after the AHB and sensor resets");
+
+      // accesses in the first edges after each reset ends
+      release_sweep();
     endtask
 
     function automatic bit row_empty(int row);
@@ -4887,6 +4912,171 @@ module hie_tb;
       check_counts("after the latency run");
     endtask
 
+    function automatic ahb_request_c ahb_queue(bit write, logic [11:0] address, logic [31:0] wdata);
+      ahb_request_c request;
+      request = new;
+      request.write = write;
+      request.address = address;
+      request.wdata = wdata;
+      request.size = 3'd2;
+      ahb_requests.push_back(request);
+      return request;
+    endfunction
+
+    // kind 0 writes THRESHOLD, 1 reads it, 2 writes SENSOR_TRIM; the address
+    // phase is sampled at the given rising edge after hresetn rises
+    task automatic ahb_release_access(int kind, int edge_number, real phase);
+      ahb_request_c request;
+      logic [11:0] address;
+      logic [31:0] mask;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] data;
+      int waits;
+      string what;
+
+      address = (kind == 2) ? R_SENSOR_TRIM : R_THRESHOLD;
+      mask = (kind == 2) ? 32'h3F : 32'h7FFF;
+      old_value = 32'(urange(S_TEST, 1, int'(mask) - 1));
+      new_value = old_value ^ 32'(urange(S_TEST, 1, int'(mask) >> 1));
+      reg_write(address, old_value);
+      what = (kind == 1) ? "read of" : "write to";
+      what = $sformatf("%s %h at rising edge %0d after hresetn rose (%0.1f ns into the cycle)", what, address,
+                       edge_number, phase);
+
+      // hresetn low for four edges
+      @(posedge hclk);
+      #0.9;
+      hresetn = 1'b0;
+      repeat (3) @(posedge hclk);
+      #0.5;
+      if (edge_number == 1) begin
+        request = ahb_queue(kind != 1, address, new_value);
+        ahb_early = 1;
+      end
+      @(posedge hclk);
+      #(phase);
+      hresetn = 1'b1;
+      if (edge_number > 1) begin
+        repeat (edge_number - 2) @(posedge hclk);
+        #0.5;
+        request = ahb_queue(kind != 1, address, new_value);
+      end
+      while (!request.done)
+        @(posedge hclk);
+      if (request.resp == AHB_DROPPED) begin
+        fail($sformatf("bench: %s was dropped", what));
+        return;
+      end
+      waits = request.waits;
+      release_answers[request.resp]++;
+      release_waits.push_back(waits);
+
+      if (kind == 1) begin
+        if (request.resp == AHB_OKAY && request.rdata !== old_value)
+          fail($sformatf("%s answered OKAY with %h, the register holds %h", what, request.rdata, old_value));
+      end else begin
+        reg_read(address, data);
+        if (request.resp == AHB_OKAY && data !== new_value)
+          fail($sformatf("%s answered OKAY after %0d wait states but was lost: reads %h, written %h", what,
+                         waits, data, new_value));
+        if (request.resp == AHB_ERROR && data !== old_value)
+          fail($sformatf("%s answered ERROR but took effect: reads %h, held %h", what, data, old_value));
+      end
+    endtask
+
+    // SENSOR_TRIM written at the given rising edge of hclk after sns_rst_n rises
+    task automatic sensor_release_access(int edge_number);
+      ahb_request_c request;
+      logic [31:0] new_value;
+      logic [31:0] data;
+      int waited;
+      int tries;
+      int resp;
+      string what;
+
+      new_value = 32'(urange(S_TEST, 0, 63));
+      while (new_value == 32'h20)
+        new_value = 32'(urange(S_TEST, 0, 63));
+      what = $sformatf("write of %h to SENSOR_TRIM at rising edge %0d of hclk after sns_rst_n rose", new_value,
+                       edge_number);
+
+      @(posedge sns_clk);
+      #6.3;
+      sns_rst_n = 1'b0;
+      while (sns_low_edges < 4)
+        @(posedge sns_clk);
+      @(posedge hclk);
+      #0.5;
+      if (edge_number == 1)
+        request = ahb_queue(1, R_SENSOR_TRIM, new_value);
+      @(posedge hclk);
+      #1.7;
+      sns_rst_n = 1'b1;
+      if (edge_number > 1) begin
+        repeat (edge_number - 2) @(posedge hclk);
+        #0.5;
+        request = ahb_queue(1, R_SENSOR_TRIM, new_value);
+      end
+      while (!request.done)
+        @(posedge hclk);
+      release_answers[request.resp]++;
+
+      // reads answer ERROR too until the sensor domain has left its reset
+      tries = 0;
+      resp = AHB_ERROR;
+      while (resp == AHB_ERROR && tries < 40) begin
+        ahb_access(0, R_SENSOR_TRIM, '0, 3'd2, data, resp);
+        tries++;
+      end
+      if (resp != AHB_OKAY)
+        fail($sformatf("SENSOR_TRIM read answered %0d 40 times after the sensor reset", resp));
+      if (request.resp == AHB_ERROR) begin
+        if (data[5:0] !== 6'h20)
+          fail($sformatf("%s answered ERROR but took effect: reads %h", what, data));
+        return;
+      end
+      if (data[5:0] !== new_value[5:0])
+        fail($sformatf("%s answered OKAY but was lost: reads %h", what, data));
+      waited = sns_edges;
+      read_code(data);
+      while (!(data[31] && data[5:0] == new_value[5:0]) && sns_edges - waited <= 20)
+        read_code(data);
+      if (!(data[31] && data[5:0] == new_value[5:0]))
+        fail($sformatf("%s answered OKAY, but SENSOR_CODE shows %h after 20 sensor periods", what, data));
+    endtask
+
+    task automatic release_sweep();
+      real phases [3];
+
+      phases = '{0.4, 1.9, 3.5};
+      release_answers = '{0, 0};
+      release_waits.delete();
+      for (int kind = 0; kind < 3; kind++)
+        foreach (phases[index])
+          for (int edge_number = 1; edge_number <= 6; edge_number++)
+            ahb_release_access(kind, edge_number, phases[index]);
+      $display("accesses in the first hclk edges after the AHB reset: %0d OKAY, %0d ERROR, up to %0d wait states",
+               release_answers[0], release_answers[1], release_waits.max()[0]);
+
+      release_answers = '{0, 0};
+      for (int edge_number = 1; edge_number <= 24; edge_number += 2)
+        sensor_release_access(edge_number);
+      $display("SENSOR_TRIM writes in the first hclk edges after the sensor reset: %0d OKAY, %0d ERROR",
+               release_answers[0], release_answers[1]);
+      reg_write(R_THRESHOLD, 32'h7FFF);
+      reg_write(R_SENSOR_TRIM, 32'h20);
+    endtask
+
+    task automatic run_ahb_release();
+      power_up(rnd64(S_TEST), FIELDS_RESET);
+      release_sweep();
+      for (int index = 0; index < 16; index++)
+        put(model.random_key(urange(S_TEST, 4, 64)), 20);
+      wait_idle();
+      check_counts("after the AHB and sensor resets");
+    endtask
+
     task automatic run_test(int seed);
       case (test_name)
         "workload": run_workload();
@@ -4902,6 +5092,7 @@ module hie_tb;
         "vectors": run_vectors();
         "looping_chain": run_looping_chain();
         "relocate_latency": run_relocate_latency();
+        "ahb_release": run_ahb_release();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
