@@ -875,6 +875,12 @@ module hie_tb;
   ret_c current_return;
   int return_beat_index = 0;
   bit probe_busy [64];
+
+  // An id is in flight from the edge that takes its probe to the edge that
+  // takes the last beat of a return with the same id and address. A core
+  // reset empties the set.
+  bit id_in_flight [64];
+  logic [29:0] id_address [64];
   int reuse_count = 0;
   int taken_across_reset = 0;
   bit long_returns = 0;
@@ -1178,8 +1184,10 @@ module hie_tb;
     end
     if (current_return != null)
       current_return.pre_reset = 1;
-    for (int id = 0; id < 64; id++)
+    for (int id = 0; id < 64; id++) begin
       probe_busy[id] = 0;
+      id_in_flight[id] = 0;
+    end
     model.clear();
     model.cfg_seed = '0;
     model.cfg_fields = FIELDS_RESET;
@@ -1197,6 +1205,20 @@ module hie_tb;
     foreach (flash_pending[index])
       if (flash_pending[index].pre_reset && flash_pending[index].ready_at == NEVER)
         flash_pending[index].ready_at = cyc;
+  endfunction
+
+  function automatic void watch_probe_ids(bit prb_fire, bit rec_fire);
+    int id;
+    if (rec_fire && rec_last === 1'b1 && id_in_flight[rec_id] && id_address[rec_id] == rec_addr)
+      id_in_flight[rec_id] = 0;
+    if (prb_fire) begin
+      id = int'(prb_data[43:38]);
+      if (id_in_flight[id])
+        fail($sformatf("probe id %0d taken by flash (record %h) while its probe of record %h is in flight", id,
+                       prb_data[29:0], id_address[id]));
+      id_in_flight[id] = 1;
+      id_address[id] = prb_data[29:0];
+    end
   endfunction
 
   // clk agent
@@ -1298,6 +1320,7 @@ module hie_tb;
 
     // monitors
     if (reset_seen && !quiet) begin
+      watch_probe_ids(prb_fire, rec_fire);
       if (rsp_new && by_tag[rsp_data[63:58]] != null)
         if (by_tag[rsp_data[63:58]].shown_cycle < 0)
           by_tag[rsp_data[63:58]].shown_cycle = cyc;
@@ -2627,6 +2650,103 @@ module hie_tb;
       clear_irq(32'h1 << IRQ_STALE);
     endtask
 
+    // A return from before a core reset arrives while the probe of the same
+    // id and record waits at the port, not yet taken by flash, and a get of
+    // another key follows. The bench stops only after the scenario, so that
+    // every symptom is printed.
+    task automatic return_before_probe_left(logic [63:0] seed);
+      cmd_c earlier;
+      cmd_c first;
+      cmd_c second;
+      cmd_c c;
+      logic [1023:0] key;
+      logic [1023:0] other_key;
+      logic [29:0] address;
+      longint start;
+      int length;
+      int id;
+      bit held_back;
+
+      wait_idle();
+      length = 24;
+      key = model.random_key(length);
+      put(key, length);
+      wait_idle();
+      prb_ready_pct = 100;
+      rec_gap_pct = 0;
+      flash_delay_min = 400;
+      flash_delay_max = 400;
+      hold_stale_returns = 1;
+      earlier = model.make_cmd(OP_GET, key, length);
+      issue(earlier);
+      wait_probe(earlier, 400, "get before the core reset");
+      id = earlier.probe_id;
+      address = earlier.exp_probes[0][29:0];
+      restart_core(seed, 5);
+
+      // the same key at the same record address, and a key of another bucket
+      c = model.make_cmd(OP_PUT, key, length);
+      c.address = address;
+      issue(c);
+      other_key = model.random_key(length);
+      while (model.home_of(other_key, length) == model.home_of(key, length))
+        other_key = model.random_key(length);
+      put(other_key, length);
+      wait_idle();
+
+      // the get's probe waits at the port while the old return comes in
+      flash_delay_min = 4;
+      flash_delay_max = 4;
+      prb_ready_pct = 0;
+      wait_cycles(2);
+      first = model.make_cmd(OP_GET, key, length);
+      issue(first);
+      start = cyc;
+      while (prb_valid !== 1'b1) begin
+        @(posedge clk);
+        if (cyc - start > 200) begin
+          fail("bench: the get after the core reset offered no probe");
+          bench_fail_now();
+        end
+      end
+      if (int'(prb_data[43:38]) != id || prb_data[29:0] != address) begin
+        fail($sformatf("bench: the get after the core reset offers %h under id %0d, not %h under id %0d",
+                       prb_data[29:0], prb_data[43:38], address, id));
+        bench_fail_now();
+      end
+      keep_going = 1;
+      wait_cycles(4);
+      release_pre_reset();
+      held_back = 1;
+      while (held_back) begin
+        @(posedge clk);
+        held_back = current_return != null;
+        foreach (flash_pending[index])
+          if (flash_pending[index].pre_reset)
+            held_back = 1;
+      end
+      start = cyc;
+      while (!first.responded && cyc - start < 40)
+        @(posedge clk);
+      second = model.make_cmd(OP_GET, other_key, length);
+      issue(second);
+      wait_cycles(16);
+      prb_ready_pct = 100;
+      hold_stale_returns = 0;
+      wait_idle();
+      wait_cycles(20);
+      keep_going = 0;
+      check_counts("after a return from before the core reset met a probe at the port");
+      clear_irq(32'h1 << IRQ_STALE);
+    endtask
+
+    task automatic run_probe_ids();
+      logic [63:0] seed;
+      seed = rnd64(S_TEST);
+      power_up(seed, FIELDS_RESET);
+      return_before_probe_left(seed);
+    endtask
+
     // core reset while a response and a probe wait at their ports
     task automatic reset_with_words_waiting(logic [63:0] seed);
       key_c stored [$];
@@ -2971,6 +3091,7 @@ module hie_tb;
       reset_before_enable(seed);
       reset_before_fill_beat(seed);
       reset_under_access(seed);
+      return_before_probe_left(seed);
       $display("hash settings written in the first cycle after a core reset: %0d, %0d of them answered ERROR first",
                after_reset_writes, after_reset_refused);
     endtask
@@ -5093,6 +5214,7 @@ module hie_tb;
         "looping_chain": run_looping_chain();
         "relocate_latency": run_relocate_latency();
         "ahb_release": run_ahb_release();
+        "probe_ids": run_probe_ids();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
@@ -5104,8 +5226,10 @@ module hie_tb;
     int seed;
     for (int tag = 0; tag < 63; tag++)
       free_tags.push_back(tag);
-    for (int id = 0; id < 64; id++)
+    for (int id = 0; id < 64; id++) begin
       probe_busy[id] = 0;
+      id_in_flight[id] = 0;
+    end
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
