@@ -1673,6 +1673,7 @@ module hie_tb;
     int after_reset_writes = 0;
     int after_reset_refused = 0;
     int release_answers [2];
+    int bridge_answers [2];
     int release_waits [$];
 
     // command issue
@@ -2666,6 +2667,7 @@ module hie_tb;
       int length;
       int id;
       bit held_back;
+      bit stop_on_error;
 
       wait_idle();
       length = 24;
@@ -2714,6 +2716,7 @@ module hie_tb;
                        prb_data[29:0], prb_data[43:38], address, id));
         bench_fail_now();
       end
+      stop_on_error = !keep_going;
       keep_going = 1;
       wait_cycles(4);
       release_pre_reset();
@@ -2735,9 +2738,106 @@ module hie_tb;
       hold_stale_returns = 0;
       wait_idle();
       wait_cycles(20);
-      keep_going = 0;
+      keep_going = !stop_on_error;
       check_counts("after a return from before the core reset met a probe at the port");
       clear_irq(32'h1 << IRQ_STALE);
+    endtask
+
+    // A core register write met by a core reset of three or four clk periods
+    // that falls up to six clk periods after the write's address phase. The
+    // write must leave every core register as the reset left it when it is
+    // answered ERROR. Answered OKAY, it may have landed before the reset.
+    // Kind 0 writes CTRL = 1, 1 THRESHOLD and 2 SPILL_CMD.SPILL with
+    // SPILL_RANGE at its reset value, the whole index.
+    task automatic write_across_core_reset(int kind, real delay, int width);
+      ahb_request_c request;
+      logic [11:0] address;
+      logic [31:0] data;
+      logic [31:0] value;
+      bit restart;
+      string what;
+      string answer;
+
+      case (kind)
+        0: begin
+          address = R_CTRL;
+          data = 32'h1;
+        end
+        1: begin
+          address = R_THRESHOLD;
+          data = 32'(urange(S_TEST, 1, 32'h7FFE));
+        end
+        default: begin
+          address = R_SPILL_CMD;
+          data = 32'h1;
+        end
+      endcase
+      what = $sformatf("write of %h to %h with rst_n low for %0d clk periods from %0.3f ns after its address phase",
+                       data, address, width, delay);
+
+      // a write that lands before the reset may act until the reset does
+      enable_requested = kind == 0;
+      spill_expect = kind == 2;
+      spl_ready_pct = 0;
+      @(posedge hclk);
+      #0.5;
+      request = ahb_queue(1, address, data);
+      @(posedge hclk);
+      #(4.0 + delay);
+      rst_n = 1'b0;
+      #(width * clk_period);
+      rst_n = 1'b1;
+      while (!request.done)
+        @(posedge hclk);
+      if (request.resp == AHB_OKAY && kind == 0)
+        enable_requested = 1;
+      bridge_answers[request.resp]++;
+      answer = (request.resp == AHB_OKAY) ? "okay" : "error response";
+      $display("%s: %s", what, answer);
+      wait_clear();
+
+      // the registers the write could have changed, then the rest
+      restart = 0;
+      reg_read(R_CTRL, value);
+      if (value[0] && (request.resp == AHB_ERROR || kind != 0))
+        fail($sformatf("%s answered with %s: CTRL reads %h after the core reset", what, answer, value));
+      restart |= value[0];
+      reg_read(R_THRESHOLD, value);
+      if (value != 32'h7FFF && (request.resp == AHB_ERROR || kind != 1 || value != data))
+        fail($sformatf("%s answered with %s: THRESHOLD reads %h after the core reset", what, answer, value));
+      reg_read(R_STATUS, value);
+      if (value[3:0] != 4'h1 && (request.resp == AHB_ERROR || kind != 2))
+        fail($sformatf("%s answered with %s: STATUS reads %h after the core reset", what, answer, value));
+      restart |= value[3:0] != 4'h1;
+      reg_expect(R_SPILL_RANGE, '1, 32'h0, what);
+      if (restart) begin
+        core_reset_pulse(5);
+        wait_clear();
+      end
+      spl_ready_pct = 100;
+      reg_write(R_THRESHOLD, 32'h7FFF);
+    endtask
+
+    task automatic write_reset_sweep(int steps);
+      bridge_answers = '{0, 0};
+      for (int width = 3; width <= 4; width++)
+        for (int kind = 0; kind < 3; kind++)
+          for (int step = 0; step < steps; step++)
+            write_across_core_reset(kind, clk_period * (-1.0 + 7.0 * real'(step) / real'(steps)), width);
+      $display("core register writes met by a core reset: %0d OKAY, %0d ERROR", bridge_answers[0], bridge_answers[1]);
+    endtask
+
+    task automatic run_write_reset();
+      logic [63:0] seed;
+      seed = rnd64(S_TEST);
+      power_up(seed, FIELDS_RESET, 0);
+      write_reset_sweep(10);
+      configure(seed, FIELDS_RESET);
+      enable();
+      for (int index = 0; index < 16; index++)
+        put(model.random_key(20), 20);
+      wait_idle();
+      check_counts("after the writes met by core resets");
     endtask
 
     task automatic run_probe_ids();
@@ -3092,6 +3192,8 @@ module hie_tb;
       reset_before_fill_beat(seed);
       reset_under_access(seed);
       return_before_probe_left(seed);
+      wait_idle();
+      write_reset_sweep(10);
       $display("hash settings written in the first cycle after a core reset: %0d, %0d of them answered ERROR first",
                after_reset_writes, after_reset_refused);
     endtask
@@ -5215,6 +5317,7 @@ module hie_tb;
         "relocate_latency": run_relocate_latency();
         "ahb_release": run_ahb_release();
         "probe_ids": run_probe_ids();
+        "write_reset": run_write_reset();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
