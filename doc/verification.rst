@@ -10,7 +10,10 @@ through generated vectors. The testbench has one run for each entry of
 ``bench.plusargs`` in ``design.json``, each selected by ``+test``, and every
 run ends with ``BENCH PASS`` or ``BENCH FAIL``. One more run,
 ``looping_chain``, needs a fault in a bucket macro and runs in a build of its
-own (see Running).
+own (see Running). Four runs outside that list, ``ahb_release``,
+``write_reset``, ``probe_ids`` and ``relocate_latency``, each repeat one step
+of a listed run on its own, because the sign-off command takes at most twelve
+runs.
 
 Testbench
 ---------
@@ -37,8 +40,9 @@ that their order within a cycle is fixed.
      - random ready, scoreboard by tag, and the cycle in which each response
        first shows at the port
    * - probe monitor
-     - ``prb_*``
-     - random ready, matches each probe to the command that must have issued it
+     - ``prb_*``, ``rec_*``
+     - random ready, matches each probe to the command that must have issued
+       it, and holds the probe ids in flight
    * - flash model
      - ``rec_*``
      - answers each probe with the key stored at its record address, after a
@@ -55,7 +59,9 @@ that their order within a cycle is fixed.
    * - AHB master
      - ``ahb_*``
      - single transfers, random ``ahb_burst`` and ``ahb_prot``, idle cycles
-       with random address and select; checks the two-cycle ERROR response
+       with random address and select; checks the two-cycle ERROR response;
+       can drive an address phase at the last edge of an AHB reset, so that
+       it is sampled at the first edge after the release
    * - through-bus
      - ``tbus_*``
      - random data every cycle, compared two ``clk`` edges later
@@ -149,6 +155,12 @@ Checks
    * - through-bus
      - ``tbus_out`` equals ``tbus_in`` of two edges earlier, in every run
 
+The probe ids are checked at the ports in every run. An id is in flight from
+the edge that takes its probe to the edge that takes the last beat of a
+return with the same id and record address, and a core reset empties the
+set. A probe taken with an id in flight fails the run, whether or not the
+bench's model expects the probe.
+
 A failure prints ``ERROR`` with the command concerned, and the run ends
 40 cycles later with ``BENCH FAIL`` (``+keep_going`` lets it go on). A
 watchdog ends every run at 150 us of simulated time (``+watchdog_us``).
@@ -165,8 +177,9 @@ here by that task.
    * - plusargs
      - contents
    * - ``+test=workload``
-     - all-hit streams of 1 to 8 beats, hit and hop latency, then a sustained
-       mix of 1500 commands of every kind for the power activity
+     - all-hit streams of 1 to 8 beats, hit latency of gets and relocates,
+       hop latency, then a sustained mix of 1500 commands of every kind for
+       the power activity
    * - ``+test=reset_core``
      - ``rst_n`` in the fourth beat of an 8-beat command while lookups wait
        for their records; AHB core accesses (ERROR) and a sensor access (OKAY)
@@ -176,13 +189,14 @@ here by that task.
        a third in the middle of a fill, after which no key of the cut fill is
        found, then a new spill and a fill behind the old fill's tail;
        ``same_probe_across_reset``, ``reset_with_words_waiting``,
-       ``reset_before_enable``, ``reset_before_fill_beat`` and
-       ``reset_under_access`` (below)
+       ``reset_before_enable``, ``reset_before_fill_beat``,
+       ``reset_under_access``, ``return_before_probe_left`` and
+       ``write_reset_sweep`` (below)
    * - ``+test=reset_side``
      - ``hresetn`` with a core read in flight and a read in the first cycle
        after it, with a write in flight, and with a write in the first cycle;
        ``sns_rst_n`` with trim, code validity and code freshness; traffic runs
-       throughout
+       throughout; then ``release_sweep`` (below)
    * - ``+test=chains``
      - a chain of four pool buckets with look-alike keys, same-key and
        same-bucket bursts, the retire sweep, deletes that empty pool buckets,
@@ -225,6 +239,17 @@ here by that task.
    * - ``+test=looping_chain``
      - ``looping_chain``, in the fault build only (see Running); without the
        fault module the run fails at once
+   * - ``+test=ahb_release``
+     - ``release_sweep`` after power-up, then puts
+   * - ``+test=write_reset``
+     - ``write_reset_sweep`` after power-up, then puts
+   * - ``+test=probe_ids``
+     - ``return_before_probe_left`` after power-up
+   * - ``+test=relocate_latency``
+     - two stored keys of each beat count from 1 to 8, each sent a get, a put,
+       a relocate answered ``relocated``, one answered ``stale`` and a
+       delete, one at a time; every probe must be taken at most 8 cycles
+       after the last key beat, counted as ``hit_latency_cycles`` is
 
 Directed steps
 ~~~~~~~~~~~~~~
@@ -266,6 +291,36 @@ Directed steps
      - ``reset_core``
      - A read of ``ID`` meets ``rst_n`` 0, 3, 6 and 9 cycles after it is
        started. Each read must end with ERROR or with the right data.
+   * - ``return_before_probe_left``
+     - ``reset_core``
+     - A get of key K probes record A under id i, and flash holds the return
+       through a core reset. K is put again at A and a key K2 of another bank
+       bucket at B. With ``prb_ready`` low, a get of K offers its probe, which
+       must carry i and A, and flash then sends the held return. A get of K2
+       follows once the get of K is answered, or 40 cycles later, and
+       ``prb_ready`` rises. The return met no probe that flash had taken, so
+       it must be drained (``ERRORS.STALE`` reads 1), both gets must answer
+       ``hit`` after their own probes, and the id check must hold.
+   * - ``write_reset_sweep``
+     - ``reset_core``
+     - Writes of ``CTRL`` = 1, of ``THRESHOLD`` and of ``SPILL_CMD.SPILL``
+       (``SPILL_RANGE`` at 0, the whole index), each met by ``rst_n`` low for
+       exactly 3 or 4 ``clk`` periods, falling at 10 offsets from one period
+       before the edge that samples the address phase to six periods after
+       it. ``spl_ready`` is low meanwhile. After the clear, a write answered
+       ERROR must leave ``CTRL`` at 0, ``THRESHOLD`` at 0x7FFF, ``STATUS`` at
+       1 and ``SPILL_RANGE`` at 0, and ``cmd_ready`` low. A write answered
+       OKAY may have landed before the reset, so either value passes.
+   * - ``release_sweep``
+     - ``reset_side``
+     - ``hresetn`` low for four edges, then a write of ``THRESHOLD``, a read
+       of it and a write of ``SENSOR_TRIM`` with the address phase at each
+       of the edges 1 to 6 after the release, at three phases of the
+       release. A write answered OKAY must read back, one answered ERROR
+       must leave the old value, and a read answered OKAY must return the
+       register. ``SENSOR_TRIM`` writes at ``hclk`` edges 1 to 23 after
+       ``sns_rst_n`` rises must read back and reach ``SENSOR_CODE`` when
+       answered OKAY, and leave 0x20 when answered ERROR.
    * - ``late_relocate``
      - ``chains``
      - A key is put at A and then at C, and a relocate expecting A arrives
@@ -395,7 +450,8 @@ Review findings
        and each is sent just before the record of a new probe with the same
        id; the run fails if no id was reused; ``ERRORS.STALE`` and
        ``IRQ_STATUS.STALE``; ``same_probe_across_reset`` for the same id and
-       address
+       address, and ``return_before_probe_left`` for a return that arrives
+       before flash has taken the probe
    * - R4 tail of a cut command or fill
      - ``reset_core``: the rest of an 8-beat command is offered in the first
        ready cycle, and the rest of a cut fill ahead of the next fill
@@ -415,7 +471,7 @@ Review findings
        for the exact cycle
    * - R10 hit and hop latency
      - ``workload``: the figures ``hit_latency_cycles`` and
-       ``hop_latency_cycles``
+       ``hop_latency_cycles``; ``relocate_latency`` for every opcode
    * - R11 relocate behind a newer put
      - ``chains``: ``late_relocate``, and relocates with a wrong expected
        address in the bursts and at the end of the run
@@ -460,10 +516,11 @@ cycle without gaps, and the command stream never pauses.
      - the same with keys of exactly 3 to 8 full beats and a window of 192;
        key bytes of the window over window length times slope; worst stream
    * - ``hit_latency_cycles``
-     - single gets with nothing else in flight, two keys of each beat count
-       whose only signature match is in their bank bucket; cycles from the
-       edge that takes the last key beat to the edge that takes the probe;
-       largest value
+     - single gets, and single relocates whose address beat follows the last
+       key beat at once, with nothing else in flight, two keys of each beat
+       count whose only signature match is in their bank bucket; cycles from
+       the edge that takes the last key beat to the edge that takes the
+       probe; largest value
    * - ``hop_latency_cycles``
      - one bank bucket with four pool buckets, every key with a signature of
        its own; the same latency for the first key of each bucket; largest
@@ -513,7 +570,8 @@ Running
 The sign-off command builds the testbench with Verilator and runs each entry
 of ``bench.plusargs`` in ``design.json``. ``python3 tools/sim/run_bench.py
 --out DIR`` runs the same entries four-state in the simulator (the
-``bench-4state`` target of ``tools/sim/sim.mk``). ``make check-bench-period
+``bench-4state`` target of ``tools/sim/sim.mk``), and ``--run
+'+test=NAME'`` runs one outside the list. ``make check-bench-period
 BENCH_PERIOD=0.9375`` runs the design and bench checks of the sign-off command
 from a copy of ``design.json`` in which only the period of ``clk`` differs,
 and ``run_bench.py --design`` takes the same copy. For a run by hand with
