@@ -278,6 +278,7 @@ module hie_tb;
     int found_node = -1;
     longint first_cycle = -1;
     longint last_cycle = -1;
+    longint key_cycle = -1;
     longint probe_cycle = -1;
     longint rsp_cycle = -1;
     longint shown_cycle = -1;
@@ -874,6 +875,12 @@ module hie_tb;
   ret_c current_return;
   int return_beat_index = 0;
   bit probe_busy [64];
+
+  // An id is in flight from the edge that takes its probe to the edge that
+  // takes the last beat of a return with the same id and address. A core
+  // reset empties the set.
+  bit id_in_flight [64];
+  logic [29:0] id_address [64];
   int reuse_count = 0;
   int taken_across_reset = 0;
   bit long_returns = 0;
@@ -1134,6 +1141,8 @@ module hie_tb;
     if (beat_index == 0)
       c.first_cycle = cyc;
     beat_index++;
+    if (beat_index == key_beats(c.length))
+      c.key_cycle = cyc;
     if (beat_index == c.beats.size()) begin
       c.last_cycle = cyc;
       c.all_sent = 1;
@@ -1175,8 +1184,10 @@ module hie_tb;
     end
     if (current_return != null)
       current_return.pre_reset = 1;
-    for (int id = 0; id < 64; id++)
+    for (int id = 0; id < 64; id++) begin
       probe_busy[id] = 0;
+      id_in_flight[id] = 0;
+    end
     model.clear();
     model.cfg_seed = '0;
     model.cfg_fields = FIELDS_RESET;
@@ -1194,6 +1205,20 @@ module hie_tb;
     foreach (flash_pending[index])
       if (flash_pending[index].pre_reset && flash_pending[index].ready_at == NEVER)
         flash_pending[index].ready_at = cyc;
+  endfunction
+
+  function automatic void watch_probe_ids(bit prb_fire, bit rec_fire);
+    int id;
+    if (rec_fire && rec_last === 1'b1 && id_in_flight[rec_id] && id_address[rec_id] == rec_addr)
+      id_in_flight[rec_id] = 0;
+    if (prb_fire) begin
+      id = int'(prb_data[43:38]);
+      if (id_in_flight[id])
+        fail($sformatf("probe id %0d taken by flash (record %h) while its probe of record %h is in flight", id,
+                       prb_data[29:0], id_address[id]));
+      id_in_flight[id] = 1;
+      id_address[id] = prb_data[29:0];
+    end
   endfunction
 
   // clk agent
@@ -1295,6 +1320,7 @@ module hie_tb;
 
     // monitors
     if (reset_seen && !quiet) begin
+      watch_probe_ids(prb_fire, rec_fire);
       if (rsp_new && by_tag[rsp_data[63:58]] != null)
         if (by_tag[rsp_data[63:58]].shown_cycle < 0)
           by_tag[rsp_data[63:58]].shown_cycle = cyc;
@@ -1431,6 +1457,7 @@ module hie_tb;
     logic [1:0] raw_trans;
     bit raw_stall;
     bit follows;
+    int waits;
   endclass
 
   ahb_request_c ahb_requests [$];
@@ -1439,6 +1466,10 @@ module hie_tb;
   int ahb_state = 0;
   int ahb_step = 0;
   bit ahb_error_first = 0;
+
+  // The next request goes on the bus at the last edge of an AHB reset, so
+  // that its address phase is sampled at the first edge after the release.
+  bit ahb_early = 0;
 
   // Called at the edge that takes the current address phase. A request
   // marked to follow drives its own address phase during this data phase.
@@ -1471,7 +1502,21 @@ module hie_tb;
   // rising edges goes on the bus after the first of them and is sampled at
   // the second
   always @(posedge hclk) begin : ahb_master
-    if (hresetn !== 1'b1) begin
+    if (hresetn !== 1'b1 && ahb_early && ahb_requests.size() != 0) begin
+      ahb_early = 0;
+      ahb_current = ahb_requests.pop_front();
+      ahb_current.rdata = 'x;
+      ahb_current.resp = AHB_DROPPED;
+      ahb_sel <= 1'b1;
+      ahb_trans <= 2'b10;
+      ahb_addr <= ahb_current.address;
+      ahb_write <= ahb_current.write;
+      ahb_size <= ahb_current.size;
+      ahb_dphase <= 1'b0;
+      other_ready <= 1'b1;
+      ahb_step = 0;
+      ahb_state = 1;
+    end else if (hresetn !== 1'b1) begin
       if (ahb_current != null) begin
         ahb_current.resp = AHB_DROPPED;
         ahb_current.done = 1;
@@ -1530,6 +1575,7 @@ module hie_tb;
             if (ahb_current.resp == AHB_OKAY && !ahb_current.write && $isunknown(ahb_current.rdata))
               fail($sformatf("read data unknown at %h", ahb_current.address));
             ahb_waits_last = ahb_step;
+            ahb_current.waits = ahb_step;
             ahb_current.done = 1;
             if (ahb_next != null) begin
               ahb_current = ahb_next;
@@ -1626,6 +1672,9 @@ module hie_tb;
 
     int after_reset_writes = 0;
     int after_reset_refused = 0;
+    int release_answers [2];
+    int bridge_answers [2];
+    int release_waits [$];
 
     // command issue
     task automatic issue(cmd_c c);
@@ -2336,13 +2385,31 @@ module hie_tb;
                beats, accept_slope, response_slope, bytes_per_cycle);
     endtask
 
-    task automatic isolated_get(logic [1023:0] key, int length, output cmd_c c);
+    task automatic isolated_command(int op, logic [1023:0] key, int length, int mode, output cmd_c c);
       wait_idle();
       wait_cycles(4);
-      c = model.make_cmd(OP_GET, key, length);
+      c = model.make_cmd(op, key, length);
+      c.relocate_mode = mode;
       issue(c);
       wait_idle();
     endtask
+
+    task automatic isolated_get(logic [1023:0] key, int length, output cmd_c c);
+      isolated_command(OP_GET, key, length, 0, c);
+    endtask
+
+    // cycles from the edge that takes the last key beat to the edge that
+    // takes the probe; a relocate's address beat must follow at once
+    function automatic int hit_latency(cmd_c c, string what);
+      if (c.found_node != c.bank_bucket || c.exp_probes.size() != 1 || c.probe_cycle < 0) begin
+        fail($sformatf("bench: %s is no first-bucket match with one probe: %s", what, c.text()));
+        return 0;
+      end
+      if (c.op == OP_RELOCATE && c.last_cycle != c.key_cycle + 1)
+        fail($sformatf("bench: %s took its address beat %0d cycles after the last key beat", what,
+                       c.last_cycle - c.key_cycle));
+      return int'(c.probe_cycle - c.key_cycle);
+    endfunction
 
     task automatic run_workload();
       key_set_c sets [$];
@@ -2402,8 +2469,13 @@ module hie_tb;
           isolated_get(entry.key, entry.length, c);
           if (c.found_node != c.bank_bucket || c.exp_probes.size() != 1)
             continue;
-          latency = int'(c.probe_cycle - c.last_cycle);
+          latency = hit_latency(c, "get");
           $display("hit latency, %0d-beat key in bank %0d: %0d cycles", beats, c.bank_bucket / 256, latency);
+          if (latency > hit_worst)
+            hit_worst = latency;
+          isolated_command(OP_RELOCATE, entry.key, entry.length, 1, c);
+          latency = hit_latency(c, "relocate");
+          $display("hit latency, %0d-beat relocate in bank %0d: %0d cycles", beats, c.bank_bucket / 256, latency);
           if (latency > hit_worst)
             hit_worst = latency;
           if (++taken == 2)
@@ -2577,6 +2649,202 @@ module hie_tb;
       reg_expect(R_IRQ_STATUS, 32'h1 << IRQ_STALE, 32'h1 << IRQ_STALE, "IRQ_STATUS.STALE after the second return");
       check_counts("after the returns of one probe id and address");
       clear_irq(32'h1 << IRQ_STALE);
+    endtask
+
+    // A return from before a core reset arrives while the probe of the same
+    // id and record waits at the port, not yet taken by flash, and a get of
+    // another key follows. The bench stops only after the scenario, so that
+    // every symptom is printed.
+    task automatic return_before_probe_left(logic [63:0] seed);
+      cmd_c earlier;
+      cmd_c first;
+      cmd_c second;
+      cmd_c c;
+      logic [1023:0] key;
+      logic [1023:0] other_key;
+      logic [29:0] address;
+      longint start;
+      int length;
+      int id;
+      bit held_back;
+      bit stop_on_error;
+
+      wait_idle();
+      length = 24;
+      key = model.random_key(length);
+      put(key, length);
+      wait_idle();
+      prb_ready_pct = 100;
+      rec_gap_pct = 0;
+      flash_delay_min = 400;
+      flash_delay_max = 400;
+      hold_stale_returns = 1;
+      earlier = model.make_cmd(OP_GET, key, length);
+      issue(earlier);
+      wait_probe(earlier, 400, "get before the core reset");
+      id = earlier.probe_id;
+      address = earlier.exp_probes[0][29:0];
+      restart_core(seed, 5);
+
+      // the same key at the same record address, and a key of another bucket
+      c = model.make_cmd(OP_PUT, key, length);
+      c.address = address;
+      issue(c);
+      other_key = model.random_key(length);
+      while (model.home_of(other_key, length) == model.home_of(key, length))
+        other_key = model.random_key(length);
+      put(other_key, length);
+      wait_idle();
+
+      // the get's probe waits at the port while the old return comes in
+      flash_delay_min = 4;
+      flash_delay_max = 4;
+      prb_ready_pct = 0;
+      wait_cycles(2);
+      first = model.make_cmd(OP_GET, key, length);
+      issue(first);
+      start = cyc;
+      while (prb_valid !== 1'b1) begin
+        @(posedge clk);
+        if (cyc - start > 200) begin
+          fail("bench: the get after the core reset offered no probe");
+          bench_fail_now();
+        end
+      end
+      if (int'(prb_data[43:38]) != id || prb_data[29:0] != address) begin
+        fail($sformatf("bench: the get after the core reset offers %h under id %0d, not %h under id %0d",
+                       prb_data[29:0], prb_data[43:38], address, id));
+        bench_fail_now();
+      end
+      stop_on_error = !keep_going;
+      keep_going = 1;
+      wait_cycles(4);
+      release_pre_reset();
+      held_back = 1;
+      while (held_back) begin
+        @(posedge clk);
+        held_back = current_return != null;
+        foreach (flash_pending[index])
+          if (flash_pending[index].pre_reset)
+            held_back = 1;
+      end
+      start = cyc;
+      while (!first.responded && cyc - start < 40)
+        @(posedge clk);
+      second = model.make_cmd(OP_GET, other_key, length);
+      issue(second);
+      wait_cycles(16);
+      prb_ready_pct = 100;
+      hold_stale_returns = 0;
+      wait_idle();
+      wait_cycles(20);
+      keep_going = !stop_on_error;
+      check_counts("after a return from before the core reset met a probe at the port");
+      clear_irq(32'h1 << IRQ_STALE);
+    endtask
+
+    // A core register write met by a core reset of three or four clk periods
+    // that falls up to six clk periods after the write's address phase. The
+    // write must leave every core register as the reset left it when it is
+    // answered ERROR. Answered OKAY, it may have landed before the reset.
+    // Kind 0 writes CTRL = 1, 1 THRESHOLD and 2 SPILL_CMD.SPILL with
+    // SPILL_RANGE at its reset value, the whole index.
+    task automatic write_across_core_reset(int kind, real delay, int width);
+      ahb_request_c request;
+      logic [11:0] address;
+      logic [31:0] data;
+      logic [31:0] value;
+      bit restart;
+      string what;
+      string answer;
+
+      case (kind)
+        0: begin
+          address = R_CTRL;
+          data = 32'h1;
+        end
+        1: begin
+          address = R_THRESHOLD;
+          data = 32'(urange(S_TEST, 1, 32'h7FFE));
+        end
+        default: begin
+          address = R_SPILL_CMD;
+          data = 32'h1;
+        end
+      endcase
+      what = $sformatf("write of %h to %h with rst_n low for %0d clk periods from %0.3f ns after its address phase",
+                       data, address, width, delay);
+
+      // a write that lands before the reset may act until the reset does
+      enable_requested = kind == 0;
+      spill_expect = kind == 2;
+      spl_ready_pct = 0;
+      @(posedge hclk);
+      #0.5;
+      request = ahb_queue(1, address, data);
+      @(posedge hclk);
+      #(4.0 + delay);
+      rst_n = 1'b0;
+      #(width * clk_period);
+      rst_n = 1'b1;
+      while (!request.done)
+        @(posedge hclk);
+      if (request.resp == AHB_OKAY && kind == 0)
+        enable_requested = 1;
+      bridge_answers[request.resp]++;
+      answer = (request.resp == AHB_OKAY) ? "okay" : "error response";
+      $display("%s: %s", what, answer);
+      wait_clear();
+
+      // the registers the write could have changed, then the rest
+      restart = 0;
+      reg_read(R_CTRL, value);
+      if (value[0] && (request.resp == AHB_ERROR || kind != 0))
+        fail($sformatf("%s answered with %s: CTRL reads %h after the core reset", what, answer, value));
+      restart |= value[0];
+      reg_read(R_THRESHOLD, value);
+      if (value != 32'h7FFF && (request.resp == AHB_ERROR || kind != 1 || value != data))
+        fail($sformatf("%s answered with %s: THRESHOLD reads %h after the core reset", what, answer, value));
+      reg_read(R_STATUS, value);
+      if (value[3:0] != 4'h1 && (request.resp == AHB_ERROR || kind != 2))
+        fail($sformatf("%s answered with %s: STATUS reads %h after the core reset", what, answer, value));
+      restart |= value[3:0] != 4'h1;
+      reg_expect(R_SPILL_RANGE, '1, 32'h0, what);
+      if (restart) begin
+        core_reset_pulse(5);
+        wait_clear();
+      end
+      spl_ready_pct = 100;
+      reg_write(R_THRESHOLD, 32'h7FFF);
+    endtask
+
+    task automatic write_reset_sweep(int steps);
+      bridge_answers = '{0, 0};
+      for (int width = 3; width <= 4; width++)
+        for (int kind = 0; kind < 3; kind++)
+          for (int step = 0; step < steps; step++)
+            write_across_core_reset(kind, clk_period * (-1.0 + 7.0 * real'(step) / real'(steps)), width);
+      $display("core register writes met by a core reset: %0d OKAY, %0d ERROR", bridge_answers[0], bridge_answers[1]);
+    endtask
+
+    task automatic run_write_reset();
+      logic [63:0] seed;
+      seed = rnd64(S_TEST);
+      power_up(seed, FIELDS_RESET, 0);
+      write_reset_sweep(10);
+      configure(seed, FIELDS_RESET);
+      enable();
+      for (int index = 0; index < 16; index++)
+        put(model.random_key(20), 20);
+      wait_idle();
+      check_counts("after the writes met by core resets");
+    endtask
+
+    task automatic run_probe_ids();
+      logic [63:0] seed;
+      seed = rnd64(S_TEST);
+      power_up(seed, FIELDS_RESET);
+      return_before_probe_left(seed);
     endtask
 
     // core reset while a response and a probe wait at their ports
@@ -2923,6 +3191,9 @@ module hie_tb;
       reset_before_enable(seed);
       reset_before_fill_beat(seed);
       reset_under_access(seed);
+      return_before_probe_left(seed);
+      wait_idle();
+      write_reset_sweep(10);
       $display("hash settings written in the first cycle after a core reset: %0d, %0d of them answered ERROR first",
                after_reset_writes, after_reset_refused);
     endtask
@@ -3089,6 +3360,9 @@ module hie_tb;
       wait_cycles(50);
       wait_idle();
       check_counts("after the AHB and sensor resets");
+
+      // accesses in the first edges after each reset ends
+      release_sweep();
     endtask
 
     function automatic bit row_empty(int row);
@@ -4814,6 +5088,218 @@ module hie_tb;
       check_counts("looping_chain: after the spill and fill");
     endtask
 
+    // first-bucket hits of every opcode, the engine idle
+    task automatic run_relocate_latency();
+      key_c stored [$];
+      logic [1023:0] key;
+      string names [4];
+      cmd_c c;
+      int length;
+      int latency;
+      int worst [4];
+
+      power_up(rnd64(S_TEST), FIELDS_RESET);
+      shape_fast();
+      for (int beats = 1; beats <= 8; beats++)
+        for (int index = 0; index < 2; index++) begin
+          length = (beats == 1) ? urange(S_TEST, 4, 16) : 16 * beats - urange(S_TEST, 0, 15);
+          key = model.random_key(length);
+          put(key, length);
+          stored.push_back(new_entry(key, length));
+        end
+      wait_idle();
+
+      names = '{"get", "put", "delete", "relocate"};
+      worst = '{0, 0, 0, 0};
+      foreach (stored[index]) begin
+        for (int step = 0; step < 5; step++) begin
+          case (step)
+            0: isolated_command(OP_GET, stored[index].key, stored[index].length, 0, c);
+            1: isolated_command(OP_PUT, stored[index].key, stored[index].length, 0, c);
+            2: isolated_command(OP_RELOCATE, stored[index].key, stored[index].length, 1, c);
+            3: isolated_command(OP_RELOCATE, stored[index].key, stored[index].length, 2, c);
+            default: isolated_command(OP_DELETE, stored[index].key, stored[index].length, 0, c);
+          endcase
+          latency = hit_latency(c, names[c.op]);
+          $display("%s answered %s, %0d-beat key in bank %0d: probe %0d cycles after the last key beat",
+                   names[c.op], status_name(c.status_seen), key_beats(c.length), c.bank_bucket / 256, latency);
+          if (latency > 8)
+            fail($sformatf("%s of a first-bucket key: probe %0d cycles after the last key beat, limit 8",
+                           names[c.op], latency));
+          if (latency > worst[c.op])
+            worst[c.op] = latency;
+        end
+      end
+      $display("first-bucket probe latency: get %0d, put %0d, delete %0d, relocate %0d cycles",
+               worst[OP_GET], worst[OP_PUT], worst[OP_DELETE], worst[OP_RELOCATE]);
+      check_counts("after the latency run");
+    endtask
+
+    function automatic ahb_request_c ahb_queue(bit write, logic [11:0] address, logic [31:0] wdata);
+      ahb_request_c request;
+      request = new;
+      request.write = write;
+      request.address = address;
+      request.wdata = wdata;
+      request.size = 3'd2;
+      ahb_requests.push_back(request);
+      return request;
+    endfunction
+
+    // kind 0 writes THRESHOLD, 1 reads it, 2 writes SENSOR_TRIM; the address
+    // phase is sampled at the given rising edge after hresetn rises
+    task automatic ahb_release_access(int kind, int edge_number, real phase);
+      ahb_request_c request;
+      logic [11:0] address;
+      logic [31:0] mask;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] data;
+      int waits;
+      string what;
+
+      address = (kind == 2) ? R_SENSOR_TRIM : R_THRESHOLD;
+      mask = (kind == 2) ? 32'h3F : 32'h7FFF;
+      old_value = 32'(urange(S_TEST, 1, int'(mask) - 1));
+      new_value = old_value ^ 32'(urange(S_TEST, 1, int'(mask) >> 1));
+      reg_write(address, old_value);
+      what = (kind == 1) ? "read of" : "write to";
+      what = $sformatf("%s %h at rising edge %0d after hresetn rose (%0.1f ns into the cycle)", what, address,
+                       edge_number, phase);
+
+      // hresetn low for four edges
+      @(posedge hclk);
+      #0.9;
+      hresetn = 1'b0;
+      repeat (3) @(posedge hclk);
+      #0.5;
+      if (edge_number == 1) begin
+        request = ahb_queue(kind != 1, address, new_value);
+        ahb_early = 1;
+      end
+      @(posedge hclk);
+      #(phase);
+      hresetn = 1'b1;
+      if (edge_number > 1) begin
+        repeat (edge_number - 2) @(posedge hclk);
+        #0.5;
+        request = ahb_queue(kind != 1, address, new_value);
+      end
+      while (!request.done)
+        @(posedge hclk);
+      if (request.resp == AHB_DROPPED) begin
+        fail($sformatf("bench: %s was dropped", what));
+        return;
+      end
+      waits = request.waits;
+      release_answers[request.resp]++;
+      release_waits.push_back(waits);
+
+      if (kind == 1) begin
+        if (request.resp == AHB_OKAY && request.rdata !== old_value)
+          fail($sformatf("%s answered OKAY with %h, the register holds %h", what, request.rdata, old_value));
+      end else begin
+        reg_read(address, data);
+        if (request.resp == AHB_OKAY && data !== new_value)
+          fail($sformatf("%s answered OKAY after %0d wait states but was lost: reads %h, written %h", what,
+                         waits, data, new_value));
+        if (request.resp == AHB_ERROR && data !== old_value)
+          fail($sformatf("%s answered ERROR but took effect: reads %h, held %h", what, data, old_value));
+      end
+    endtask
+
+    // SENSOR_TRIM written at the given rising edge of hclk after sns_rst_n rises
+    task automatic sensor_release_access(int edge_number);
+      ahb_request_c request;
+      logic [31:0] new_value;
+      logic [31:0] data;
+      int waited;
+      int tries;
+      int resp;
+      string what;
+
+      new_value = 32'(urange(S_TEST, 0, 63));
+      while (new_value == 32'h20)
+        new_value = 32'(urange(S_TEST, 0, 63));
+      what = $sformatf("write of %h to SENSOR_TRIM at rising edge %0d of hclk after sns_rst_n rose", new_value,
+                       edge_number);
+
+      @(posedge sns_clk);
+      #6.3;
+      sns_rst_n = 1'b0;
+      while (sns_low_edges < 4)
+        @(posedge sns_clk);
+      @(posedge hclk);
+      #0.5;
+      if (edge_number == 1)
+        request = ahb_queue(1, R_SENSOR_TRIM, new_value);
+      @(posedge hclk);
+      #1.7;
+      sns_rst_n = 1'b1;
+      if (edge_number > 1) begin
+        repeat (edge_number - 2) @(posedge hclk);
+        #0.5;
+        request = ahb_queue(1, R_SENSOR_TRIM, new_value);
+      end
+      while (!request.done)
+        @(posedge hclk);
+      release_answers[request.resp]++;
+
+      // reads answer ERROR too until the sensor domain has left its reset
+      tries = 0;
+      resp = AHB_ERROR;
+      while (resp == AHB_ERROR && tries < 40) begin
+        ahb_access(0, R_SENSOR_TRIM, '0, 3'd2, data, resp);
+        tries++;
+      end
+      if (resp != AHB_OKAY)
+        fail($sformatf("SENSOR_TRIM read answered %0d 40 times after the sensor reset", resp));
+      if (request.resp == AHB_ERROR) begin
+        if (data[5:0] !== 6'h20)
+          fail($sformatf("%s answered ERROR but took effect: reads %h", what, data));
+        return;
+      end
+      if (data[5:0] !== new_value[5:0])
+        fail($sformatf("%s answered OKAY but was lost: reads %h", what, data));
+      waited = sns_edges;
+      read_code(data);
+      while (!(data[31] && data[5:0] == new_value[5:0]) && sns_edges - waited <= 20)
+        read_code(data);
+      if (!(data[31] && data[5:0] == new_value[5:0]))
+        fail($sformatf("%s answered OKAY, but SENSOR_CODE shows %h after 20 sensor periods", what, data));
+    endtask
+
+    task automatic release_sweep();
+      real phases [3];
+
+      phases = '{0.4, 1.9, 3.5};
+      release_answers = '{0, 0};
+      release_waits.delete();
+      for (int kind = 0; kind < 3; kind++)
+        foreach (phases[index])
+          for (int edge_number = 1; edge_number <= 6; edge_number++)
+            ahb_release_access(kind, edge_number, phases[index]);
+      $display("accesses in the first hclk edges after the AHB reset: %0d OKAY, %0d ERROR, up to %0d wait states",
+               release_answers[0], release_answers[1], release_waits.max()[0]);
+
+      release_answers = '{0, 0};
+      for (int edge_number = 1; edge_number <= 24; edge_number += 2)
+        sensor_release_access(edge_number);
+      $display("SENSOR_TRIM writes in the first hclk edges after the sensor reset: %0d OKAY, %0d ERROR",
+               release_answers[0], release_answers[1]);
+      reg_write(R_THRESHOLD, 32'h7FFF);
+      reg_write(R_SENSOR_TRIM, 32'h20);
+    endtask
+
+    task automatic run_ahb_release();
+      power_up(rnd64(S_TEST), FIELDS_RESET);
+      release_sweep();
+      for (int index = 0; index < 16; index++)
+        put(model.random_key(urange(S_TEST, 4, 64)), 20);
+      wait_idle();
+      check_counts("after the AHB and sensor resets");
+    endtask
+
     task automatic run_test(int seed);
       case (test_name)
         "workload": run_workload();
@@ -4828,6 +5314,10 @@ module hie_tb;
         "registers": run_registers();
         "vectors": run_vectors();
         "looping_chain": run_looping_chain();
+        "relocate_latency": run_relocate_latency();
+        "ahb_release": run_ahb_release();
+        "probe_ids": run_probe_ids();
+        "write_reset": run_write_reset();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
@@ -4839,8 +5329,10 @@ module hie_tb;
     int seed;
     for (int tag = 0; tag < 63; tag++)
       free_tags.push_back(tag);
-    for (int id = 0; id < 64; id++)
+    for (int id = 0; id < 64; id++) begin
       probe_busy[id] = 0;
+      id_in_flight[id] = 0;
+    end
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
