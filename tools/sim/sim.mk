@@ -8,6 +8,15 @@ SIM_SEED ?= 1
 bench-4state:
 	python3 tools/sim/run_bench.py --out $(SIM_DIR) --seed $(SIM_SEED)
 
+# runs that the sign-off list of twelve cannot take; reset_core, reset_side
+# and the workload run carry the same checks
+BENCH_PORT_RUNS = ahb_release write_reset probe_ids relocate_latency
+
+.PHONY: bench-ports
+
+bench-ports:
+	python3 tools/sim/run_bench.py --out $(SIM_DIR)/ports --seed $(SIM_SEED) $(BENCH_PORT_RUNS:%=--run +test=%)
+
 # the looping chain, which needs a link written into the pool macro's model
 bench-fault:
 	python3 tools/sim/run_bench.py --fault --out $(SIM_DIR)/fault --seed $(SIM_SEED)
