@@ -103,7 +103,7 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(FROZEN_DIR)/start.sha256
 # checks run beside the flow, and the three checks of the placed design run
 # side by side. A step whose prerequisite failed is skipped, which fails the
 # run as well.
-CI_STEPS = reference-model check-function check-bench-period own-checks-bad own-checks-period-bad unit-benches bench-fault \
+CI_STEPS = reference-model check-function check-bench-period own-checks-bad own-checks-period-bad unit-benches bench-ports bench-fault \
 	synth place equiv-place check-early check-floorplan
 
 ci:
@@ -120,7 +120,7 @@ ci:
 	[[ $$failed -eq 0 && $$skipped -eq 0 ]]
 
 build/ci/place.done: build/ci/synth.done
-# both write the design file at 0.9375 ns
+# both write build/period-1.0/design.json
 build/ci/own-checks-period-bad.done: build/ci/check-bench-period.done
 build/ci/equiv-place.done build/ci/check-early.done build/ci/check-floorplan.done: build/ci/place.done
 
