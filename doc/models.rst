@@ -22,11 +22,11 @@ CI.
 Results
 -------
 
-Measured with Rumur v2025.02.02 on four threads, while other jobs kept the
-machine's load average near 14, on the models that hold the fill error (R17)
-and the hop limit (R18). ``make model`` took 6 minutes for the message model
-and 2 minutes for the pipeline model, each with its generation and
-compilation.
+Measured with Rumur v2025.02.02 on four threads, on the message model that
+holds the probe port (R28) and the pipeline model that holds the hop limit
+(R18), with a load average near 4. ``make model`` took 3.6 minutes for the
+message model and 1.5 minutes for the pipeline model, each with its
+generation and compilation.
 
 .. list-table::
    :header-rows: 1
@@ -38,16 +38,16 @@ compilation.
      - run time
      - result
    * - messages
-     - 11,220,732
-     - 35,731,181
-     - 140 bits
-     - 325 s (47 s search, 278 s liveness)
+     - 9,198,436
+     - 27,845,797
+     - 149 bits
+     - 210 s (32 s search, 178 s liveness)
      - no error
    * - pipeline
      - 529,614
      - 1,654,467
      - 448 bits
-     - 94 s
+     - 85 s
      - no error
 
 Message model
@@ -58,10 +58,12 @@ expected old address. The engine takes a command into the lowest free entry
 and checks its range against the spilled mark in the same step. The entry
 then sits in the register between the range check and the tracker, links
 behind the older valid entry of its bank bucket, and starts when that entry
-retires. A walk issues one probe for each occupied slot in chain order. Flash
-holds the probes and returns them in any order, each with the probe's id and
-record address. A return is taken only by an entry that waits for a record
-with that id and address, and any other return is drained. The entry then
+retires. A walk issues one probe for each occupied slot in chain order. The
+probe waits at the probe port until flash takes it, and only then does its
+entry wait for the record. Flash holds the probes and returns them in any
+order, each with the probe's id and record address. A return is taken only by
+an entry that waits for a record with that id and address, and any other
+return is drained. The entry then
 compares the record's key, continues the walk after a false match, and
 applies its change in one step. The answer is checked when the response
 leaves.
@@ -78,8 +80,8 @@ as the second. The engine then ends the fill with an error, empties the
 bucket, returns its pool bucket and drops the reservation, and firmware
 starts the same fill again. Other ranges take and free pool buckets between
 commands. A core reset drops every entry, empties the index and the pool,
-clears the mark and the reservation, and leaves every probe in flash on its
-way back.
+clears the mark and the reservation, withdraws the probe at the port, and
+leaves every probe in flash on its way back.
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +100,8 @@ way back.
      - the bank bucket and at most one pool bucket of 1 slot
    * - pool
      - 2 buckets, shared with other ranges
+   * - probes at the port
+     - 1
    * - probes in flash
      - 2
    * - core resets
@@ -121,6 +125,11 @@ way back.
      - a return compared with a key must carry the address that the entry
        probed, no more returns are drained than probes were lost to the
        reset, and all of those are drained once flash is empty
+   * - probe ids (R28)
+     - two probes at the port or in flash never share an id, apart from
+       probes lost to the reset. A return from before the reset is taken
+       only for a probe that flash holds, whose own return is then the one
+       drained.
    * - spill drains before imaging (R5)
      - no command checked before the mark is open when the image is taken,
        and the image equals the reference
@@ -148,9 +157,10 @@ Left out of the message model:
 
 - Key beats, the first-beat flag of commands, ``bad length`` and the key
   buffer. A command is one message.
-- Backpressure on responses and probes. Responses and probes are taken when
-  they are sent, so a response or probe withdrawn by the reset is not
-  covered.
+- Backpressure on responses. Responses are taken when they are sent, so a
+  response withdrawn by the reset is not covered.
+- More than one probe waiting for flash. The port holds one probe, where the
+  RTL's output register, skid register and bank candidates hold several.
 - Spill images cut by the reset. An image is one message.
 - More than one bank bucket in a range, and more than one fill error in a
   run.
@@ -280,7 +290,9 @@ reported as failed.
    * - messages
      - a fill refused for want of pool buckets, a spill whose chain had a
        pool bucket, a return from before the reset at the id of a waiting
-       probe (with the same and with another address), a tail beat left by
+       probe (with the same and with another address), a return from before
+       the reset at the id and address of a probe still at the port, and one
+       beside the live probe that it stands in for, a tail beat left by
        the reset and dropped by the next fill, ``full``, ``stale`` from a
        relocate, ``spilled``, a false match followed into the pool slot, and
        the drain waiting on a command in the register after the range check
@@ -391,6 +403,13 @@ timing.
        assertion removed, "get answer" (an absent key answered ``hit`` with
        the other key's pointer, after the stale return of the other key was
        compared).
+   * - messages
+     - an entry waits for its record from the bank's candidate on, before
+       flash takes its probe (R28)
+     - "record taken for a probe that flash does not hold" after 45,498
+       states. With that assertion and the count of drained returns removed,
+       "two probes in flight never share an id" (the entry answered from the
+       old return probes again while its first probe still waits).
    * - messages
      - the drain ignores the register between range check and tracker (R5)
      - "bucket imaged while a command checked before the mark is in flight"

@@ -15,7 +15,7 @@ type
   opcode_t: enum { OP_GET, OP_PUT, OP_DELETE, OP_RELOCATE };
   status_t: enum { ST_HIT, ST_MISS, ST_INSERTED, ST_UPDATED, ST_DELETED,
                    ST_RELOCATED, ST_FULL, ST_SPILLED, ST_STALE };
-  phase_t: enum { FREE, CHECKED, WAITING, WALKING, PROBING, RESPONDING };
+  phase_t: enum { FREE, CHECKED, WAITING, WALKING, OFFERED, PROBING, RESPONDING };
   spill_t: enum { NO_SPILL, DRAINING };
   fill_t: enum { NO_FILL, AWAIT_FIRST, AWAIT_POOL };
   firmware_t: enum { FIRMWARE_IDLE, SPILL_STARTED, IMAGE_HELD, FILL_STARTED };
@@ -67,7 +67,8 @@ var
   spill: spill_t;
   fill: fill_t;
 
-  -- flash
+  -- probe port and flash
+  port: probe_t;
   flash: array [0..FLASH_DEPTH-1] of probe_t;
 
   -- firmware and DMA
@@ -146,6 +147,12 @@ procedure clear_probe(i: 0..FLASH_DEPTH-1);
 begin
   undefine flash[i];
   flash[i].valid := false;
+end;
+
+procedure clear_port();
+begin
+  undefine port;
+  port.valid := false;
 end;
 
 -- keep the flash queue in one canonical order
@@ -323,6 +330,7 @@ begin
   spill := NO_SPILL;
   fill := NO_FILL;
 
+  clear_port();
   for i: 0..FLASH_DEPTH-1 do clear_probe(i); end;
 
   firmware := FIRMWARE_IDLE;
@@ -402,18 +410,17 @@ ruleset e: entry_t do
 
   rule "walk issues probe"
     entry[e].phase = WALKING & next_position(entry[e].position) < 2
-    & !flash[FLASH_DEPTH-1].valid
+    & !port.valid
   ==>
   begin
     alias r: entry[e] do
       r.position := next_position(r.position);
       r.probe_addr := slot_at(r.position);
-      flash[FLASH_DEPTH-1].valid := true;
-      flash[FLASH_DEPTH-1].id := e;
-      flash[FLASH_DEPTH-1].addr := r.probe_addr;
-      flash[FLASH_DEPTH-1].stale := false;
-      sort_flash();
-      r.phase := PROBING;
+      port.valid := true;
+      port.id := e;
+      port.addr := r.probe_addr;
+      port.stale := false;
+      r.phase := OFFERED;
     end;
   end;
 
@@ -441,6 +448,19 @@ ruleset e: entry_t do
   end;
 end;
 
+-- flash takes the probe at the port when it has room, and only then does the
+-- entry wait for its record
+
+rule "flash takes probe"
+  running & port.valid & !flash[FLASH_DEPTH-1].valid
+==>
+begin
+  if entry[port.id].phase = OFFERED then entry[port.id].phase := PROBING; end;
+  flash[FLASH_DEPTH-1] := port;
+  sort_flash();
+  clear_port();
+end;
+
 -- record returns, in any order
 
 ruleset i: 0..FLASH_DEPTH-1 do
@@ -449,16 +469,33 @@ ruleset i: 0..FLASH_DEPTH-1 do
   ==>
   var returned: probe_t;
       taken: boolean;
+      held: boolean;
   begin
     returned := flash[i];
     clear_probe(i);
-    sort_flash();
     taken := false;
 
     alias r: entry[returned.id] do
       if r.phase = PROBING then
         taken := r.probe_addr = returned.addr;
       end;
+
+      -- a return from before the reset stands in for the probe in flash, whose
+      -- own return is then the one drained
+      if taken & returned.stale then
+        held := false;
+        for j: 0..FLASH_DEPTH-1 do
+          if flash[j].valid & !held then
+            if !flash[j].stale & flash[j].id = returned.id & flash[j].addr = returned.addr then
+              flash[j].stale := true;
+              held := true;
+            end;
+          end;
+        end;
+        assert held "record taken for a probe that flash does not hold";
+      end;
+      sort_flash();
+
       if taken then
         assert returned.addr = r.probe_addr "record of another address compared";
         if key_of(returned.addr) = r.key then
@@ -622,6 +659,8 @@ begin
   spill := NO_SPILL;
   fill := NO_FILL;
 
+  -- the probe at the port is withdrawn, and those in flash come back stale
+  clear_port();
   for i: 0..FLASH_DEPTH-1 do
     if flash[i].valid then
       flash[i].stale := true;
@@ -668,11 +707,25 @@ invariant "index equals the reference between commands"
   | (exists e: entry_t do entry[e].phase = RESPONDING & !entry[e].spilled end)
   | forall k: key_t do index_of(k) = reference[k] end;
 
+function walks(e: entry_t): boolean;
+begin
+  return entry[e].phase = WALKING | entry[e].phase = OFFERED | entry[e].phase = PROBING;
+end;
+
 invariant "one command walks the bucket"
   forall e: entry_t do forall f: entry_t do
-    e = f | !(entry[e].phase = WALKING | entry[e].phase = PROBING)
-          | !(entry[f].phase = WALKING | entry[f].phase = PROBING)
+    e = f | !walks(e) | !walks(f)
   end end;
+
+-- probes lost to the reset aside
+invariant "two probes in flight never share an id"
+  forall i: 0..FLASH_DEPTH-1 do
+    !flash[i].valid | flash[i].stale
+    | ((!port.valid | port.id != flash[i].id)
+       & forall j: 0..FLASH_DEPTH-1 do
+           j = i | !flash[j].valid | flash[j].stale | flash[j].id != flash[i].id
+         end)
+  end;
 
 invariant "every lost probe drained"
   flash[0].valid | stale_returns = 0;
