@@ -397,3 +397,36 @@ each.
      - the AHB checks of every testbench run; ``crossings``, ``equiv``
        and ``rtl`` of the sign-off run of the change on release 1.1's
        layout (``runs/eco-1.2.rst``)
+
+Review of the probe id rule
+---------------------------
+
+Simulation of the RTL showed a probe id in flight twice after a core reset.
+The message model had let flash take every probe as it was issued, so it could
+not show the case. The model was given the probe port first, and the fix was
+checked there before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R28
+     - A get's probe (id 0, address A) waits at the port with ``prb_ready``
+       low when the return of id 0 and address A from before a core reset
+       arrives. The entry counted as waiting for its record from the bank's
+       candidate on, so the return was taken and the get answered. A get of
+       another key took entry 0, and flash then took probe (0, A) and one
+       cycle later probe (0, B). A flash back end that keys its reads by the
+       probe id confuses the two.
+     - major
+     - An entry waits for its record only from the cycle after flash takes
+       its probe, which the probe port reports to the tracker. A return that
+       arrives earlier is drained and counted as stale. The rule is stated
+       in ``interface.rst`` (Record returns).
+     - ``tb/unit/record_side_tb.sv``, and the message model: probe port,
+       "two probes in flight never share an id"

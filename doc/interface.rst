@@ -402,17 +402,19 @@ Record returns
 
 A return has ``ceil((rec_len + 1) / 16)`` beats, and ``rec_id``, ``rec_addr``
 and ``rec_len`` are held on all of them. Returns can come in any order, and
-beats of different returns never interleave. A return is taken only when its
-id and address equal those of a probe that is waiting for its record. Any
-other return, such as one for a probe issued before a core reset, is drained
-beat by beat, counted in ``ERRORS.STALE`` and flagged in ``IRQ_STATUS.STALE``.
+beats of different returns never interleave. A probe waits for its record
+from the cycle after flash takes it until its return is taken. A return is
+taken only when its id and address equal those of a waiting probe. Any other
+return, such as one for a probe issued before a core reset, is drained beat
+by beat, counted in ``ERRORS.STALE`` and flagged in ``IRQ_STATUS.STALE``.
 A return whose beat count disagrees with its ``rec_len`` is handled as the
 length says: the return ends at ``rec_last`` and the comparison fails.
 
 A probe id and record address can both repeat across a core reset, when a
 command after the reset probes the same record under the same id as one
-before it. Whichever of the two returns arrives first is then taken, which is
-harmless because both carry the same record, and the other is drained.
+before it. Whichever of the two returns arrives first while the new probe
+waits is then taken, which is harmless because both carry the same record,
+and the other is drained.
 ``ERRORS.STALE`` therefore counts the returns lost to the reset, not
 necessarily the older ones.
 

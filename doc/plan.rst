@@ -368,8 +368,8 @@ Internal channels
 -----------------
 
 The types are in ``hie_pkg``. Every channel is valid and ready with the ready
-driven from a flop, except the result channels, which the tracker always
-accepts.
+driven from a flop, except the result channels and the probe taken, which
+the tracker always accepts.
 
 .. list-table::
    :header-rows: 1
@@ -392,6 +392,9 @@ accepts.
    * - probe candidate
      - each ``bank_unit`` and ``pool_unit`` to ``probe_port``
      - ``probe_cand_t``
+   * - probe taken
+     - ``probe_port`` to ``order_tracker``
+     - entry of the probe that flash took at the last edge
    * - compare result
      - ``key_compare`` to ``order_tracker``
      - entry and match

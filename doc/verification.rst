@@ -943,12 +943,23 @@ able to show it, but that was not proved.
 Unit testbenches
 ----------------
 
-``tb/unit`` holds five unit testbenches (``ahb``, ``bank_side``,
-``hash_crc64``, ``sensor_if``, ``sram``), each with its file list.
-``make unit-benches`` runs every one once, one line a bench, and fails if any
-does. All five passed in 1 s. Release 1.1 had left three of them behind: ``sram`` and
+``tb/unit`` holds six unit testbenches (``ahb``, ``bank_side``,
+``hash_crc64``, ``record_side``, ``sensor_if``, ``sram``), each with its file
+list. ``make unit-benches`` runs every one once, one line a bench, and fails
+if any does. All six passed in 2 s. Release 1.1 had left three of them behind: ``sram`` and
 ``bank_side`` now list the clock gate wrapper and drive the SRAM wrappers'
 clock enable and test enable (a write with the gate closed is dropped, one
 through the test enable is taken), ``ahb`` connects the chain error event and
 checks eight-bit interrupt registers, and ``bank_side`` expects a pool
 candidate to carry its walk's hop count.
+
+``record_side`` runs the tracker with the banks, the pool, the probe and
+record ports and the key compare, and drives commands at the tracker's
+allocation and hashed stage as ingest would. Its flash model fails the run
+when it takes a probe whose id an earlier probe still holds, unless a core
+reset came between. The test holds a get's probe at the
+port while the return of the same id and address from before a core reset
+arrives (R28 of the design review). That return must be drained and counted
+as stale, the get answered only after flash took its probe, and a get of
+another key must probe under another id. ``bank_side`` checks that the probe
+port reports exactly the probe that flash took at each edge.

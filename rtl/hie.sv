@@ -222,6 +222,8 @@ module hie
   logic [8:0]              cand_valid;
   probe_cand_t [8:0]       cand;
   logic [8:0]              cand_ack;
+  logic                    probe_sent;
+  logic [ENTRY_BITS-1:0]   probe_entry;
   logic [7:0]              bank_spill_valid;
   logic                    pool_spill_valid;
   spill_req_t              spill_req;
@@ -333,6 +335,8 @@ module hie
     .pool_req        (pool_req),
     .pool_rsp_valid  (pool_rsp_valid),
     .pool_rsp        (pool_rsp),
+    .probe_sent      (probe_sent),
+    .probe_entry     (probe_entry),
     .wait_record     (wait_record),
     .cand_addr       (cand_addr),
     .first_beat      (first_beat),
@@ -484,7 +488,9 @@ module hie
     .cand_ack   (cand_ack),
     .prb_valid  (prb_valid),
     .prb_ready  (prb_ready),
-    .prb_data   (prb_data)
+    .prb_data   (prb_data),
+    .sent_valid (probe_sent),
+    .sent_entry (probe_entry)
   );
 
   spill_engine u_spill (

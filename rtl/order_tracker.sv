@@ -39,6 +39,8 @@ module order_tracker
   input  logic                                    pool_rsp_valid,
   input  bank_rsp_t                               pool_rsp,
 
+  input  logic                                    probe_sent,
+  input  logic [ENTRY_BITS-1:0]                   probe_entry,
   output logic [TRACKER_DEPTH-1:0]                wait_record,
   output logic [TRACKER_DEPTH-1:0][ADDR_BITS-1:0] cand_addr,
   output logic [TRACKER_DEPTH-1:0][127:0]         first_beat,
@@ -99,7 +101,8 @@ module order_tracker
     PH_RECORD  = 4'd5,
     PH_COMPARE = 4'd6,
     PH_RESPOND = 4'd7,
-    PH_DONE    = 4'd8
+    PH_DONE    = 4'd8,
+    PH_PROBE   = 4'd9
   } phase_t;
 
   typedef enum logic [2:0] {
@@ -295,6 +298,7 @@ module order_tracker
   for (genvar e = 0; e < TRACKER_DEPTH; e++) begin : g_entry
     logic                  alloc_here;
     logic                  fields_here;
+    logic                  sent_here;
     logic                  record_here;
     logic                  compare_here;
     logic                  pred_valid;
@@ -309,6 +313,7 @@ module order_tracker
 
     assign alloc_here = alloc_valid & (alloc_entry == ENTRY_BITS'(e));
     assign fields_here = fields_valid & (fields_entry == ENTRY_BITS'(e));
+    assign sent_here = probe_sent & (probe_entry == ENTRY_BITS'(e));
     assign record_here = record_taken & (record_entry == ENTRY_BITS'(e));
     assign compare_here = compare_valid & (compare_entry == ENTRY_BITS'(e));
 
@@ -395,7 +400,7 @@ module order_tracker
                 case (step[e])
                   STEP_LOOKUP: begin
                     if (result.kind == BRS_CAND) begin
-                      phase[e] <= PH_RECORD;
+                      phase[e] <= PH_PROBE;
                     end else if (result.kind == BRS_LOOP) begin
                       phase[e] <= PH_RESPOND;
                       status[e] <= ST_CHAIN;
@@ -445,6 +450,14 @@ module order_tracker
                     phase[e] <= PH_RESPOND;
                   end
                 endcase
+              end
+            end
+            // A return can be matched only once flash holds the probe. The entry is
+            // the probe id, so it must not be answered and taken again while its
+            // probe still waits at the port.
+            PH_PROBE: begin
+              if (sent_here) begin
+                phase[e] <= PH_RECORD;
               end
             end
             PH_RECORD, PH_COMPARE: begin

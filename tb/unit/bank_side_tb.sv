@@ -39,6 +39,8 @@ module bank_side_tb;
   logic              prb_valid;
   logic              prb_ready = 1'b1;
   logic [63:0]       prb_data;
+  logic              sent_valid;
+  logic [5:0]        sent_entry;
   logic              enable = 1'b0;
   logic [10:0]       range_mask = '0;
   logic [10:0]       range_value = '0;
@@ -124,7 +126,9 @@ module bank_side_tb;
     .cand_ack   (cand_ack),
     .prb_valid  (prb_valid),
     .prb_ready  (prb_ready),
-    .prb_data   (prb_data)
+    .prb_data   (prb_data),
+    .sent_valid (sent_valid),
+    .sent_entry (sent_entry)
   );
 
   spill_engine u_spill (
@@ -381,6 +385,9 @@ module bank_side_tb;
 
   bit reserve_ok;
   int probe_entry;
+  bit probe_taken = 0;
+  bit taken_armed = 0;
+  int taken_entry;
 
   always @(negedge clk) begin
     for (int b = 0; b < 8; b++) if (bank_rsp_valid[b]) take_result(b, bank_rsp[b]);
@@ -410,10 +417,21 @@ module bank_side_tb;
         default: ;
       endcase
     end
+    // the port reports exactly the probe taken at the last rising edge
+    if (rst_n && taken_armed) begin
+      if (sent_valid !== probe_taken || (probe_taken && int'(sent_entry) != taken_entry)) begin
+        errors++; $error("probe taken %0d (entry %0d) reported as %b (entry %0d)", probe_taken, taken_entry, sent_valid, sent_entry);
+      end
+    end
+    taken_armed = rst_n;
+    probe_taken = 0;
+
     // probe ready chosen here for the next rising edge
     prb_ready = ($urandom_range(99) < prb_ready_percent);
     if (prb_valid && prb_ready) begin
       probe_entry = int'(prb_data[43:38]);
+      probe_taken = 1;
+      taken_entry = probe_entry;
       probes++;
       if (prb_data[63:44] != 0) begin errors++; $error("probe reserved bits %h", prb_data); end
       if (!probe_wait[probe_entry] || probe_expect[probe_entry] != prb_data[37:0]) begin
@@ -941,7 +959,7 @@ module bank_side_tb;
   always @(negedge clk) begin
     if (rst_n && cycle > 8) begin
       if ($isunknown({bank_req_ready, bank_rsp_valid, hop_valid, hop_ack, cand_valid, cand_ack, pool_req_ready,
-                      pool_rsp_valid, prb_valid, spl_valid, fil_ready, clear_done, slots, pool_used, range_spilled,
+                      pool_rsp_valid, prb_valid, sent_valid, spl_valid, fil_ready, clear_done, slots, pool_used, range_spilled,
                       spill_running, fill_running, ev_spill_done, ev_fill_done, ev_fill_refused, ev_fill_error,
                       ev_cmd_error, bank_spill_valid, pool_spill_valid})) begin
         errors++; $error("unknown control output");
