@@ -75,9 +75,9 @@ set clk_period [get_property [get_clocks clk] period]
 set hclk_period [get_property [get_clocks hclk] period]
 set sns_clk_period [get_property [get_clocks sns_clk] period]
 
-# the core and AHB domains meet in the bridge's request, acknowledge and armed
-# levels and in the interrupt, each behind a two-flop synchronizer, and in data
-# held stable while the synchronized level is seen; one period of the capturing
+# the core and AHB domains meet in the bridge's request and acknowledge levels
+# and in the interrupt, each behind a two-flop synchronizer, and in data held
+# stable while the synchronized level is seen; one period of the capturing
 # clock bounds them
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

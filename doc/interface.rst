@@ -636,15 +636,13 @@ A transfer is started when ``ahb_sel``, ``ahb_ready`` and ``ahb_trans[1]`` are
 high. Only word accesses to word-aligned addresses of the map below are
 accepted; any other access completes with ERROR and has no effect. Accesses to
 core registers cross into the ``clk`` domain and take about ten ``hclk``
-cycles. While ``rst_n`` holds the core in reset, and after it until the core
-side of the bridge has seen the request line low, a core register access
-completes with ERROR, and an access that was waiting for the core is ended
-with ERROR. Sensor registers are answered in the ``hclk`` domain with no wait
-state, and with ERROR while ``sns_rst_n`` holds the sensor domain in reset.
-``SENSOR_CODE`` is renewed with a code taken at most eight ``sns_clk`` periods
-earlier. A write of ``SENSOR_TRIM`` reaches the sensor's trim pins within four
-``sns_clk`` periods, or within ten when it follows another trim write by less
-than 100 ns.
+cycles. They complete with ERROR while ``rst_n`` holds the core in reset
+(Requests that meet). Sensor registers are answered in the ``hclk`` domain
+with no wait state, and with ERROR while ``sns_rst_n`` holds the sensor
+domain in reset. ``SENSOR_CODE`` is renewed with a code taken at most eight
+``sns_clk`` periods earlier. A write of ``SENSOR_TRIM`` reaches the sensor's
+trim pins within four ``sns_clk`` periods, or within ten when it follows
+another trim write by less than 100 ns.
 
 Registers
 ---------
@@ -853,9 +851,12 @@ Requests that meet
      - the pool buckets that the failed fill linked return to the pool during
        its walk of the range, and the reservation is released after it
    * - AHB against a core reset
-     - the access completes with ERROR if the core is in reset when it
-       arrives; an access that was in the core when the reset came may
-       complete with ERROR or with data
+     - the core side of the bridge decides. An access whose request finds
+       the core in reset completes with ERROR and has no effect, and one
+       that reaches the core after the reset is an ordinary access. An
+       access that was in the core when the reset came completes with ERROR
+       or with data. After a write that completes with ERROR every core
+       register holds what the reset left.
    * - hash register write against a write of ``CTRL.ENABLE``
      - AHB accesses complete one at a time, so the hash register write sees
        ``CTRL.ENABLE`` as the earlier write left it (from release 1.2, a

@@ -49,6 +49,10 @@ reset, or none (data registers and the through-bus), because the kit's scan
 flops have no asynchronous reset. The synchronizer flops are kept off the scan
 chains.
 
+The bridge's acknowledge on ``clk`` is cleared by the request line rather
+than by ``rst_n``, so that the core side answers a request that meets a core
+reset with ERROR and the AHB side only follows that answer.
+
 Two modes are signed off: ``func``, and ``shift`` with all three clocks at
 10 ns and ``scan_en`` held at 1. Corners are SS for setup and FF for hold,
 with TT for power. Uncertainty is 30 ps for setup and 8 ps for hold.
@@ -496,4 +500,4 @@ Error cases
    * - AHB access that is not a word access to a mapped address
      - ERROR response, no effect
    * - AHB access to core registers while the core is in reset
-     - ERROR response
+     - ERROR response, no effect

@@ -25,11 +25,10 @@ module ahb_bridge (
   logic [5:2]  hold_addr;
   logic [31:0] hold_wdata;
   logic        ack_sync;
-  logic        armed_sync;
 
   logic        busy;
   logic        request_sync;
-  logic        armed;
+  logic        serve;
   logic        ack;
   logic        answer_error;
   logic [31:0] answer_rdata;
@@ -41,12 +40,6 @@ module ahb_bridge (
     .q   (ack_sync)
   );
 
-  sync_2ff u_armed_sync (
-    .clk (hclk),
-    .d   (armed),
-    .q   (armed_sync)
-  );
-
   always_ff @(posedge hclk) begin
     if (host_req) begin
       hold_write <= host_write;
@@ -56,9 +49,7 @@ module ahb_bridge (
   end
 
   // a new request waits until the acknowledge of the last one has fallen,
-  // which after hresetn can take some cycles; armed_sync is low while the core
-  // is in reset and until it has seen the request low, and a request that the
-  // core will then never answer is ended here with an error
+  // which after hresetn can take some cycles
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
       request <= 1'b0;
@@ -72,17 +63,9 @@ module ahb_bridge (
           request <= 1'b0;
           host_done <= 1'b1;
           host_error <= answer_error;
-        end else if (!armed_sync) begin
-          request <= 1'b0;
-          host_done <= 1'b1;
-          host_error <= 1'b1;
         end
       end else if (host_req || waiting) begin
-        if (!armed_sync) begin
-          waiting <= 1'b0;
-          host_done <= 1'b1;
-          host_error <= 1'b1;
-        end else if (ack_sync) begin
+        if (ack_sync) begin
           waiting <= 1'b1;
         end else begin
           waiting <= 1'b0;
@@ -105,50 +88,48 @@ module ahb_bridge (
     .q   (request_sync)
   );
 
-  // armed stays low after reset until the request has been seen low, so a
-  // request raised before the reset is never served
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      armed <= 1'b0;
-    end else if (!request_sync) begin
-      armed <= 1'b1;
-    end
-  end
+  assign serve = rst_n && request_sync && !busy && !ack;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      ack <= 1'b0;
       reg_req <= 1'b0;
     end else begin
-      reg_req <= 1'b0;
-      if (ack) begin
-        if (!request_sync) begin
-          ack <= 1'b0;
-        end
-      end else if (busy) begin
-        if (reg_ack) begin
-          busy <= 1'b0;
-          ack <= request_sync;
-        end
-      end else if (armed && request_sync) begin
+      reg_req <= serve;
+      if (serve) begin
         busy <= 1'b1;
-        reg_req <= 1'b1;
+      end else if (reg_ack) begin
+        busy <= 1'b0;
       end
+    end
+  end
+
+  // The acknowledge is kept out of the core reset, so that this side answers a
+  // request that meets the core in reset with ERROR and the hclk side only
+  // follows. The falling request clears it, which hresetn brings about at
+  // power-up.
+  always_ff @(posedge clk) begin
+    if (!request_sync) begin
+      ack <= 1'b0;
+    end else if (!rst_n || (busy && reg_ack)) begin
+      ack <= 1'b1;
     end
   end
 
   // held request fields are stable while request_sync is high
   always_ff @(posedge clk) begin
-    if (!busy && !ack && armed && request_sync) begin
+    if (serve) begin
       reg_write <= hold_write;
       reg_addr <= hold_addr;
       reg_wdata <= hold_wdata;
     end
   end
 
+  // the answer is stable while the acknowledge is high
   always_ff @(posedge clk) begin
-    if (busy && reg_ack) begin
+    if (!rst_n && !ack) begin
+      answer_error <= 1'b1;
+    end else if (busy && reg_ack) begin
       answer_error <= reg_error;
       answer_rdata <= reg_rdata;
     end

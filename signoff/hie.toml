@@ -67,8 +67,8 @@ reason = "asynchronous pins, each sampled only by the two plain flops of its dom
 # core and AHB domains, in the register bridge and the interrupt
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.request", "u_bridge.ack", "u_bridge.armed", "u_csr.irq"]
-reason = "four-phase request and acknowledge levels of the bridge, the core's armed level and the interrupt level, each into a sync_2ff"
+from = ["u_bridge.request", "u_bridge.ack", "u_csr.irq"]
+reason = "four-phase request and acknowledge levels of the bridge and the interrupt level, each into a sync_2ff"
 
 [[crossing]]
 scheme = "qualified"

@@ -531,13 +531,30 @@ module ahb_tb;
   int fill_starts;
   logic [7:0] last_fill_count;
 
+  realtime spill_time;
+
   always @(posedge clk) begin
     if (spill_start) begin
       spill_starts++;
+      spill_time = $realtime;
     end
     if (fill_start) begin
       fill_starts++;
       last_fill_count = fill_count;
+    end
+  end
+
+  // writes that reach csr_block out of reset, and the last core reset edge
+  int      core_writes [16];
+  realtime core_write_time [16];
+  realtime core_reset_time;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      core_reset_time = $realtime;
+    end else if (reg_req && reg_write) begin
+      core_writes[reg_addr]++;
+      core_write_time[reg_addr] = $realtime;
     end
   end
 
@@ -1072,11 +1089,10 @@ module ahb_tb;
       end
       model_reset();
 
-      // the first access after the core leaves reset, then until OKAY
+      // the first access after the core leaves reset is an ordinary one
       single(12'(4 * other), 1'b0, 32'd0, rdata, resp);
-      if (resp == OKAY) begin
-        check("first read after rst_n", rdata, model[other]);
-      end
+      check("first read after rst_n response", 32'(resp), 32'(OKAY));
+      check("first read after rst_n", rdata, model[other]);
       // a write that answered OKAY may have landed after the reset
       read_until_okay(12'(4 * word), rdata, errors);
       if (t.write && transfers[0].resp == OKAY && writable_mask(word) != 0) begin
@@ -1102,6 +1118,108 @@ module ahb_tb;
     read_until_okay(A_THRESHOLD, rdata, errors);
     check("threshold after rst_n", rdata, 32'h7FFF);
     model_reset();
+  endtask
+
+  // a core register write against a short rst_n pulse near it: one that
+  // answers ERROR leaves no trace after the reset, and one that answers OKAY
+  // reached the core exactly once
+  task automatic test_core_reset_write();
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    logic [31:0] reset_value;
+    logic [31:0] rdata;
+    logic        resp;
+    logic        answer;
+    int          word;
+    int          errors;
+    int          writes_before;
+    int          starts_before;
+    int          delay_ps;
+    int          cycles;
+    int          outcomes [3];
+    for (int round = 0; round < 144; round++) begin
+      case (round % 3)
+        0: begin
+          addr = A_CTRL;
+          wdata = 32'd1;
+          reset_value = 32'd0;
+        end
+        1: begin
+          addr = A_THRESHOLD;
+          wdata = 32'(random_range(1, 32766));
+          reset_value = 32'h7FFF;
+        end
+        default: begin
+          addr = A_SPILL_CMD;
+          wdata = 32'd1;
+          reset_value = 32'd0;
+        end
+      endcase
+      word = int'(addr[5:2]);
+      delay_ps = (round / 3) % 24 * 250;
+      cycles = round / 72 == 0 ? 3 : 4;
+      writes_before = core_writes[word];
+      starts_before = spill_starts;
+
+      transfers.delete();
+      transfers.push_back(make_transfer(addr, 1'b1, wdata));
+      fork
+        run_transfers();
+        begin
+          @(posedge hclk);
+          #(real'(delay_ps) / 1000.0);
+          @(posedge clk);
+          #0.1;
+          rst_n_pin = 1'b0;
+          repeat (cycles) @(posedge clk);
+          #0.1;
+          rst_n_pin = 1'b1;
+        end
+      join
+      answer = transfers[0].resp;
+      check_true($sformatf("round %0d: write complete", round), transfers[0].complete);
+      while (core_rst_n !== 1'b1 || rst_n_pin !== 1'b1) begin
+        @(posedge hclk);
+        #0.2;
+      end
+      repeat (20) @(posedge clk);
+
+      read_until_okay(addr, rdata, errors);
+      if (answer == ERROR) begin
+        outcomes[0]++;
+        check($sformatf("round %0d: writes of %h after the reset that answered ERROR", round, addr),
+              32'(core_writes[word] > writes_before && core_write_time[word] > core_reset_time), 32'd0);
+        check($sformatf("round %0d: %h after a write answered ERROR", round, addr), rdata, reset_value);
+        check($sformatf("round %0d: spills after a write answered ERROR", round),
+              32'(spill_starts > starts_before && spill_time > core_reset_time), 32'd0);
+      end else begin
+        check($sformatf("round %0d: writes of %h answered OKAY", round, addr), 32'(core_writes[word] - writes_before), 32'd1);
+        if (core_write_time[word] > core_reset_time) begin
+          outcomes[2]++;
+          if (addr == A_SPILL_CMD) begin
+            check($sformatf("round %0d: spills after a write answered OKAY behind the reset", round),
+                  32'(spill_starts - starts_before), 32'd1);
+          end else begin
+            check($sformatf("round %0d: %h after a write answered OKAY behind the reset", round, addr), rdata, wdata);
+          end
+        end else begin
+          outcomes[1]++;
+          check($sformatf("round %0d: %h after a write answered OKAY before the reset", round, addr), rdata, reset_value);
+        end
+      end
+      if (addr != A_CTRL) begin
+        read_expect(A_CTRL, 32'd0);
+      end
+      check("enable output", 32'(enable), addr == A_CTRL ? rdata : 32'd0);
+
+      // back to the reset state
+      write_ok(A_CTRL, 32'd0);
+      write_ok(A_THRESHOLD, 32'h7FFF);
+      write_ok(A_SPILL_CMD, 32'd0);
+      repeat (4) @(posedge clk);
+    end
+    model_reset();
+    $display("rst_n against a write: %0d ERROR, %0d OKAY before the reset, %0d OKAY after it", outcomes[0], outcomes[1], outcomes[2]);
   endtask
 
   // sns_rst_n alone
@@ -1206,6 +1324,7 @@ module ahb_tb;
     test_sensor();
     test_ahb_reset();
     test_core_reset();
+    test_core_reset_write();
     test_sensor_reset();
     write_distinct_values();
     test_pipelined();
