@@ -52,7 +52,8 @@ Each reset is sampled by a two-flop synchronizer in its own domain, for
 assertion as well as release. A reset pulse must therefore last at least three
 periods of its own clock, with that clock running. The domain enters reset two
 to three edges after the pin falls and leaves it two to three edges after the
-pin rises.
+pin rises. The AHB port alone takes transfers from the first edge after the
+rise (AHB-Lite).
 
 Commands
 --------
@@ -643,6 +644,14 @@ domain in reset. ``SENSOR_CODE`` is renewed with a code taken at most eight
 ``sns_clk`` periods earlier. A write of ``SENSOR_TRIM`` reaches the sensor's
 trim pins within four ``sns_clk`` periods, or within ten when it follows
 another trim write by less than 100 ns.
+
+A master may start at the first ``hclk`` edge after ``hresetn`` rises,
+while the slave is still in reset. An address phase taken in the last three
+edges before the slave leaves reset is held, with ``ahb_readyout`` low in its
+data phase, and is served on the first edge out of reset. The master must
+keep the bus idle while ``hresetn`` is low. A transfer started then completes
+with OKAY and no effect after three wait states, and ``ahb_readyout`` is
+otherwise high while the slave is in reset.
 
 Registers
 ---------

@@ -49,9 +49,12 @@ reset, or none (data registers and the through-bus), because the kit's scan
 flops have no asynchronous reset. The synchronizer flops are kept off the scan
 chains.
 
-The bridge's acknowledge on ``clk`` is cleared by the request line rather
-than by ``rst_n``, so that the core side answers a request that meets a core
-reset with ERROR and the AHB side only follows that answer.
+The AHB port departs from this twice. A master released by the same
+``hresetn`` may start before the slave leaves reset, so ``ahb_slave`` holds an
+address phase taken in its last three reset edges and serves it on the first
+edge out of reset. The bridge's acknowledge is cleared by the request line
+rather than by ``rst_n``, so that the core side answers a request that meets
+a core reset with ERROR and the AHB side only follows that answer.
 
 Two modes are signed off: ``func``, and ``shift`` with all three clocks at
 10 ns and ``scan_en`` held at 1. Corners are SS for setup and FF for hold,

@@ -31,6 +31,9 @@ module ahb_tb;
   logic hresetn_pin;
   logic sns_rst_n_pin;
   logic core_rst_n;
+  logic ahb_rst_sync;
+  logic ahb_rst_late;
+  logic late_release;
   logic ahb_rst_n;
   logic sensor_domain_rst_n;
 
@@ -113,8 +116,16 @@ module ahb_tb;
   reset_sync u_ahb_reset (
     .clk       (hclk),
     .rst_in_n  (hresetn_pin),
-    .rst_out_n (ahb_rst_n)
+    .rst_out_n (ahb_rst_sync)
   );
+
+  // late_release stands for a first synchronizer flop that resolves to the
+  // old level, so the AHB domain leaves reset on the third edge
+  always @(posedge hclk) begin
+    ahb_rst_late <= ahb_rst_sync;
+  end
+
+  assign ahb_rst_n = ahb_rst_sync && (ahb_rst_late || !late_release);
 
   reset_sync u_sensor_reset (
     .clk       (sns_clk),
@@ -1120,6 +1131,129 @@ module ahb_tb;
     model_reset();
   endtask
 
+  // transfers whose address phase comes in the first edges after hresetn
+  // rises, while the slave's synchronized reset is still low
+  int starts_in_reset;
+
+  always @(posedge hclk) begin
+    if (ahb_sel && ahb_ready && ahb_trans[1] && ahb_rst_n === 1'b0) begin
+      starts_in_reset++;
+    end
+  end
+
+  task automatic test_first_edges();
+    transfer_t   t;
+    logic [31:0] value;
+    logic [5:0]  trim_value;
+    real         release_delay;
+    int          starts_before;
+    int          kind;
+    int          served [3];
+    for (int round = 0; round < 60; round++) begin
+      int edge_number;
+      edge_number = round % 3 + 1;
+      kind = (round / 6) % 5;
+      late_release = 1'(round / 3 % 2);
+      value = 32'(random_range(1, 32766));
+      trim_value = 6'(random32());
+
+      @(posedge hclk);
+      #0.3;
+      hresetn_pin = 1'b0;
+      repeat (4) @(posedge hclk);
+      #0.2;
+      release_delay = real'(random_range(0, 35)) / 10.0;
+      starts_before = starts_in_reset;
+
+      transfers.delete();
+      case (kind)
+        0: begin
+          transfers.push_back(make_transfer(A_THRESHOLD, 1'b1, value));
+          transfers.push_back(make_transfer(A_THRESHOLD, 1'b0, 32'd0));
+        end
+        1: begin
+          transfers.push_back(make_transfer(A_IRQ_ENABLE, 1'b0, 32'd0));
+          transfers.push_back(make_transfer(A_SPILL_RANGE, 1'b1, value));
+        end
+        2: begin
+          transfers.push_back(make_transfer(A_SENSOR_TRIM, 1'b1, 32'(trim_value)));
+          transfers.push_back(make_transfer(A_SENSOR_TRIM, 1'b0, 32'd0));
+        end
+        3: begin
+          transfers.push_back(make_transfer(A_SENSOR_CODE, 1'b0, 32'd0));
+          transfers.push_back(make_transfer(A_THRESHOLD, 1'b1, value));
+        end
+        default: begin
+          t = make_transfer(A_THRESHOLD, 1'b1, value);
+          t.size = 3'd1;
+          transfers.push_back(t);
+          transfers.push_back(make_transfer(A_IRQ_ENABLE, 1'b0, 32'd0));
+        end
+      endcase
+      fork
+        begin
+          #(release_delay);
+          hresetn_pin = 1'b1;
+        end
+        begin
+          if (edge_number > 1) begin
+            repeat (edge_number - 1) @(posedge hclk);
+            #0.2;
+          end
+          run_transfers();
+        end
+      join
+      check($sformatf("address phase at edge %0d after hresetn, late release %0d, taken in reset", edge_number, late_release),
+            32'(starts_in_reset > starts_before), 32'(edge_number < 3 || late_release));
+      late_release = 1'b0;
+      if (ahb_rst_n !== 1'b1) begin
+        failures++;
+        $error("%0t the slave is still in reset after its first transfers", $realtime);
+      end
+      served[edge_number - 1]++;
+      for (int i = 0; i < transfers.size(); i++) begin
+        check_true($sformatf("transfer %0d at edge %0d after hresetn complete", i, edge_number), transfers[i].complete);
+      end
+
+      case (kind)
+        0: begin
+          check($sformatf("write at edge %0d after hresetn response", edge_number), 32'(transfers[0].resp), 32'(OKAY));
+          check($sformatf("read at edge %0d after hresetn response", edge_number), 32'(transfers[1].resp), 32'(OKAY));
+          model_write(12, value);
+          check($sformatf("read at edge %0d after hresetn data", edge_number), transfers[1].rdata, model[12]);
+          read_expect(A_THRESHOLD, model[12]);
+        end
+        1: begin
+          check($sformatf("read at edge %0d after hresetn response", edge_number), 32'(transfers[0].resp), 32'(OKAY));
+          check($sformatf("read at edge %0d after hresetn data", edge_number), transfers[0].rdata, model[4]);
+          check("write behind it response", 32'(transfers[1].resp), 32'(OKAY));
+          model_write(8, value);
+          read_expect(A_SPILL_RANGE, model[8]);
+        end
+        2: begin
+          check($sformatf("trim write at edge %0d after hresetn response", edge_number), 32'(transfers[0].resp), 32'(OKAY));
+          check("trim read behind it", transfers[1].rdata, 32'(trim_value));
+          read_expect(A_SENSOR_TRIM, 32'(trim_value));
+        end
+        3: begin
+          check($sformatf("code read at edge %0d after hresetn response", edge_number), 32'(transfers[0].resp), 32'(OKAY));
+          check($sformatf("code read at edge %0d after hresetn data", edge_number),
+                {transfers[0].rdata[31], transfers[0].rdata[30:12]}, {1'b1, 19'd0});
+          check("write behind it response", 32'(transfers[1].resp), 32'(OKAY));
+          model_write(12, value);
+          read_expect(A_THRESHOLD, model[12]);
+        end
+        default: begin
+          check($sformatf("halfword write at edge %0d after hresetn response", edge_number), 32'(transfers[0].resp), 32'(ERROR));
+          check("read behind it response", 32'(transfers[1].resp), 32'(OKAY));
+          check("read behind it data", transfers[1].rdata, model[4]);
+          read_expect(A_THRESHOLD, model[12]);
+        end
+      endcase
+    end
+    $display("first edges after hresetn: %0d, %0d and %0d rounds at edges 1, 2 and 3", served[0], served[1], served[2]);
+  endtask
+
   // a core register write against a short rst_n pulse near it: one that
   // answers ERROR leaves no trace after the reset, and one that answers OKAY
   // reached the core exactly once
@@ -1283,6 +1417,7 @@ module ahb_tb;
     failures = 0;
     monitor_on = 1'b1;
     master_abort = 1'b0;
+    late_release = 1'b0;
     data_ours = 1'b0;
     other_ready = 1'b1;
     ahb_sel = 1'b0;
@@ -1324,6 +1459,7 @@ module ahb_tb;
     test_sensor();
     test_ahb_reset();
     test_core_reset();
+    test_first_edges();
     test_core_reset_write();
     test_sensor_reset();
     write_distinct_values();
