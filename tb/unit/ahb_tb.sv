@@ -31,6 +31,9 @@ module ahb_tb;
   logic hresetn_pin;
   logic sns_rst_n_pin;
   logic core_rst_n;
+  logic ahb_rst_sync;
+  logic ahb_rst_late;
+  logic late_release;
   logic ahb_rst_n;
   logic sensor_domain_rst_n;
 
@@ -113,8 +116,16 @@ module ahb_tb;
   reset_sync u_ahb_reset (
     .clk       (hclk),
     .rst_in_n  (hresetn_pin),
-    .rst_out_n (ahb_rst_n)
+    .rst_out_n (ahb_rst_sync)
   );
+
+  // late_release stands for a first synchronizer flop that resolves to the
+  // old level, so the AHB domain leaves reset on the third edge
+  always @(posedge hclk) begin
+    ahb_rst_late <= ahb_rst_sync;
+  end
+
+  assign ahb_rst_n = ahb_rst_sync && (ahb_rst_late || !late_release);
 
   reset_sync u_sensor_reset (
     .clk       (sns_clk),
@@ -531,13 +542,30 @@ module ahb_tb;
   int fill_starts;
   logic [7:0] last_fill_count;
 
+  realtime spill_time;
+
   always @(posedge clk) begin
     if (spill_start) begin
       spill_starts++;
+      spill_time = $realtime;
     end
     if (fill_start) begin
       fill_starts++;
       last_fill_count = fill_count;
+    end
+  end
+
+  // writes that reach csr_block out of reset, and the last core reset edge
+  int      core_writes [16];
+  realtime core_write_time [16];
+  realtime core_reset_time;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      core_reset_time = $realtime;
+    end else if (reg_req && reg_write) begin
+      core_writes[reg_addr]++;
+      core_write_time[reg_addr] = $realtime;
     end
   end
 
@@ -1072,11 +1100,10 @@ module ahb_tb;
       end
       model_reset();
 
-      // the first access after the core leaves reset, then until OKAY
+      // the first access after the core leaves reset is an ordinary one
       single(12'(4 * other), 1'b0, 32'd0, rdata, resp);
-      if (resp == OKAY) begin
-        check("first read after rst_n", rdata, model[other]);
-      end
+      check("first read after rst_n response", 32'(resp), 32'(OKAY));
+      check("first read after rst_n", rdata, model[other]);
       // a write that answered OKAY may have landed after the reset
       read_until_okay(12'(4 * word), rdata, errors);
       if (t.write && transfers[0].resp == OKAY && writable_mask(word) != 0) begin
@@ -1102,6 +1129,231 @@ module ahb_tb;
     read_until_okay(A_THRESHOLD, rdata, errors);
     check("threshold after rst_n", rdata, 32'h7FFF);
     model_reset();
+  endtask
+
+  // transfers whose address phase comes in the first edges after hresetn
+  // rises, while the slave's synchronized reset is still low
+  int starts_in_reset;
+
+  always @(posedge hclk) begin
+    if (ahb_sel && ahb_ready && ahb_trans[1] && ahb_rst_n === 1'b0) begin
+      starts_in_reset++;
+    end
+  end
+
+  task automatic test_first_edges();
+    transfer_t   t;
+    logic [31:0] value;
+    logic [5:0]  trim_value;
+    real         release_delay;
+    int          starts_before;
+    int          kind;
+    int          served [3];
+    for (int round = 0; round < 60; round++) begin
+      int edge_number;
+      edge_number = round % 3 + 1;
+      kind = (round / 6) % 5;
+      late_release = 1'(round / 3 % 2);
+      value = 32'(random_range(1, 32766));
+      trim_value = 6'(random32());
+
+      @(posedge hclk);
+      #0.3;
+      hresetn_pin = 1'b0;
+      repeat (4) @(posedge hclk);
+      #0.2;
+      release_delay = real'(random_range(0, 35)) / 10.0;
+      starts_before = starts_in_reset;
+
+      transfers.delete();
+      case (kind)
+        0: begin
+          transfers.push_back(make_transfer(A_THRESHOLD, 1'b1, value));
+          transfers.push_back(make_transfer(A_THRESHOLD, 1'b0, 32'd0));
+        end
+        1: begin
+          transfers.push_back(make_transfer(A_IRQ_ENABLE, 1'b0, 32'd0));
+          transfers.push_back(make_transfer(A_SPILL_RANGE, 1'b1, value));
+        end
+        2: begin
+          transfers.push_back(make_transfer(A_SENSOR_TRIM, 1'b1, 32'(trim_value)));
+          transfers.push_back(make_transfer(A_SENSOR_TRIM, 1'b0, 32'd0));
+        end
+        3: begin
+          transfers.push_back(make_transfer(A_SENSOR_CODE, 1'b0, 32'd0));
+          transfers.push_back(make_transfer(A_THRESHOLD, 1'b1, value));
+        end
+        default: begin
+          t = make_transfer(A_THRESHOLD, 1'b1, value);
+          t.size = 3'd1;
+          transfers.push_back(t);
+          transfers.push_back(make_transfer(A_IRQ_ENABLE, 1'b0, 32'd0));
+        end
+      endcase
+      fork
+        begin
+          #(release_delay);
+          hresetn_pin = 1'b1;
+        end
+        begin
+          if (edge_number > 1) begin
+            repeat (edge_number - 1) @(posedge hclk);
+            #0.2;
+          end
+          run_transfers();
+        end
+      join
+      check($sformatf("address phase at edge %0d after hresetn, late release %0d, taken in reset", edge_number, late_release),
+            32'(starts_in_reset > starts_before), 32'(edge_number < 3 || late_release));
+      late_release = 1'b0;
+      if (ahb_rst_n !== 1'b1) begin
+        failures++;
+        $error("%0t the slave is still in reset after its first transfers", $realtime);
+      end
+      served[edge_number - 1]++;
+      for (int i = 0; i < transfers.size(); i++) begin
+        check_true($sformatf("transfer %0d at edge %0d after hresetn complete", i, edge_number), transfers[i].complete);
+      end
+
+      case (kind)
+        0: begin
+          check($sformatf("write at edge %0d after hresetn response", edge_number), 32'(transfers[0].resp), 32'(OKAY));
+          check($sformatf("read at edge %0d after hresetn response", edge_number), 32'(transfers[1].resp), 32'(OKAY));
+          model_write(12, value);
+          check($sformatf("read at edge %0d after hresetn data", edge_number), transfers[1].rdata, model[12]);
+          read_expect(A_THRESHOLD, model[12]);
+        end
+        1: begin
+          check($sformatf("read at edge %0d after hresetn response", edge_number), 32'(transfers[0].resp), 32'(OKAY));
+          check($sformatf("read at edge %0d after hresetn data", edge_number), transfers[0].rdata, model[4]);
+          check("write behind it response", 32'(transfers[1].resp), 32'(OKAY));
+          model_write(8, value);
+          read_expect(A_SPILL_RANGE, model[8]);
+        end
+        2: begin
+          check($sformatf("trim write at edge %0d after hresetn response", edge_number), 32'(transfers[0].resp), 32'(OKAY));
+          check("trim read behind it", transfers[1].rdata, 32'(trim_value));
+          read_expect(A_SENSOR_TRIM, 32'(trim_value));
+        end
+        3: begin
+          check($sformatf("code read at edge %0d after hresetn response", edge_number), 32'(transfers[0].resp), 32'(OKAY));
+          check($sformatf("code read at edge %0d after hresetn data", edge_number),
+                {transfers[0].rdata[31], transfers[0].rdata[30:12]}, {1'b1, 19'd0});
+          check("write behind it response", 32'(transfers[1].resp), 32'(OKAY));
+          model_write(12, value);
+          read_expect(A_THRESHOLD, model[12]);
+        end
+        default: begin
+          check($sformatf("halfword write at edge %0d after hresetn response", edge_number), 32'(transfers[0].resp), 32'(ERROR));
+          check("read behind it response", 32'(transfers[1].resp), 32'(OKAY));
+          check("read behind it data", transfers[1].rdata, model[4]);
+          read_expect(A_THRESHOLD, model[12]);
+        end
+      endcase
+    end
+    $display("first edges after hresetn: %0d, %0d and %0d rounds at edges 1, 2 and 3", served[0], served[1], served[2]);
+  endtask
+
+  // a core register write against a short rst_n pulse near it: one that
+  // answers ERROR leaves no trace after the reset, and one that answers OKAY
+  // reached the core exactly once
+  task automatic test_core_reset_write();
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    logic [31:0] reset_value;
+    logic [31:0] rdata;
+    logic        resp;
+    logic        answer;
+    int          word;
+    int          errors;
+    int          writes_before;
+    int          starts_before;
+    int          delay_ps;
+    int          cycles;
+    int          outcomes [3];
+    for (int round = 0; round < 144; round++) begin
+      case (round % 3)
+        0: begin
+          addr = A_CTRL;
+          wdata = 32'd1;
+          reset_value = 32'd0;
+        end
+        1: begin
+          addr = A_THRESHOLD;
+          wdata = 32'(random_range(1, 32766));
+          reset_value = 32'h7FFF;
+        end
+        default: begin
+          addr = A_SPILL_CMD;
+          wdata = 32'd1;
+          reset_value = 32'd0;
+        end
+      endcase
+      word = int'(addr[5:2]);
+      delay_ps = (round / 3) % 24 * 250;
+      cycles = round / 72 == 0 ? 3 : 4;
+      writes_before = core_writes[word];
+      starts_before = spill_starts;
+
+      transfers.delete();
+      transfers.push_back(make_transfer(addr, 1'b1, wdata));
+      fork
+        run_transfers();
+        begin
+          @(posedge hclk);
+          #(real'(delay_ps) / 1000.0);
+          @(posedge clk);
+          #0.1;
+          rst_n_pin = 1'b0;
+          repeat (cycles) @(posedge clk);
+          #0.1;
+          rst_n_pin = 1'b1;
+        end
+      join
+      answer = transfers[0].resp;
+      check_true($sformatf("round %0d: write complete", round), transfers[0].complete);
+      while (core_rst_n !== 1'b1 || rst_n_pin !== 1'b1) begin
+        @(posedge hclk);
+        #0.2;
+      end
+      repeat (20) @(posedge clk);
+
+      read_until_okay(addr, rdata, errors);
+      if (answer == ERROR) begin
+        outcomes[0]++;
+        check($sformatf("round %0d: writes of %h after the reset that answered ERROR", round, addr),
+              32'(core_writes[word] > writes_before && core_write_time[word] > core_reset_time), 32'd0);
+        check($sformatf("round %0d: %h after a write answered ERROR", round, addr), rdata, reset_value);
+        check($sformatf("round %0d: spills after a write answered ERROR", round),
+              32'(spill_starts > starts_before && spill_time > core_reset_time), 32'd0);
+      end else begin
+        check($sformatf("round %0d: writes of %h answered OKAY", round, addr), 32'(core_writes[word] - writes_before), 32'd1);
+        if (core_write_time[word] > core_reset_time) begin
+          outcomes[2]++;
+          if (addr == A_SPILL_CMD) begin
+            check($sformatf("round %0d: spills after a write answered OKAY behind the reset", round),
+                  32'(spill_starts - starts_before), 32'd1);
+          end else begin
+            check($sformatf("round %0d: %h after a write answered OKAY behind the reset", round, addr), rdata, wdata);
+          end
+        end else begin
+          outcomes[1]++;
+          check($sformatf("round %0d: %h after a write answered OKAY before the reset", round, addr), rdata, reset_value);
+        end
+      end
+      if (addr != A_CTRL) begin
+        read_expect(A_CTRL, 32'd0);
+      end
+      check("enable output", 32'(enable), addr == A_CTRL ? rdata : 32'd0);
+
+      // back to the reset state
+      write_ok(A_CTRL, 32'd0);
+      write_ok(A_THRESHOLD, 32'h7FFF);
+      write_ok(A_SPILL_CMD, 32'd0);
+      repeat (4) @(posedge clk);
+    end
+    model_reset();
+    $display("rst_n against a write: %0d ERROR, %0d OKAY before the reset, %0d OKAY after it", outcomes[0], outcomes[1], outcomes[2]);
   endtask
 
   // sns_rst_n alone
@@ -1165,6 +1417,7 @@ module ahb_tb;
     failures = 0;
     monitor_on = 1'b1;
     master_abort = 1'b0;
+    late_release = 1'b0;
     data_ours = 1'b0;
     other_ready = 1'b1;
     ahb_sel = 1'b0;
@@ -1206,6 +1459,8 @@ module ahb_tb;
     test_sensor();
     test_ahb_reset();
     test_core_reset();
+    test_first_edges();
+    test_core_reset_write();
     test_sensor_reset();
     write_distinct_values();
     test_pipelined();
