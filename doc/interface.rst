@@ -31,7 +31,7 @@ Clocks and resets
      - description
    * - ``clk``
      - in
-     - core clock, above 250 MHz (faster than ``hclk``), up to 1,066.7 MHz
+     - core clock, faster than ``hclk`` (below), up to 1,066.7 MHz
        (0.9375 ns) from release 1.3 and 1.0 GHz before
    * - ``rst_n``
      - in
@@ -56,13 +56,16 @@ to three edges after the pin falls and leaves it two to three edges after the
 pin rises. The AHB port alone takes transfers from the first edge after the
 rise (AHB-Lite).
 
-``clk`` must be faster than ``hclk`` so that no access completes with the data
-of one that ``hresetn`` dropped. The core acknowledges a dropped access, if at
-all, less than two ``clk`` periods after the AHB side of the bridge lowers its
-request, and so less than two ``hclk`` periods after. The AHB side sees that
-acknowledge through its synchronizer before it can raise the next request,
-which comes four ``hclk`` periods after it lowered the last one at the
-earliest.
+The ``clk`` period must be shorter than the ``hclk`` period by more than a
+flop's clock-to-output and setup time, so that no access completes with the
+data of one that ``hresetn`` dropped. The core acknowledges a dropped access,
+if at all, less than two ``clk`` periods after the AHB side of the bridge
+lowers its request. The AHB side raises the next request four ``hclk``
+periods after that at the earliest (a transfer started at the first edge
+after ``hresetn`` rises), and only if its synchronizer showed the acknowledge
+low two ``hclk`` periods after the request fell. With the faster ``clk`` the
+acknowledge comes before that sample, so the next request either waits for
+it to fall or is raised after it has fallen.
 
 Commands
 --------
