@@ -373,17 +373,18 @@ each.
        edges of the enable); the unit ``ahb_tb``
    * - R26
      - An error write during a core reset and in the first cycle after it.
-       While ``rst_n`` is low the bridge ends a core access with ERROR
-       before ``csr_block`` sees it. After the release the first access may
-       still answer ERROR until the core side of the bridge has seen the
-       request line low, and ``CTRL.ENABLE`` leaves the reset at 0, so a
-       hash write that gets through must take effect.
+       While ``rst_n`` is low the bridge answers a core access with ERROR
+       before ``csr_block`` sees it. The bridge of that release could still
+       answer the first access after the release with ERROR, and
+       ``CTRL.ENABLE`` leaves the reset at 0, so a hash write that gets
+       through must take effect. Since R30 an access whose request reaches
+       the core after the reset is an ordinary access.
      - none
      - No change: either answer is allowed in the first cycle, and a
        repeated write must answer OKAY and take effect.
-     - ``reset_core`` (four resets, both answers
-       seen); ``reset_side`` for an AHB reset, after which the enable is
-       still 1 and the write answers ERROR
+     - ``reset_core`` (five resets, either answer taken);
+       ``reset_side`` for an AHB reset, after which the enable is still 1
+       and the write answers ERROR
    * - R27
      - The order of the response in the bridge. ``reg_error`` and
        ``reg_ack`` are both registered from ``reg_req`` in the same cycle,
@@ -430,3 +431,61 @@ checked there before the RTL changed.
        in ``interface.rst`` (Record returns).
      - ``tb/unit/record_side_tb.sv``, and the message model: probe port,
        "two probes in flight never share an id"
+
+Review of the AHB port across resets
+------------------------------------
+
+Simulation of the RTL showed two faults where an AHB access meets a reset.
+Each fix was checked by a test that failed on the RTL before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R29
+     - ``hresetn`` is held low for four ``hclk`` edges with the master idle,
+       and the master starts a word write of ``THRESHOLD`` at the first edge
+       after the pin rises. The slave runs on the synchronized reset, which
+       is low for two to three more edges, so it ignored the address phase
+       and its ``ahb_readyout`` stayed at the reset value 1. The write
+       completed OKAY with no wait state and ``THRESHOLD`` kept its old
+       value. A read there returned stale data.
+     - major
+     - ``ahb_slave`` keeps the starts of its last three reset edges, with
+       the address, direction and size of the last one. While one is held
+       ``ahb_readyout`` is low, and on the first edge out of reset the held
+       address phase is decoded in place of the bus. Three edges cover the
+       synchronizer's release, a late first flop included. The rule is
+       stated in ``interface.rst`` (AHB-Lite).
+     - ``ahb_release`` (a write and a read of ``THRESHOLD`` and a write of
+       ``SENSOR_TRIM`` at edges 1 to 6 after the release), which
+       ``reset_side`` ends with; ``tb/unit/ahb_tb.sv``
+       (``test_first_edges``, with and without a late synchronizer release)
+   * - R30
+     - A word write of ``CTRL`` = 1, ``THRESHOLD`` or ``SPILL_CMD.SPILL``
+       meets an ``rst_n`` pulse of three or four ``clk`` periods that falls
+       up to five periods after its address phase. The core side of the
+       bridge re-armed as soon as it left reset and served the request. The
+       AHB side had raised that request on the armed level from before the
+       reset, then saw the reset late and ended it with ERROR. The write
+       landed all the same: ``CTRL.ENABLE`` was 1 and the engine took
+       commands under the default hash, ``THRESHOLD`` held the new value, or
+       a spill of the whole index started.
+     - major
+     - The core side of the bridge decides alone, and the AHB side follows
+       its answer. The armed level is removed, and the acknowledge is
+       cleared by the falling request instead of ``rst_n``. A request that
+       finds the core in reset is answered ERROR at once and has no effect,
+       and one that reaches the core after the reset is an ordinary access.
+       One that was in the core when the reset came may be answered ERROR,
+       and the reset then undoes it. The rule is stated in
+       ``interface.rst`` (Requests that meet).
+     - ``write_reset`` (three writes, the reset at ten offsets, three and
+       four ``clk`` periods low), which ``reset_core`` ends with;
+       ``tb/unit/ahb_tb.sv`` (``test_core_reset_write``, every write that
+       reaches ``csr_block`` watched)
