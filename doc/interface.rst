@@ -683,9 +683,9 @@ A master may start at the first ``hclk`` edge after ``hresetn`` rises,
 while the slave is still in reset. An address phase taken in the last three
 edges before the slave leaves reset is held, with ``ahb_readyout`` low in its
 data phase, and is served on the first edge out of reset. The master must
-keep the bus idle while ``hresetn`` is low. A transfer started then completes
-with OKAY and no effect after three wait states, and ``ahb_readyout`` is
-otherwise high while the slave is in reset.
+keep the bus idle while ``hresetn`` is low. A transfer started before those
+last three edges completes with OKAY and no effect after three wait states,
+and ``ahb_readyout`` is otherwise high while the slave is in reset.
 
 Registers
 ---------

@@ -835,24 +835,25 @@ The points not reached are these.
 
    * - place
      - reason
-   * - ``ahb_bridge.sv`` line 85
-     - A new request while the acknowledge of a request dropped by
-       ``hresetn`` is still high. It needs a pulse near the shortest length at
-       one phase. A trial sweep of the shortest pulse over six phases of a core
-       read did not reach it and was not kept.
-   * - ``bank_unit.sv`` line 535, ``pool_unit.sv`` line 746,
+   * - ``ahb_bridge.sv`` line 68
+     - A new request while the acknowledge of the last one is still high.
+       The acknowledge falls less than three ``clk`` periods after the
+       request, and a new request samples it at least one ``hclk`` period
+       after the request fell, so the branch cannot be reached at the core
+       periods that the testbench runs.
+   * - ``bank_unit.sv`` line 545, ``pool_unit.sv`` line 760,
        ``spill_engine.sv`` line 496
      - the default item of a state case, where every state code has its own
        item
-   * - ``order_tracker.sv`` line 399, ``pool_unit.sv`` lines 557 and 611
+   * - ``order_tracker.sv`` line 404, ``pool_unit.sv`` lines 571 and 625
      - A walk that reaches its hop limit, and the tracker's answer to it.
        Only a looping chain gets there, and only the ``looping_chain`` run
        of the fault build makes one.
-   * - ``order_tracker.sv`` line 416
+   * - ``order_tracker.sv`` line 421
      - The chain error arm after an insert. An insert follows a lookup of
        the same command that found the end of the chain, so it never meets
        a loop, and the units answer it only with inserted or tail full.
-   * - ``pool_unit.sv`` line 347
+   * - ``pool_unit.sv`` line 354
      - A row write from the spill engine. It sends row writes to the banks
        only, and a fill places pool rows by allocation.
    * - ``spill_engine.sv`` line 428
@@ -962,7 +963,7 @@ request marked so that goes out alone fails the run.
        expect ERROR; ``IRQ_ENABLE`` and ``SPILL_RANGE`` still take writes
        while enabled
    * - ``+test=reset_core``
-     - in four core resets taken while ``CTRL.ENABLE`` is 1, a write of one
+     - in five core resets taken while ``CTRL.ENABLE`` is 1, a write of one
        of the three registers in turn has its address phase on the first
        ``hclk`` edge after ``rst_n`` rises; either answer is taken, the write
        is repeated until it answers OKAY (at most eight times), and the
@@ -977,8 +978,9 @@ request marked so that goes out alone fails the run.
      - the three writes while enabled expect ERROR, and each register is
        written right after a ``CTRL`` write that sets or clears the enable
 
-In the runs of record two of the four writes after a core reset answered
-ERROR first, so both answers were taken.
+Each of the five writes after a core reset reaches the core after the reset,
+since the core side of the bridge decides alone, and answers OKAY at the
+first try.
 
 On the release 1.1 RTL the testbench fails, as it must. With
 ``+keep_going`` ``registers`` stops at 6 checks (three writes right after the
