@@ -2743,13 +2743,14 @@ module hie_tb;
       clear_irq(32'h1 << IRQ_STALE);
     endtask
 
-    // A core register write met by a core reset of three or four clk periods
-    // that falls up to six clk periods after the write's address phase. The
-    // write must leave every core register as the reset left it when it is
-    // answered ERROR. Answered OKAY, it may have landed before the reset.
-    // Kind 0 writes CTRL = 1, 1 THRESHOLD and 2 SPILL_CMD.SPILL with
-    // SPILL_RANGE at its reset value, the whole index.
-    task automatic write_across_core_reset(int kind, real delay, int width);
+    // A core register write met by a core reset of width clk periods that
+    // falls delay ns after the write's address phase. The write must leave
+    // every core register as the reset left it when it is answered ERROR.
+    // Answered OKAY, it may have landed before the reset, unless refused says
+    // that its request reaches the core side during the reset. Kind 0 writes
+    // CTRL = 1, 1 THRESHOLD and 2 SPILL_CMD.SPILL with SPILL_RANGE at its
+    // reset value, the whole index.
+    task automatic write_across_core_reset(int kind, real delay, int width, bit refused = 0);
       ahb_request_c request;
       logic [11:0] address;
       logic [31:0] data;
@@ -2794,6 +2795,8 @@ module hie_tb;
       bridge_answers[request.resp]++;
       answer = (request.resp == AHB_OKAY) ? "okay" : "error response";
       $display("%s: %s", what, answer);
+      if (refused && request.resp != AHB_ERROR)
+        fail($sformatf("%s answered %0d, but its request found the core in reset", what, request.resp));
       wait_clear();
 
       // the registers the write could have changed, then the rest
@@ -2824,6 +2827,12 @@ module hie_tb;
         for (int kind = 0; kind < 3; kind++)
           for (int step = 0; step < steps; step++)
             write_across_core_reset(kind, clk_period * (-1.0 + 7.0 * real'(step) / real'(steps)), width);
+
+      // The request reaches the core side about 10 ns after the address
+      // phase, and rst_n stays low until more than 40 ns after it, so each
+      // write must answer ERROR and leave every register as the reset did.
+      for (int kind = 0; kind < 3; kind++)
+        write_across_core_reset(kind, -3.0, 48, 1);
       $display("core register writes met by a core reset: %0d OKAY, %0d ERROR", bridge_answers[0], bridge_answers[1]);
     endtask
 
