@@ -310,7 +310,12 @@ Directed steps
        it. ``spl_ready`` is low meanwhile. After the clear, a write answered
        ERROR must leave ``CTRL`` at 0, ``THRESHOLD`` at 0x7FFF, ``STATUS`` at
        1 and ``SPILL_RANGE`` at 0, and ``cmd_ready`` low. A write answered
-       OKAY may have landed before the reset, so either value passes.
+       OKAY may have landed before the reset, so either value passes. Then
+       one write of each register is met by ``rst_n`` low from 3 ns before
+       its address phase for 48 ``clk`` periods. Its request reaches the
+       core side about 10 ns after the address phase, well inside the
+       reset, so it must answer ERROR, with the same checks after the
+       clear.
    * - ``release_sweep``
      - ``reset_side``
      - ``hresetn`` low for four edges, then a write of ``THRESHOLD``, a read
@@ -769,63 +774,79 @@ copy is not kept. A step inside a longer run was reached with
 Mutants
 ~~~~~~~
 
-The mutant check of the sign-off command, run on the eleven runs, passed
-with 30 of 30 mutants caught among those drawn over all modules (two more were
-set aside by its rule for RAM pins and scan mode) and 17 of 20 in control
-logic. The run before the directed steps above left eight survivors, which
-were answered as follows. With the fixes of R17 and R18 the draw took one new
-mutant, 108 (the chain error arm of a lookup result inverted in the
-tracker), which ``tracker`` catches, and the same three survivors remained.
+The mutant check of the sign-off command, run on the twelve runs, passed
+with 29 of 30 mutants caught among those drawn over all modules (three more
+were set aside by its rule for RAM pins and scan mode) and 16 of 20 in
+control logic. Survivors of earlier draws are caught by these directed
+steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - answer
+   * - enable of the bank 1 pointer macro stuck at 1
+     - ``every_bank``: the link write of an append then also writes the
+       pointer of slot 0, and the get of that key probes the wrong record
+   * - first-match index of bank 4
+     - ``every_bank``: a key alone in slot 4 or 6 of its row is read from the
+       wrong slot
+   * - next-match search of bank 6
+     - ``every_bank``: one signature under every word count makes the search
+       go through every slot of the row
+   * - tracker entry 5 taken with every allocation but its own
+     - ``tracker``: only 31 commands hold a probe
+
+The survivors of the current draw are these.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - change
-     - answer
-   * - 23
-     - enable of the bank 1 pointer macro stuck at 1
-     - ``every_bank``: the link write of an append then also writes the
-       pointer of slot 0, and the get of that key probes the wrong record
-   * - 30
-     - first-match index of bank 4
-     - ``every_bank``: a key alone in slot 4 or 6 of its row is read from the
-       wrong slot
-   * - 94, 103
-     - next-match search of bank 6
-     - ``every_bank``: one signature under every word count makes the search
-       go through every slot of the row
-   * - 104
-     - tracker entry 5 taken with every allocation but its own
-     - ``tracker``: only 31 commands hold a probe
+   * - 9
+     - sensor read data loaded on writes of the sensor registers too
    * - 98
+     - bridge answer data loaded when the core reset meets the register
+       block's answer
+   * - 100
      - bank number of a fill's pointer writes not loaded again
-     - none possible, see below
-   * - 101
+   * - 103
      - held trim reloaded in every ``hclk`` cycle
-     - none possible, see below
-   * - 107
+   * - 109
      - every beat of a command fed to the CRC, not only key beats
-     - none possible, see below
 
-No port can show the last three:
+No port can show any of them:
 
-- Mutant 98 drops the load of the request's bank number in the fill's
+- Mutant 9 loads ``ahb_rdata`` with the sensor code or trim at the address
+  phase of a write of ``SENSOR_CODE`` or ``SENSOR_TRIM``. Only the write's
+  data phase and the idle cycles after it see the value, because every read
+  that completes with OKAY loads ``ahb_rdata`` first, a sensor read at its
+  address phase and a core read when the bridge answers. AHB read data is
+  defined only in the data phase of a read that completes with OKAY.
+- Mutant 98 loads the bridge's answer data from the register block when the
+  core reset reaches the bridge in the cycle in which the register block
+  answers. The access completes with ERROR in both cases, and only
+  ``ahb_rdata`` during and after that ERROR response differs. A read that
+  completes with OKAY has been served by the register block, whose answer
+  is loaded for it, and read data has no meaning in an ERROR response. The
+  core resets of the testbench are not placed on that cycle.
+- Mutant 100 drops the load of the request's bank number in the fill's
   pointer step. The row write that starts every image has already loaded the
   same number, and nothing changes it in between, so no request changes.
-- Mutant 101 reloads the held trim with the written trim in every ``hclk``
+- Mutant 103 reloads the held trim with the written trim in every ``hclk``
   cycle and turns the toggle every cycle, so the sensor takes the same trim,
   only sooner. The specification bounds that time from above only, and a
   simulation has no metastability to show the broken hold of the crossing.
-- Mutant 107 lets beats after the last key beat update the CRC state. The
+- Mutant 109 lets beats after the last key beat update the CRC state. The
   hash register loads only on the last key beat and every first beat restarts
   the state from the seed, so no hash changes.
 
 Coverage
 ~~~~~~~~
 
-The coverage check of the sign-off command, run on the eleven runs, reached
-98.6% of lines (1872 of 1899) and 98.6% of branches (727 of 737). No
+The coverage check of the sign-off command, run on the twelve runs, reached
+98.6% of lines (1887 of 1914) and 98.7% of branches (740 of 750). No
 exclusion is configured, because an exclusion matches the text of a line, and
 each line below, or another line of the same text, also holds covered points.
 The points not reached are these.
@@ -835,24 +856,24 @@ The points not reached are these.
 
    * - place
      - reason
-   * - ``ahb_bridge.sv`` line 85
+   * - ``ahb_bridge.sv`` line 68
      - A new request while the acknowledge of a request dropped by
        ``hresetn`` is still high. It needs a pulse near the shortest length at
        one phase. A trial sweep of the shortest pulse over six phases of a core
        read did not reach it and was not kept.
-   * - ``bank_unit.sv`` line 535, ``pool_unit.sv`` line 746,
+   * - ``bank_unit.sv`` line 545, ``pool_unit.sv`` line 760,
        ``spill_engine.sv`` line 496
      - the default item of a state case, where every state code has its own
        item
-   * - ``order_tracker.sv`` line 399, ``pool_unit.sv`` lines 557 and 611
+   * - ``order_tracker.sv`` line 404, ``pool_unit.sv`` lines 571 and 625
      - A walk that reaches its hop limit, and the tracker's answer to it.
        Only a looping chain gets there, and only the ``looping_chain`` run
        of the fault build makes one.
-   * - ``order_tracker.sv`` line 416
+   * - ``order_tracker.sv`` line 421
      - The chain error arm after an insert. An insert follows a lookup of
        the same command that found the end of the chain, so it never meets
        a loop, and the units answer it only with inserted or tail full.
-   * - ``pool_unit.sv`` line 347
+   * - ``pool_unit.sv`` line 354
      - A row write from the spill engine. It sends row writes to the banks
        only, and a fill places pool rows by allocation.
    * - ``spill_engine.sv`` line 428
@@ -925,10 +946,10 @@ no core clock, and run at their own periods.
      - 2 cycles a command, 16 bytes a cycle, hit 8 cycles, hop 2 cycles
      - the same
    * - mutants
-     - 30 of 30, 17 of 20 in control logic
-     - 30 of 30, 17 of 20 in control logic, the same draw and survivors
+     - 29 of 30, 16 of 20 in control logic
+     - 29 of 30, 16 of 20 in control logic, the same draw and survivors
    * - coverage
-     - 98.58% of lines, 98.65% of branches
+     - 98.59% of lines, 98.67% of branches
      - the same, with the same points not reached
    * - four-state runs, fault build
      - 12 of 12, ``looping_chain`` passed
