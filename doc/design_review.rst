@@ -397,3 +397,42 @@ each.
      - the AHB checks of every testbench run; ``crossings``, ``equiv``
        and ``rtl`` of the sign-off run of the change on release 1.1's
        layout (``runs/eco-1.2.rst``)
+
+Review of the relocate lookup
+-----------------------------
+
+The hit latency of a relocate was read against the plan, and the change that
+followed was worked through the pipeline model before the RTL changed. The
+model showed the three hazards of the failing case below, each as a
+counterexample of a variant that lacked one of the measures of the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R28
+     - A relocate of a stored key whose address beat follows its last key
+       beat at once sends its probe 9 cycles after that beat, and 9 + g
+       cycles when the address beat comes g cycles later, against the limit
+       of 8. The lookup waits for the command to close, which for a relocate
+       is the address beat. Started at the last key beat instead, the lookup
+       can bring back the record before the address beat, so the entry
+       compares it with the expected address of its previous command. A miss
+       is then answered before the command has closed, and a close that
+       turns out bad (an extra beat, or a cut) is missed after the pointer
+       was written.
+     - major
+     - A relocate of legal length is looked up from its last key beat. Its
+       close follows through the same register into the entry and brings
+       the expected address, or the bad length verdict. A matched relocate
+       waits for the close before it compares the addresses, no relocate is
+       answered before its close, and after a bad close it is answered
+       ``bad length`` and changes nothing.
+     - unit ``relocate``: probe 8 cycles after the last key beat with the
+       address beat at once and 20 cycles late, and one test for each
+       counterexample; the pipeline model

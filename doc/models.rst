@@ -24,9 +24,10 @@ Results
 
 Measured with Rumur v2025.02.02 on four threads, while other jobs kept the
 machine's load average near 14, on the models that hold the fill error (R17)
-and the hop limit (R18). ``make model`` took 6 minutes for the message model
-and 2 minutes for the pipeline model, each with its generation and
-compilation.
+and the hop limit (R18), and for the pipeline model on the one that holds the
+relocate lookup (R28), with a load average between 5 and 17. ``make model``
+took 6 minutes for the message model and 4 minutes for the pipeline model,
+each with its generation and compilation.
 
 .. list-table::
    :header-rows: 1
@@ -44,10 +45,10 @@ compilation.
      - 325 s (47 s search, 278 s liveness)
      - no error
    * - pipeline
-     - 529,614
-     - 1,654,467
-     - 448 bits
-     - 94 s
+     - 751,384
+     - 2,376,416
+     - 480 bits
+     - 215 s
      - no error
 
 Message model
@@ -164,8 +165,9 @@ Pipeline model
 
 One rule is one clock cycle of the tracker, the bank unit and the pool unit.
 Its parameters are the inputs of that cycle: the first beat of a new command,
-the end of its hashing, a key compare result, ``rsp_ready``, and a pool event
-of another chain (take, free, reserve or release) or a flipped link. The
+the end of its hashing, the address beat of a relocate, a key compare result,
+``rsp_ready``, and a pool event of another chain (take, free, reserve or
+release) or a flipped link. The
 flipped link comes at most once, while the tracker is empty and the chain
 holds both pool buckets, and makes the tail link back to the first pool
 bucket. After it only gets are sent, and deletes of the key in the bucket
@@ -174,16 +176,24 @@ linked to itself, while other unlinks in a looping chain can free a bucket
 that the loop still reaches. Every register reads its
 inputs from the state before the cycle.
 
+A relocate, of key 0 from its first record to its second, is looked up from
+the end of its hashing. Its address beat comes in any later cycle, with the
+expected old record or as a bad close, and the next command's first beat
+comes only after it. Since a put can store either record of key 0, this one
+relocate reaches every outcome. The answer is checked when it enters the
+response register, with a bad close answered ``bad length``.
+
 .. list-table::
    :header-rows: 1
 
    * - table
      - contents in the model
    * - tracker entries
-     - 2, each with phase, opcode, key, new pointer, the entry it waits
-       behind, step, chain position and predecessor, tried-slot mask, slot
-       and pointer found, tail and link of an append or unlink, and the hop
-       count of a walk resumed in the pool
+     - 2, each with phase, opcode, key, new pointer, the expected old
+       pointer of a relocate with its address and bad close flags, the entry
+       it waits behind, step, chain position and predecessor, tried-slot
+       mask, slot and pointer found, tail and link of an append or unlink,
+       the hop count of a walk resumed in the pool, and the answer
    * - bank bucket
      - 8 slots with occupancy, pointers and link, all held by keys that never
        change (slot 0 with the same signature and another word count, slots
@@ -234,8 +244,10 @@ low.
    * - data
      - Each key is at most once in the chain. Each answer equals that of a
        reference index in arrival order, so a get returns the pointer of the
-       latest completed put, and a get of an absent key in a looping chain
-       answers ``chain error``. A put answers ``full`` only when no unreserved
+       latest completed put, a relocate is ``relocated`` or ``stale`` by the
+       stored pointer, and a get of an absent key in a looping chain
+       answers ``chain error``. No relocate is answered before its address
+       beat, and one with a bad close answers ``bad length``. A put answers ``full`` only when no unreserved
        pool bucket is free. A free slot or pool bucket is never read, since
        its contents are undefined.
    * - order
@@ -252,7 +264,8 @@ back.
 
 Left out of the pipeline model:
 
-- Spill, fill, the core reset and relocate, which the message model covers.
+- Spill, fill and the core reset, which the message model covers, and
+  relocates of key 1 and to key 0's first record.
 - Inserts into the bank bucket, which is full, and pool buckets of more than
   one slot, so a delete that leaves a pool bucket occupied.
 - Other bank buckets and the eight banks. The bank and pool units take one
@@ -290,8 +303,11 @@ reported as failed.
        loop in the bank row, an insert handed from bank to pool, an update in
        a pool bucket, an append at a pool tail, an allocation refused (also
        by the reservation alone), ``full``, an unlink into the bank bucket
-       with a nonzero link, an unlink into a pool bucket, a free, and a freed
-       bucket reused by another chain and by the same chain
+       with a nonzero link, an unlink into a pool bucket, a free, a freed
+       bucket reused by another chain and by the same chain, ``relocated``,
+       ``stale``, a matched relocate waiting for its address beat, a bad
+       close of a matched relocate, and a relocate's miss waiting for its
+       address beat
 
 The cases of R17 and R18 were shown in the same way on the models that hold
 them: in the message model a fill error after the bank bucket was written,
@@ -370,6 +386,39 @@ of the model, and each asks for a sentence in the specification.
      - Core reset in the cycle in which the first fill beat is presented,
        with the DMA model cancelling its transfer, then spill and fill
        again. Only the new images are written.
+
+Three more came from the pipeline model when the relocate's lookup was moved
+to the end of its hashing (R28), each from a variant without one of the
+measures that the plan now states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - meaning for the specification
+     - testbench test
+   * - A relocate of a stored key is looked up, its record is compared and
+       matches, and its address beat has not come. The variant that decides
+       at the compare reads the expected address before it is written
+       (reported as "read of undefined value in r.expected").
+     - A matched relocate waits, as a level, until its close has come, and
+       only then compares the stored pointer with the expected address.
+     - Unit ``relocate``: address beat 20 cycles late with the record back
+       in 2, once where the entry's previous expected address would answer
+       ``stale``.
+   * - A relocate of an absent key misses before its address beat. The
+       variant that lets it retire answers ``miss`` while the command is
+       still open ("relocate answered before its address beat").
+     - No relocate is answered before its close, so its entry stays taken
+       until the address beat.
+     - Unit ``relocate``: a miss with the address beat 20 cycles late.
+   * - A relocate is looked up and its close is bad. The variant without the
+       override answers what the lookup found ("relocate with a bad close
+       not answered bad length").
+     - A bad close makes the answer ``bad length``, whatever the lookup
+       found, and the pointer is never written.
+     - Unit ``relocate``: an extra beat after the address beat, late and at
+       once, and a cut by the next first beat.
 
 Fault check
 -----------

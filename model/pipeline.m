@@ -25,10 +25,14 @@ type
   pointer_t: 0..NONE;
   mask_t: array [slot_t] of boolean;
 
-  opcode_t: enum { OP_GET, OP_PUT, OP_DELETE };
+  opcode_t: enum { OP_GET, OP_PUT, OP_DELETE, OP_RELOCATE };
   status_t: enum { ST_HIT, ST_MISS, ST_INSERTED, ST_UPDATED, ST_DELETED, ST_FULL,
-                   ST_CHAIN };
-  phase_t: enum { IDLE, HASHING, WAITING, ISSUE, BUSY, PROBING, RESPOND };
+                   ST_CHAIN, ST_RELOCATED, ST_STALE, ST_BAD_LEN };
+  phase_t: enum { IDLE, HASHING, WAITING, ISSUE, BUSY, PROBING, ADDRESS, RESPOND };
+
+  -- the address beat of a relocate in this cycle, and whether its close makes
+  -- the command bad length
+  address_t: enum { NO_ADDRESS, GOOD_CLOSE, BAD_CLOSE };
   step_t: enum { STEP_LOOKUP, STEP_INSERT, STEP_WRITE, STEP_CLEAR, STEP_UNLINK,
                  STEP_FREE, STEP_ALLOC, STEP_APPEND };
   bank_op_t: enum { BOP_LOOKUP, BOP_INSERT, BOP_WRITE_PTR, BOP_CLEAR_SLOT,
@@ -50,6 +54,9 @@ type
     op: opcode_t;
     key: key_t;
     new_record: record_t;
+    expected: record_t;
+    addressed: boolean;
+    bad: boolean;
     behind: entry_t;
     step: step_t;
     loc: loc_t;
@@ -60,6 +67,8 @@ type
     tail: loc_t;
     link: loc_t;
     hops: hops_t;
+    status: status_t;
+    answer: pointer_t;
   end;
 
   request_t: record
@@ -155,7 +164,8 @@ end;
 function active(e: entry_t): boolean;
 begin
   return hw.entry[e].phase = ISSUE | hw.entry[e].phase = BUSY
-       | hw.entry[e].phase = PROBING | hw.entry[e].phase = RESPOND;
+       | hw.entry[e].phase = PROBING | hw.entry[e].phase = ADDRESS
+       | hw.entry[e].phase = RESPOND;
 end;
 
 procedure clear_entry(e: entry_t);
@@ -232,12 +242,17 @@ begin
 end;
 
 -- answer of a sequential index in arrival order
-procedure check_response(e: entry_t; status: status_t; pointer: pointer_t);
+procedure check_response(e: entry_t);
 var k: key_t;
+    status: status_t;
+    pointer: pointer_t;
 begin
   alias r: hw.entry[e] do
     assert arrivals > 0 & arrival[0] = e "same-bucket command completes out of arrival order";
+    assert r.addressed "relocate answered before its address beat";
     k := r.key;
+    pointer := r.answer;
+    if r.bad then status := ST_BAD_LEN; else status := r.status; end;
     switch r.op
     case OP_GET:
       if reference[k] != NONE then
@@ -266,6 +281,17 @@ begin
       else
         assert status = ST_MISS "delete of an absent key";
       end;
+    case OP_RELOCATE:
+      if r.bad then
+        assert status = ST_BAD_LEN "relocate with a bad close not answered bad length";
+      elsif reference[k] = NONE then
+        assert status = ST_MISS "relocate of an absent key";
+      elsif reference[k] = r.expected then
+        assert status = ST_RELOCATED & pointer = reference[k] "relocate answer";
+        reference[k] := r.new_record;
+      else
+        assert status = ST_STALE & pointer = reference[k] "late relocate not stale";
+      end;
     end;
   end;
 
@@ -278,11 +304,12 @@ begin
   arrivals := arrivals - 1;
 end;
 
--- the answer is checked when it is known, which is also the order of the
--- response register because one entry of the bucket responds at a time
+-- the answer is checked when it enters the response register, where a bad
+-- close of a relocate overrides the status
 procedure respond(e: entry_t; status: status_t; pointer: pointer_t);
 begin
-  check_response(e, status, pointer);
+  hw.entry[e].status := status;
+  hw.entry[e].answer := pointer;
   hw.entry[e].phase := RESPOND;
 end;
 
@@ -322,6 +349,7 @@ begin
         switch r.op
         case OP_GET: respond(e, ST_MISS, NONE);
         case OP_DELETE: respond(e, ST_MISS, NONE);
+        case OP_RELOCATE: respond(e, ST_MISS, NONE);
         case OP_PUT: issue(e, STEP_INSERT);
         end;
       else
@@ -355,7 +383,11 @@ begin
       respond(e, ST_INSERTED, r.new_record);
     case STEP_WRITE:
       if res.kind != BRS_DONE then error "pointer write result"; end;
-      respond(e, ST_UPDATED, r.found);
+      if r.op = OP_RELOCATE then
+        respond(e, ST_RELOCATED, r.found);
+      else
+        respond(e, ST_UPDATED, r.found);
+      end;
     case STEP_CLEAR:
       if res.kind != BRS_DONE then error "slot clear result"; end;
       if r.loc != 0 & res.emptied then
@@ -612,8 +644,8 @@ begin
 end;
 
 -- one clock cycle of the tracker, the units and the ports
-procedure clock(command: 0..8; hash: boolean; compare: boolean; drain: boolean;
-                event: pool_event_t; bucket: pool_id_t);
+procedure clock(command: 0..9; hash: boolean; compare: boolean; drain: boolean;
+                event: pool_event_t; bucket: pool_id_t; address: address_t);
 var previous: hardware_t;
     retiring: array [entry_t] of boolean;
     response_free: boolean;
@@ -629,13 +661,33 @@ begin
   if drain then hw.response := false; end;
   response_free := !previous.response | drain;
 
-  -- retire into the response register, lowest entry first
+  -- retire into the response register, lowest entry first, and a relocate
+  -- only once its address beat has closed the command
   for e: entry_t do
-    retiring[e] := previous.entry[e].phase = RESPOND & response_free;
+    retiring[e] := previous.entry[e].phase = RESPOND & previous.entry[e].addressed
+                   & response_free;
     if retiring[e] then
       response_free := false;
       hw.response := true;
+      check_response(e);
       clear_entry(e);
+    end;
+  end;
+
+  -- the address beat reaches the one relocate that is looked up and open
+  if address != NO_ADDRESS then
+    for e: entry_t do
+      if previous.entry[e].phase != IDLE & previous.entry[e].phase != HASHING
+         & !previous.entry[e].addressed then
+        alias r: hw.entry[e] do
+          r.addressed := true;
+          if address = BAD_CLOSE then
+            r.bad := true;
+          else
+            r.expected := key_record(0, 0);
+          end;
+        end;
+      end;
     end;
   end;
 
@@ -693,12 +745,30 @@ begin
             issue(e, STEP_WRITE);
           case OP_DELETE:
             issue(e, STEP_CLEAR);
+          case OP_RELOCATE:
+            r.phase := ADDRESS;
           end;
         else
           -- false signature match, the walk goes on
           undefine r.found;
           undefine r.slot;
           issue(e, STEP_LOOKUP);
+        end;
+      end;
+    end;
+  end;
+
+  -- a matched relocate waits for the level of its address
+  for e: entry_t do
+    if previous.entry[e].phase = ADDRESS & previous.entry[e].addressed then
+      alias r: hw.entry[e] do
+        if r.bad then
+          respond(e, ST_BAD_LEN, NONE);
+        elsif r.expected = r.found then
+          undefine r.prev;
+          issue(e, STEP_WRITE);
+        else
+          respond(e, ST_STALE, r.found);
         end;
       end;
     end;
@@ -776,13 +846,22 @@ begin
     alias r: hw.entry[chosen] do
       r.phase := HASHING;
       r.key := (command - 1) % 2;
+      r.addressed := true;
+      r.bad := false;
       if command <= 2 then
         r.op := OP_GET;
       elsif command <= 4 then
         r.op := OP_DELETE;
-      else
+      elsif command <= 8 then
         r.op := OP_PUT;
         r.new_record := key_record(r.key, (command - 5) / 2);
+      else
+        -- one relocate, of key 0 from its first record to its second, covers
+        -- every outcome, since a put can store either
+        r.op := OP_RELOCATE;
+        r.key := 0;
+        r.new_record := key_record(0, 1);
+        r.addressed := false;
       end;
     end;
     arrival[arrivals] := chosen;
@@ -795,13 +874,21 @@ end;
 -- that closes the loop, whose unlink leaves the first pool bucket linked to
 -- itself. Other unlinks in a looping chain can free a bucket that the loop
 -- still reaches.
-function loop_delete(command: 0..8): boolean;
+function loop_delete(command: 0..9): boolean;
 begin
   if !looped then return false; end;
   if command < 3 | command > 4 then return false; end;
   if hw.free[loop_tail] | other[loop_tail] then return false; end;
   if !hw.row[loop_tail].occupied[0] then return false; end;
   return hw.row[loop_tail].pointer[0] % 2 = (command - 1) % 2;
+end;
+
+-- a relocate whose lookup has started and whose address beat has not come
+function open_relocate(): boolean;
+begin
+  return exists e: entry_t do
+    hw.entry[e].phase != IDLE & hw.entry[e].phase != HASHING & !hw.entry[e].addressed
+  end;
 end;
 
 function two_pool_buckets(): boolean;
@@ -814,12 +901,15 @@ end;
 -- one rule is one clock cycle, with the inputs of the cycle as its parameters
 -- other chains change the pool only while the tracker is empty, since a
 -- command sees the free map only in its allocation
-ruleset command: 0..8; hash: boolean; compare: boolean; drain: boolean;
-        event: pool_event_t; bucket: pool_id_t do
+ruleset command: 0..9; hash: boolean; compare: boolean; drain: boolean;
+        event: pool_event_t; bucket: pool_id_t; address: address_t do
   rule "clock"
-    -- inputs that cannot act in this state are left at their idle value
+    -- inputs that cannot act in this state are left at their idle value, and
+    -- a first beat comes only after the open command has closed
     (command = 0 | (exists e: entry_t do hw.entry[e].phase = IDLE end
-                    & forall e: entry_t do hw.entry[e].phase != HASHING end))
+                    & forall e: entry_t do hw.entry[e].phase != HASHING end
+                    & forall e: entry_t do hw.entry[e].phase = IDLE | hw.entry[e].addressed end))
+    & (address = NO_ADDRESS | open_relocate())
     & (!hash | exists e: entry_t do hw.entry[e].phase = HASHING end)
     & (!compare | exists e: entry_t do hw.entry[e].phase = PROBING end)
     & (!drain | hw.response)
@@ -833,7 +923,7 @@ ruleset command: 0..8; hash: boolean; compare: boolean; drain: boolean;
     & ((!looped & event != LINK_FLIPS) | command <= 2 | loop_delete(command))
   ==>
   begin
-    clock(command, hash, compare, drain, event, bucket);
+    clock(command, hash, compare, drain, event, bucket, address);
   end;
 end;
 
@@ -963,7 +1053,7 @@ begin
     if !done then
       clock(0, exists e: entry_t do hw.entry[e].phase = HASHING end,
             exists e: entry_t do hw.entry[e].phase = PROBING end,
-            hw.response, NO_EVENT, 1);
+            hw.response, NO_EVENT, 1, open_relocate() ? GOOD_CLOSE : NO_ADDRESS);
       done := tracker_empty();
     end;
   end;
