@@ -148,9 +148,12 @@ lie in the spilled range (see Spill and fill). A command is answered
 ``bad length``, without a lookup, when its length field is below 3, or when the
 number of beats up to ``cmd_last`` differs from the number above. A beat with
 ``cmd_first`` high that arrives while a command is open ends the open command,
-which is answered ``bad length``, and starts a new command. Beats with
-``cmd_first`` low while no command is open are dropped, which is how the tail
-of a command cut by ``rst_n`` is discarded.
+which is answered ``bad length``, and starts a new command. A relocate is
+looked up from its last key beat, so one whose beats turn out wrong only
+after that beat may already have sent probes. It is still answered ``bad
+length`` and changes nothing, and no relocate is answered before its address
+beat. Beats with ``cmd_first`` low while no command is open are dropped, which
+is how the tail of a command cut by ``rst_n`` is discarded.
 
 A command is answered ``chain error`` when the walk along its chain has made
 255 hops from one pool bucket to the next and would make another. A chain

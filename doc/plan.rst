@@ -340,7 +340,7 @@ hit passes these register edges:
    * - edge
      - step
    * - 0
-     - last beat in the ingest input register
+     - last key beat in the ingest input register
    * - 1
      - CRC final
    * - 2
@@ -357,7 +357,9 @@ hit passes these register edges:
      - 9:1 arbitration into the probe output register
 
 The request is taken at edge 8 at the earliest, which is the limit, so no
-stage may be added between edges 0 and 7. A path there that misses timing is
+stage may be added between edges 0 and 7. A relocate passes the same edges,
+because its lookup starts from its last key beat and not from its address
+beat (see Tracker entries). A path there that misses timing is
 mended by restructuring and placement, not by a register. An overflow hop
 adds two edges: the link is registered at the bank (5), and the pool bucket
 macro samples it (6), after which the pool compares and reads the pointer as
@@ -436,9 +438,18 @@ A put or delete first looks up with probes. A put that finds its key writes
 the new pointer; one that does not inserts. A delete that finds its key
 clears the slot's occupancy bit. If that empties a pool bucket, the tracker
 writes the bucket's link into its predecessor and then frees it, which is
-safe because no other command can be on that chain. A relocate that finds its
-key compares the stored address with the expected old address before it
-writes.
+safe because no other command can be on that chain.
+
+A relocate of legal length is hashed and looked up from its last key beat, and
+its address beat closes the command later. The close reaches the entry
+through the register after ``hash_fields`` and brings the expected old
+address, or the bad length verdict when more beats follow or a first beat
+cuts the command. A relocate that finds its key waits for the close, then
+compares the stored address with the expected old address before it writes.
+No relocate is answered before its close, and one whose close is bad is
+answered ``bad length`` and changes nothing, whatever its lookup found. Its
+probes may then already have been sent. A late address beat therefore delays
+only the relocate's answer, never its probe.
 
 An entry retires when its response is loaded into the response register. A
 record return for a retired entry is stale and is drained. An entry can be

@@ -374,6 +374,12 @@ Protocol models
    * - walk round a looping chain, and a delete of the key in the bucket
        that closes the loop (R18)
      - ``looping_chain``, the walks round the loop; no delete in the loop
+   * - relocate whose record is compared before its address beat (R28)
+     - unit ``relocate``, tags 4 and 5
+   * - relocate of an absent key answered before its address beat (R28)
+     - unit ``relocate``, tag 7
+   * - relocate whose close is bad after its lookup (R28)
+     - unit ``relocate``, tags 8, 9 and 11
 
 Review findings
 ---------------
@@ -438,6 +444,8 @@ Review findings
      - ``errors``: ``fill_error_retry``
    * - R18 walk round a looping chain
      - ``looping_chain`` with the fault module
+   * - R28 relocate looked up before its address beat
+     - the unit testbench ``relocate`` (see Unit testbenches)
 
 Goal figures
 ------------
@@ -851,8 +859,8 @@ phase was sampled 0.4 to 3.9 ns after the release at 0.9375 ns, which is the
 first ``hclk`` edge after it.
 
 ``tb/unit/ahb_tb.sv`` takes ``+period_ns`` for its ``clk`` in the same way,
-with 1.0 ns when none is given. The other unit testbenches have one clock, or
-no core clock, and run at their own periods.
+with 1.0 ns when none is given. The other unit testbenches run at their own
+periods.
 
 .. list-table::
    :header-rows: 1
@@ -943,12 +951,23 @@ able to show it, but that was not proved.
 Unit testbenches
 ----------------
 
-``tb/unit`` holds five unit testbenches (``ahb``, ``bank_side``,
-``hash_crc64``, ``sensor_if``, ``sram``), each with its file list.
+``tb/unit`` holds six unit testbenches (``ahb``, ``bank_side``,
+``hash_crc64``, ``relocate``, ``sensor_if``, ``sram``), each with its file list.
 ``make unit-benches`` runs every one once, one line a bench, and fails if any
-does. All five passed in 1 s. Release 1.1 had left three of them behind: ``sram`` and
+does. All six passed in 2 s. Release 1.1 had left three of them behind: ``sram`` and
 ``bank_side`` now list the clock gate wrapper and drive the SRAM wrappers'
 clock enable and test enable (a write with the gate closed is dropped, one
 through the test enable is taken), ``ahb`` connects the chain error event and
 checks eight-bit interrupt registers, and ``bank_side`` expects a pool
 candidate to carry its walk's hop count.
+
+``relocate`` drives the whole engine at 1.0 ns with a flash model that
+returns each record two cycles after its probe. It checks the relocate cases
+of R28: the probe of a first-bucket hit at most 8 cycles after the last key
+beat, with the address beat at once and 20 cycles late, a record compared
+before the address beat (answered ``relocated``, where the entry's earlier
+expected address would give ``stale``), a miss with a late address beat
+answered only after that beat, and a bad close by an extra beat or by a cut
+after the compare (answered ``bad length``, with the pointer unchanged). On
+the RTL before R28 it fails with the probe 9 cycles after the last key beat,
+and 29 with the address beat 20 cycles late.

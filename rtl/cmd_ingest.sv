@@ -27,6 +27,8 @@ module cmd_ingest
   output logic [6:0]            beat_length,
 
   output logic                  done_valid,
+  output logic                  done_open,
+  output logic                  done_address,
   output logic [ENTRY_BITS-1:0] done_entry,
   output logic                  done_bad,
   output logic [4:0]            done_words,
@@ -91,6 +93,7 @@ module cmd_ingest
 
   // open command
   logic                  open_q;
+  logic                  looked_up_q;
   logic                  bad_q;
   logic [3:0]            index_q;
   logic [ENTRY_BITS-1:0] entry_q;
@@ -110,6 +113,9 @@ module cmd_ingest
   logic                  last_key_beat;
   logic                  close;
   logic                  close_bad;
+  logic                  early;
+  logic                  lookup;
+  logic                  address;
   logic [127:0]          byte_mask;
   logic [127:0]          masked;
 
@@ -140,6 +146,23 @@ module cmd_ingest
 
   assign close = (start | more) & head_last;
   assign close_bad = cut | (head_first ? (length < 7'd3) : bad_q) | (index != total_beats - 4'd1);
+
+  // A relocate of legal length is looked up from its last key beat, and its
+  // close then only delivers the expected address or the bad length verdict.
+  assign early = (start | more) & last_key_beat & (opcode == OP_RELOCATE) & ~head_last
+               & ~(head_first ? (length < 7'd3) : bad_q);
+  assign lookup = early | ((cut | close) & ~looked_up_q);
+  assign address = (cut | close) & looked_up_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      looked_up_q <= 1'b0;
+    end else if (cut | close) begin
+      looked_up_q <= 1'b0;
+    end else if (early) begin
+      looked_up_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -180,21 +203,24 @@ module cmd_ingest
   assign beat_data = masked;
   assign beat_length = length;
 
-  // end of command
+  // lookup and close of a command
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_valid <= 1'b0;
+      done_address <= 1'b0;
       ev_bad_length <= 1'b0;
     end else begin
-      done_valid <= cut | close;
+      done_valid <= lookup;
+      done_address <= address;
       ev_bad_length <= (cut | close) & close_bad;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cut | close) begin
+    if (lookup | address) begin
+      done_open <= early;
       done_entry <= start ? alloc_entry : entry_q;
-      done_bad <= close_bad;
+      done_bad <= close_bad & ~early;
       done_words <= length[6:2];
       done_expect <= head_data[ADDR_BITS-1:0];
     end

@@ -6,6 +6,8 @@ module hash_fields
 
   input  logic [63:0]           hash,
   input  logic                  done_valid,
+  input  logic                  done_open,
+  input  logic                  done_address,
   input  logic [ENTRY_BITS-1:0] done_entry,
   input  logic                  done_bad,
   input  logic [4:0]            done_words,
@@ -19,6 +21,8 @@ module hash_fields
   input  logic [10:0]           spilled_value,
 
   output logic                  fields_valid,
+  output logic                  fields_open,
+  output logic                  fields_address,
   output logic [ENTRY_BITS-1:0] fields_entry,
   output logic                  fields_bad,
   output logic                  fields_spilled,
@@ -52,20 +56,27 @@ module hash_fields
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fields_valid <= 1'b0;
+      fields_address <= 1'b0;
     end else begin
       fields_valid <= done_valid;
+      fields_address <= done_address;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (done_valid) begin
+    if (done_valid | done_address) begin
       fields_entry <= done_entry;
       fields_bad <= done_bad;
+    end
+    if (done_valid) begin
+      fields_open <= done_open;
       fields_spilled <= spilled & ~done_bad;
       fields_bank <= bank;
       fields_bucket <= bucket;
       fields_sig <= sig;
       fields_words <= done_words;
+    end
+    if (done_address) begin
       fields_expect <= done_expect;
     end
   end

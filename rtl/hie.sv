@@ -159,11 +159,15 @@ module hie
   logic [6:0]                    beat_length;
   logic [63:0]                   hash;
   logic                          done_valid;
+  logic                          done_open;
+  logic                          done_address;
   logic [ENTRY_BITS-1:0]         done_entry;
   logic                          done_bad;
   logic [4:0]                    done_words;
   logic [ADDR_BITS-1:0]          done_expect;
   logic                          fields_valid;
+  logic                          fields_open;
+  logic                          fields_address;
   logic [ENTRY_BITS-1:0]         fields_entry;
   logic                          fields_bad;
   logic                          fields_spilled;
@@ -184,14 +188,12 @@ module hie
   logic [TRACKER_DEPTH-1:0][ADDR_BITS-1:0] cand_addr;
   logic [TRACKER_DEPTH-1:0][127:0]         first_beat;
   logic [TRACKER_DEPTH-1:0][6:0]           key_length;
-  logic [TRACKER_DEPTH-1:0][ADDR_BITS-1:0] expect_addr;
   logic                                    head_valid;
   logic                                    head_first;
   logic                                    head_last;
   logic                                    head_accept;
   logic [127:0]                            head_data;
   logic [ENTRY_BITS-1:0]                   head_id;
-  logic [ADDR_BITS-1:0]                    head_addr;
   logic [6:0]                              head_len;
   logic                                    head_take;
   logic                                    record_taken;
@@ -203,7 +205,6 @@ module hie
   logic                                    compare_valid;
   logic [ENTRY_BITS-1:0]                   compare_entry;
   logic                                    compare_match;
-  logic                                    compare_addr_ok;
 
   // bank side
   logic [7:0]              bank_req_valid;
@@ -251,6 +252,8 @@ module hie
     .beat_data     (beat_data),
     .beat_length   (beat_length),
     .done_valid    (done_valid),
+    .done_open     (done_open),
+    .done_address  (done_address),
     .done_entry    (done_entry),
     .done_bad      (done_bad),
     .done_words    (done_words),
@@ -281,6 +284,8 @@ module hie
     .rst_n          (core_rst_n),
     .hash           (hash),
     .done_valid     (done_valid),
+    .done_open      (done_open),
+    .done_address   (done_address),
     .done_entry     (done_entry),
     .done_bad       (done_bad),
     .done_words     (done_words),
@@ -292,6 +297,8 @@ module hie
     .spilled_mask   (spilled_mask),
     .spilled_value  (spilled_value),
     .fields_valid   (fields_valid),
+    .fields_open    (fields_open),
+    .fields_address (fields_address),
     .fields_entry   (fields_entry),
     .fields_bad     (fields_bad),
     .fields_spilled (fields_spilled),
@@ -312,6 +319,8 @@ module hie
     .alloc_header    (alloc_header),
     .alloc_beat      (alloc_beat),
     .fields_valid    (fields_valid),
+    .fields_open     (fields_open),
+    .fields_address  (fields_address),
     .fields_entry    (fields_entry),
     .fields_bad      (fields_bad),
     .fields_spilled  (fields_spilled),
@@ -337,13 +346,11 @@ module hie
     .cand_addr       (cand_addr),
     .first_beat      (first_beat),
     .key_length      (key_length),
-    .expect_addr     (expect_addr),
     .record_taken    (record_taken),
     .record_entry    (record_entry),
     .compare_valid   (compare_valid),
     .compare_entry   (compare_entry),
     .compare_match   (compare_match),
-    .compare_addr_ok (compare_addr_ok),
     .response_valid  (response_valid),
     .response_ready  (response_ready),
     .response_data   (response_data)
@@ -391,7 +398,6 @@ module hie
     .head_accept  (head_accept),
     .head_data    (head_data),
     .head_id      (head_id),
-    .head_addr    (head_addr),
     .head_len     (head_len),
     .head_take    (head_take),
     .record_taken (record_taken),
@@ -409,20 +415,17 @@ module hie
     .head_accept    (head_accept),
     .head_data      (head_data),
     .head_id        (head_id),
-    .head_addr      (head_addr),
     .head_len       (head_len),
     .head_take      (head_take),
     .first_beat     (first_beat),
     .key_length     (key_length),
-    .expect_addr    (expect_addr),
     .read_valid     (read_valid),
     .read_row       (read_row),
     .read_grant     (read_grant),
     .read_data      (read_data),
     .result_valid   (compare_valid),
     .result_entry   (compare_entry),
-    .result_match   (compare_match),
-    .result_addr_ok (compare_addr_ok)
+    .result_match   (compare_match)
   );
 
   // banks, pool and probes

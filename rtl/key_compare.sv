@@ -13,13 +13,11 @@ module key_compare
   input  logic                                    head_accept,
   input  logic [127:0]                            head_data,
   input  logic [ENTRY_BITS-1:0]                   head_id,
-  input  logic [ADDR_BITS-1:0]                    head_addr,
   input  logic [6:0]                              head_len,
   output logic                                    head_take,
 
   input  logic [TRACKER_DEPTH-1:0][127:0]         first_beat,
   input  logic [TRACKER_DEPTH-1:0][6:0]           key_length,
-  input  logic [TRACKER_DEPTH-1:0][ADDR_BITS-1:0] expect_addr,
 
   output logic                                    read_valid,
   output logic [7:0]                              read_row,
@@ -28,8 +26,7 @@ module key_compare
 
   output logic                                    result_valid,
   output logic [ENTRY_BITS-1:0]                   result_entry,
-  output logic                                    result_match,
-  output logic                                    result_addr_ok
+  output logic                                    result_match
 );
 
   // return in progress
@@ -37,7 +34,6 @@ module key_compare
   logic [6:0]            length_q;
   logic                  accept_q;
   logic                  use_q;
-  logic                  addr_ok_q;
   logic [3:0]            index_q;
   logic                  mismatch_q;
   logic [2:0]            issued_q;
@@ -51,17 +47,14 @@ module key_compare
   // entry fields of a new return
   logic [127:0]          stored_beat;
   logic [6:0]            stored_length;
-  logic [ADDR_BITS-1:0]  stored_expect;
 
   always_comb begin
     stored_beat = '0;
     stored_length = '0;
-    stored_expect = '0;
     for (int e = 0; e < TRACKER_DEPTH; e++) begin
       if (head_id == ENTRY_BITS'(e)) begin
         stored_beat = first_beat[e];
         stored_length = key_length[e];
-        stored_expect = expect_addr[e];
       end
     end
   end
@@ -72,7 +65,6 @@ module key_compare
   logic [3:0]            index;
   logic                  accept;
   logic                  compare;
-  logic                  addr_ok;
   logic [3:0]            last_index;
   logic                  in_length;
   logic [1:0]            row;
@@ -93,7 +85,6 @@ module key_compare
   assign index = head_first ? 4'd0 : index_q;
   assign accept = head_first ? head_accept : accept_q;
   assign compare = head_first ? (head_accept & (stored_length == head_len)) : use_q;
-  assign addr_ok = head_first ? (stored_expect == head_addr) : addr_ok_q;
 
   assign last_index = {1'b0, length[6:4]};
   assign in_length = index <= last_index;
@@ -165,7 +156,6 @@ module key_compare
     if (take & head_first) begin
       entry_q <= head_id;
       length_q <= head_len;
-      addr_ok_q <= addr_ok;
     end
   end
 
@@ -249,7 +239,6 @@ module key_compare
     if (flush) begin
       result_entry <= entry;
       result_match <= compare & ~mismatch & (index == last_index);
-      result_addr_ok <= addr_ok;
     end
   end
 

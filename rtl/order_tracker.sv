@@ -14,6 +14,8 @@ module order_tracker
   input  logic [127:0]                            alloc_beat,
 
   input  logic                                    fields_valid,
+  input  logic                                    fields_open,
+  input  logic                                    fields_address,
   input  logic [ENTRY_BITS-1:0]                   fields_entry,
   input  logic                                    fields_bad,
   input  logic                                    fields_spilled,
@@ -43,13 +45,11 @@ module order_tracker
   output logic [TRACKER_DEPTH-1:0][ADDR_BITS-1:0] cand_addr,
   output logic [TRACKER_DEPTH-1:0][127:0]         first_beat,
   output logic [TRACKER_DEPTH-1:0][6:0]           key_length,
-  output logic [TRACKER_DEPTH-1:0][ADDR_BITS-1:0] expect_addr,
   input  logic                                    record_taken,
   input  logic [ENTRY_BITS-1:0]                   record_entry,
   input  logic                                    compare_valid,
   input  logic [ENTRY_BITS-1:0]                   compare_entry,
   input  logic                                    compare_match,
-  input  logic                                    compare_addr_ok,
 
   output logic                                    response_valid,
   input  logic                                    response_ready,
@@ -99,7 +99,8 @@ module order_tracker
     PH_RECORD  = 4'd5,
     PH_COMPARE = 4'd6,
     PH_RESPOND = 4'd7,
-    PH_DONE    = 4'd8
+    PH_DONE    = 4'd8,
+    PH_ADDRESS = 4'd9
   } phase_t;
 
   typedef enum logic [2:0] {
@@ -142,6 +143,8 @@ module order_tracker
   logic [TRACKER_DEPTH-1:0]                  tail;
   logic [TRACKER_DEPTH-1:0]                  spilled;
   logic [TRACKER_DEPTH-1:0]                  resume;
+  logic [TRACKER_DEPTH-1:0]                  addressed;
+  logic [TRACKER_DEPTH-1:0]                  bad_close;
   logic [TRACKER_DEPTH-1:0][ENTRY_BITS-1:0]  pred;
 
   // data written at allocation, at the hashed stage and by results
@@ -295,6 +298,7 @@ module order_tracker
   for (genvar e = 0; e < TRACKER_DEPTH; e++) begin : g_entry
     logic                  alloc_here;
     logic                  fields_here;
+    logic                  address_here;
     logic                  record_here;
     logic                  compare_here;
     logic                  pred_valid;
@@ -303,12 +307,15 @@ module order_tracker
     bank_rsp_t             result;
     logic                  store_result;
     logic                  store_done;
+    logic                  address_ok;
     logic                  first_clock;
     logic                  fields_clock;
+    logic                  expect_clock;
     logic                  result_clock;
 
     assign alloc_here = alloc_valid & (alloc_entry == ENTRY_BITS'(e));
     assign fields_here = fields_valid & (fields_entry == ENTRY_BITS'(e));
+    assign address_here = fields_address & (fields_entry == ENTRY_BITS'(e));
     assign record_here = record_taken & (record_entry == ENTRY_BITS'(e));
     assign compare_here = compare_valid & (compare_entry == ENTRY_BITS'(e));
 
@@ -331,6 +338,21 @@ module order_tracker
     assign result_here = (|result_hit) & (phase[e] == PH_BUSY);
     assign store_result = result_here & ((result.kind == BRS_CAND) | (result.kind == BRS_TAIL_FULL));
     assign store_done = result_here & ((step[e] == STEP_ALLOC) | (step[e] == STEP_CLEAR) | (result.kind == BRS_CAND));
+
+    // A relocate looked up ahead of its address beat is answered only after it, and
+    // a bad close then turns whatever the lookup found into bad length.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        addressed[e] <= 1'b0;
+        bad_close[e] <= 1'b0;
+      end else if (fields_here) begin
+        addressed[e] <= ~fields_open;
+        bad_close[e] <= 1'b0;
+      end else if (address_here) begin
+        addressed[e] <= 1'b1;
+        bad_close[e] <= fields_bad;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -470,19 +492,26 @@ module order_tracker
                       status[e] <= ST_DELETED;
                     end
                     default: begin
-                      if (compare_addr_ok) begin
-                        phase[e] <= PH_ISSUE;
-                        step[e] <= STEP_WRITE;
-                        status[e] <= ST_RELOCATED;
-                      end else begin
-                        phase[e] <= PH_RESPOND;
-                        status[e] <= ST_STALE;
-                      end
+                      phase[e] <= PH_ADDRESS;
                     end
                   endcase
                 end
               end else if (record_here & (phase[e] == PH_RECORD)) begin
                 phase[e] <= PH_COMPARE;
+              end
+            end
+            PH_ADDRESS: begin
+              if (addressed[e]) begin
+                if (bad_close[e]) begin
+                  phase[e] <= PH_RESPOND;
+                end else if (address_ok) begin
+                  phase[e] <= PH_ISSUE;
+                  step[e] <= STEP_WRITE;
+                  status[e] <= ST_RELOCATED;
+                end else begin
+                  phase[e] <= PH_RESPOND;
+                  status[e] <= ST_STALE;
+                end
               end
             end
             PH_RESPOND: begin
@@ -537,12 +566,24 @@ module order_tracker
       bank_q <= fields_bank;
       bucket_q <= fields_bucket;
       sig_q <= fields_sig;
-      expected_q <= fields_expect;
     end
 
     assign bank[e] = bank_q;
     assign bucket[e] = bucket_q;
     assign sig[e] = sig_q;
+
+    // expected old address of a relocate
+    clock_gate u_expect_gate (
+      .clk         (clk),
+      .enable      (address_here),
+      .test_enable (scan_en),
+      .gclk        (expect_clock)
+    );
+
+    always_ff @(posedge expect_clock) begin
+      expected_q <= fields_expect;
+    end
+
     assign expected[e] = expected_q;
 
     // place in the chain, from a candidate or a full tail
@@ -601,7 +642,7 @@ module order_tracker
       view[e].slot = slot[e];
       view[e].skip = skip[e];
       view[e].aux = aux[e];
-      view[e].status = status[e];
+      view[e].status = bad_close[e] ? ST_BAD_LEN : status[e];
       view[e].ptr = ptr[e];
     end
 
@@ -621,12 +662,12 @@ module order_tracker
     end
 
     assign issue_request[e] = (phase[e] == PH_ISSUE) & (to_pool ? pool_req_ready : bank_req_ready[bank[e]]);
-    assign respond_request[e] = phase[e] == PH_RESPOND;
+    assign respond_request[e] = (phase[e] == PH_RESPOND) & addressed[e];
     assign wait_record[e] = phase[e] == PH_RECORD;
     assign cand_addr[e] = ptr[e].addr;
     assign first_beat[e] = beat[e];
     assign key_length[e] = header[e][39:33];
-    assign expect_addr[e] = expected[e];
+    assign address_ok = expected[e] == ptr[e].addr;
   end
 
   // issue select

@@ -24,7 +24,6 @@ module record_port
   output logic                                    head_accept,
   output logic [127:0]                            head_data,
   output logic [ENTRY_BITS-1:0]                   head_id,
-  output logic [ADDR_BITS-1:0]                    head_addr,
   output logic [6:0]                              head_len,
   input  logic                                    head_take,
 
@@ -36,6 +35,7 @@ module record_port
   localparam int BEAT_BITS = 128 + ENTRY_BITS + ADDR_BITS + 7 + 1;
 
   logic [BEAT_BITS-1:0] head;
+  logic [ADDR_BITS-1:0] head_addr;
   logic                 in_return;
   logic                 waiting;
   logic                 address_equal;
