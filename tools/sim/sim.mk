@@ -15,7 +15,7 @@ bench-fault:
 # Unit testbenches. Poppy reports a known fault (1357) at first_set in the
 # bank side units, after which values may differ from run to run, so its link
 # stage is switched off as the note advises.
-UNIT_BENCHES = ahb bank_side hash_crc64 sensor_if sram
+UNIT_BENCHES = ahb bank_side hash_crc64 relocate sensor_if sram
 UNIT_DIR ?= build/unit
 
 .PHONY: unit-benches
