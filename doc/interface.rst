@@ -151,8 +151,8 @@ number of beats up to ``cmd_last`` differs from the number above. A beat with
 which is answered ``bad length``, and starts a new command. A relocate is
 looked up from its last key beat, so one whose beats turn out wrong only
 after that beat may already have sent probes. It is still answered ``bad
-length`` and changes nothing, and no relocate is answered before its address
-beat. Beats with ``cmd_first`` low while no command is open are dropped, which
+length`` and changes nothing, and a relocate is never answered before the
+beat that closes it. Beats with ``cmd_first`` low while no command is open are dropped, which
 is how the tail of a command cut by ``rst_n`` is discarded.
 
 A command is answered ``chain error`` when the walk along its chain has made
