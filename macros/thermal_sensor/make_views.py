@@ -39,7 +39,10 @@ SUPPLY_TRACKS = [("VDD", 83), ("VSS", 177), ("VDD", 271), ("VSS", 364)]
 PIN_SLOTS = [f"trim[{i}]" for i in range(6)] + [None, "clk", None] + [f"code[{i}]" for i in range(12)]
 BUSES = {"clk": ("input", None), "trim": ("input", 6), "code": ("output", 12)}
 
-CODE_DELAY_PS = 2000.0
+# the datasheet gives only the time by which a new code is valid, so the old
+# code is taken to change as early as the clock edge itself
+CODE_LATEST_PS = 2000.0
+CODE_EARLIEST_PS = 0.0
 TRIM_SETUP_PS = 1000.0
 TRIM_HOLD_PS = 50.0
 POWER_NW = 300000.0
@@ -196,12 +199,40 @@ def lef():
     return "\n".join(lines)
 
 
+def flat(value):
+    return f'"{value:.1f}, {value:.1f}", "{value:.1f}, {value:.1f}"'
+
+
+# OpenSTA keeps only the first of two plain rising_edge groups between the
+# same pins, so the latest and earliest code arcs are two values of one cell
+# mode, which a timer keeps active together unless a mode is set.
+def code_arc(mode_value, delay_ps):
+    code_slew = '"20.0, 60.0", "20.0, 60.0"'
+    return f"""      timing () {{
+        related_pin : "clk";
+        timing_type : rising_edge;
+        timing_sense : non_unate;
+        mode (code_change, "{mode_value}");
+        cell_rise (sensor_delay) {{
+          values ({flat(delay_ps)});
+        }}
+        cell_fall (sensor_delay) {{
+          values ({flat(delay_ps)});
+        }}
+        rise_transition (sensor_delay) {{
+          values ({code_slew});
+        }}
+        fall_transition (sensor_delay) {{
+          values ({code_slew});
+        }}
+      }}
+"""
+
+
 def liberty(corner):
     conditions, volts, celsius = CORNERS[corner]
-    code_slew = '"20.0, 60.0", "20.0, 60.0"'
-    flat_delay = f'"{CODE_DELAY_PS:.1f}, {CODE_DELAY_PS:.1f}", "{CODE_DELAY_PS:.1f}, {CODE_DELAY_PS:.1f}"'
-    setup = f'"{TRIM_SETUP_PS:.1f}, {TRIM_SETUP_PS:.1f}", "{TRIM_SETUP_PS:.1f}, {TRIM_SETUP_PS:.1f}"'
-    hold = f'"{TRIM_HOLD_PS:.1f}, {TRIM_HOLD_PS:.1f}", "{TRIM_HOLD_PS:.1f}, {TRIM_HOLD_PS:.1f}"'
+    setup = flat(TRIM_SETUP_PS)
+    hold = flat(TRIM_HOLD_PS)
     return f"""/* {GENERATED} */
 library (thermal_sensor_{corner}) {{
   technology (cmos);
@@ -270,6 +301,12 @@ library (thermal_sensor_{corner}) {{
       related_pg_pin : VDD;
       value : {POWER_NW:.1f};
     }}
+    mode_definition (code_change) {{
+      mode_value (earliest) {{
+      }}
+      mode_value (latest) {{
+      }}
+    }}
     pg_pin (VDD) {{
       voltage_name : VDD;
       pg_type : primary_power;
@@ -318,24 +355,7 @@ library (thermal_sensor_{corner}) {{
       max_capacitance : {OUTPUT_MAX_CAP_FF:.1f};
       related_power_pin : VDD;
       related_ground_pin : VSS;
-      timing () {{
-        related_pin : "clk";
-        timing_type : rising_edge;
-        timing_sense : non_unate;
-        cell_rise (sensor_delay) {{
-          values ({flat_delay});
-        }}
-        cell_fall (sensor_delay) {{
-          values ({flat_delay});
-        }}
-        rise_transition (sensor_delay) {{
-          values ({code_slew});
-        }}
-        fall_transition (sensor_delay) {{
-          values ({code_slew});
-        }}
-      }}
-    }}
+{code_arc("latest", CODE_LATEST_PS)}{code_arc("earliest", CODE_EARLIEST_PS)}    }}
   }}
 }}
 """
