@@ -71,14 +71,12 @@ module record_side_tb;
   logic [DEPTH-1:0][ADDR_BITS-1:0] cand_addr;
   logic [DEPTH-1:0][127:0]        first_beat;
   logic [DEPTH-1:0][6:0]          key_length;
-  logic [DEPTH-1:0][ADDR_BITS-1:0] expect_addr;
   logic                           head_valid;
   logic                           head_first;
   logic                           head_last;
   logic                           head_accept;
   logic [127:0]                   head_data;
   logic [ENTRY_BITS-1:0]          head_id;
-  logic [ADDR_BITS-1:0]           head_addr;
   logic [6:0]                     head_len;
   logic                           head_take;
   logic                           record_taken;
@@ -91,7 +89,6 @@ module record_side_tb;
   logic                           compare_valid;
   logic [ENTRY_BITS-1:0]          compare_entry;
   logic                           compare_match;
-  logic                           compare_addr_ok;
 
   assign clear_done = &unit_clear_done;
 
@@ -105,6 +102,8 @@ module record_side_tb;
     .alloc_header    (alloc_header),
     .alloc_beat      (alloc_beat),
     .fields_valid    (fields_valid),
+    .fields_open     (1'b0),
+    .fields_address  (1'b0),
     .fields_entry    (fields_entry),
     .fields_bad      (1'b0),
     .fields_spilled  (1'b0),
@@ -132,13 +131,11 @@ module record_side_tb;
     .cand_addr       (cand_addr),
     .first_beat      (first_beat),
     .key_length      (key_length),
-    .expect_addr     (expect_addr),
     .record_taken    (record_taken),
     .record_entry    (record_entry),
     .compare_valid   (compare_valid),
     .compare_entry   (compare_entry),
     .compare_match   (compare_match),
-    .compare_addr_ok (compare_addr_ok),
     .response_valid  (response_valid),
     .response_ready  (response_ready),
     .response_data   (response_data)
@@ -223,7 +220,6 @@ module record_side_tb;
     .head_accept  (head_accept),
     .head_data    (head_data),
     .head_id      (head_id),
-    .head_addr    (head_addr),
     .head_len     (head_len),
     .head_take    (head_take),
     .record_taken (record_taken),
@@ -253,20 +249,17 @@ module record_side_tb;
     .head_accept    (head_accept),
     .head_data      (head_data),
     .head_id        (head_id),
-    .head_addr      (head_addr),
     .head_len       (head_len),
     .head_take      (head_take),
     .first_beat     (first_beat),
     .key_length     (key_length),
-    .expect_addr    (expect_addr),
     .read_valid     (read_valid),
     .read_row       (read_row),
     .read_grant     (read_grant),
     .read_data      (read_data),
     .result_valid   (compare_valid),
     .result_entry   (compare_entry),
-    .result_match   (compare_match),
-    .result_addr_ok (compare_addr_ok)
+    .result_match   (compare_match)
   );
 
   // two 16-byte keys in buckets of their own
