@@ -259,10 +259,13 @@ module hie_tb;
     int sig;
     int words;
     bit bad;
+    bit looked_up;
     bit junk;
     bit deferred;
     int beat_count;
     bit drop_last;
+    bit hold;
+    int hold_at = -1;
     logic [177:0] beats [$];
     int exp_status;
     logic [38:0] exp_ptr;
@@ -280,6 +283,7 @@ module hie_tb;
     longint last_cycle = -1;
     longint key_cycle = -1;
     longint probe_cycle = -1;
+    longint return_cycle = -1;
     longint rsp_cycle = -1;
     longint shown_cycle = -1;
     bit has_check;
@@ -453,6 +457,12 @@ module hie_tb;
       c.exp_ptr = '0;
       if (c.bad) begin
         c.exp_status = ST_BAD_LENGTH;
+        if (c.looked_up && !spilled_bucket(c.bank_bucket)) begin
+          found = lookup(c, node, slot);
+          c.found_node = node;
+          if (found && c.relocate_mode == 1)
+            c.expected = pointers[node][slot][29:0];
+        end
         return;
       end
       if (!ignore_spill && spilled_bucket(c.bank_bucket)) begin
@@ -754,7 +764,7 @@ module hie_tb;
           for (int byte_index = 0; byte_index < 16; byte_index++)
             if (16 * index + byte_index >= c.length)
               data[8 * byte_index +: 8] = 8'(rng.next(S_CMD));
-        end else if (c.op == OP_RELOCATE && index == data_beats) begin
+        end else if (c.op == OP_RELOCATE && (index == data_beats || c.looked_up)) begin
           data = {98'(rng.next128(S_CMD)), c.expected};
         end else begin
           data = rng.next128(S_CMD);
@@ -983,7 +993,8 @@ module hie_tb;
     home = model.address_home[int'(address)];
     owner = null;
     foreach (inflight[index])
-      if (inflight[index].bank_bucket == home && !inflight[index].bad && !inflight[index].deferred &&
+      if (inflight[index].bank_bucket == home && (!inflight[index].bad || inflight[index].looked_up) &&
+          !inflight[index].deferred &&
           inflight[index].probes_seen < inflight[index].exp_probes.size()) begin
         owner = inflight[index];
         break;
@@ -1076,6 +1087,7 @@ module hie_tb;
       end else begin
         probe_busy[current_return.id] = 0;
         current_return.owner.probes_open--;
+        current_return.owner.return_cycle = cyc;
       end
       current_return = null;
       return_beat_index = 0;
@@ -1248,6 +1260,7 @@ module hie_tb;
     bit quiet;
     bit hold_ok;
     bit rsp_new;
+    bit cmd_held;
 
     cyc++;
     if (rst_n !== 1'b1) begin
@@ -1347,8 +1360,11 @@ module hie_tb;
       rec_ready_cycle = cyc;
 
     // command driver
+    cmd_held = 0;
+    if (send_q.size() != 0)
+      cmd_held = send_q[0].hold && send_q[0].hold_at == beat_index;
     if (cmd_valid !== 1'b1 || cmd_fire) begin
-      if (send_q.size() != 0 && !chance(S_CMD, cmd_gap_pct)) begin
+      if (send_q.size() != 0 && !cmd_held && !chance(S_CMD, cmd_gap_pct)) begin
         {cmd_first, cmd_last, cmd_hdr, cmd_data} <= send_q[0].beats[beat_index];
         cmd_valid <= 1'b1;
       end else begin
@@ -4586,6 +4602,107 @@ module hie_tb;
       check_counts("after random traffic");
     endtask
 
+    // Relocates of stored keys whose closing beat is held until their record
+    // was compared, so that the entry waits for its close with the match in
+    // hand. Kind 0 matches, 1 is stale, 2 closes with one beat too many and 3
+    // is cut by the next command's first beat. Every beat after the key of a
+    // bad one carries the stored address, and so does the first beat that
+    // cuts it, except where that beat is a get of the same key, so that a
+    // close taken as good would move the pointer.
+    task automatic held_relocates();
+      key_c stored [$];
+      logic [1023:0] key;
+      cmd_c c;
+      cmd_c follower;
+      cmd_c closer;
+      logic [1023:0] cutter_key;
+      longint start;
+      longint close_cycle;
+      int length;
+      int kind;
+
+      shape_fast();
+      for (int index = 0; index < 12; index++) begin
+        length = (index < 4) ? urange(S_TEST, 4, 16) : urange(S_TEST, 17, 128);
+        key = lone_key(length, model.free_bucket_outside('0, '0));
+        put(key, length);
+        stored.push_back(new_entry(key, length));
+      end
+      wait_idle();
+
+      foreach (stored[index]) begin
+        kind = index % 4;
+        length = stored[index].length;
+        wait_cycles(4);
+        c = model.make_cmd(OP_RELOCATE, stored[index].key, length);
+        c.relocate_mode = (kind == 1) ? 2 : 1;
+        c.hold = 1;
+        c.hold_at = key_beats(length);
+        closer = c;
+        follower = null;
+        if (kind == 2) begin
+          c.bad = 1;
+          c.looked_up = 1;
+          c.beat_count = key_beats(length) + 2;
+          c.hold_at = key_beats(length) + 1;
+        end else if (kind == 3) begin
+          c.bad = 1;
+          c.looked_up = 1;
+          c.beat_count = key_beats(length);
+          c.drop_last = 1;
+          c.hold = 0;
+        end
+        issue(c);
+        if (kind == 3) begin
+          if (index == 3) begin
+            follower = model.make_cmd(OP_GET, stored[index].key, length);
+          end else begin
+            cutter_key = model.random_key(4);
+            cutter_key[29:0] = c.expected;
+            follower = model.make_cmd(OP_GET, cutter_key, 4);
+            follower.bad = 1;
+            follower.length_field = urange(S_TEST, 0, 2);
+            follower.beat_count = 1;
+          end
+          follower.hold = 1;
+          follower.hold_at = 0;
+          closer = follower;
+          issue(follower);
+        end
+
+        // release the close once the record is back and compared
+        start = cyc;
+        while (c.return_cycle < 0 && cyc - start < 2000)
+          @(posedge clk);
+        if (c.return_cycle < 0)
+          fail($sformatf("relocate with its close held: no record return within 2000 cycles: %s", c.text()));
+        wait_cycles(urange(S_TEST, 20, 60));
+        closer.hold = 0;
+        wait_idle();
+
+        close_cycle = (kind == 3) ? follower.first_cycle : c.last_cycle;
+        $display("relocate %0d, %0d-beat key: probe %0d cycles after the last key beat, close %0d cycles after it, answered %s",
+                 kind, key_beats(length), c.probe_cycle - c.key_cycle, close_cycle - c.key_cycle,
+                 status_name(c.status_seen));
+        if (c.found_node != c.bank_bucket || c.exp_probes.size() != 1)
+          fail($sformatf("bench: relocate with its close held is no first-bucket match: %s", c.text()));
+        if (c.return_cycle < 0 || c.return_cycle + 16 > close_cycle)
+          fail($sformatf("bench: close of a relocate came %0d cycles after its record return, not 16 or more",
+                         close_cycle - c.return_cycle));
+        if (c.probe_cycle < 0 || c.probe_cycle - c.key_cycle > 8)
+          fail($sformatf("relocate with its close held: probe %0d cycles after the last key beat, limit 8",
+                         c.probe_cycle - c.key_cycle));
+        if (c.shown_cycle <= close_cycle)
+          fail($sformatf("relocate answered %0d cycles after the beat that closes it, before or with that beat",
+                         c.shown_cycle - close_cycle));
+
+        // the stored pointer as the relocate left it
+        if (kind != 3 || index != 3)
+          get(stored[index].key, length);
+      end
+      wait_idle();
+    endtask
+
     // 128-byte keys while the tracker is nearly full
     task automatic run_tracker();
       key_c long_keys [$];
@@ -4667,6 +4784,7 @@ module hie_tb;
           get(short_keys[index].key, short_keys[index].length);
       end
       wait_idle();
+      held_relocates();
       check_counts("after the tracker run");
     endtask
 
