@@ -227,7 +227,8 @@ here by that task.
    * - ``+test=tracker``
      - lookups, each in a bank bucket of its own, held until the tracker
        refuses more, which must be at least 32 with a probe out, then 128-byte
-       keys entering as entries free one at a time
+       keys entering as entries free one at a time; ``held_relocates``
+       (below)
    * - ``+test=registers``
      - reset values, read and write masks, reserved bits, read-only registers,
        ERROR responses, cycles that are no transfer, the enable lock of the hash
@@ -377,6 +378,20 @@ Directed steps
        Each must be served or answered ``spilled`` as its cycle says, the run
        fails unless the last check before the mark and the first after it
        were both met, and a served put must be in the image.
+   * - ``held_relocates``
+     - ``tracker``
+     - Twelve keys of 1 to 8 beats are stored alone in their bank buckets,
+       and each is sent one relocate whose closing beat is held until 20 to
+       60 cycles after its record return. Three relocates expect the stored
+       address and three another one. Three send one beat too many, and
+       three are cut by the next command's first beat, which is a get of the
+       same key once and a bad length command twice. The extra beats and the
+       cutting beats of the bad length commands carry the stored address.
+       Every probe must be taken at most 8 cycles after the last key beat,
+       and every response must show after the beat that closes the relocate.
+       The answers must be ``relocated``, ``stale`` and ``bad length``, and a
+       get of each key must then return the new pointer after
+       ``relocated`` and the old one otherwise.
    * - ``fill_error_retry``
      - ``errors``
      - Two bank buckets hold chains of two pool buckets and one, and are
@@ -766,6 +781,16 @@ copy is not kept. A step inside a longer run was reached with
    * - tracker depth
      - mutant 104 (one entry never allocated)
      - 31 commands held a probe
+   * - ``held_relocates``
+     - the RTL before the relocate was looked up from its last key beat
+     - no record return within 2000 cycles of the first held relocate
+   * - ``held_relocates``
+     - a bad close ignored by an entry that waits for its close
+     - the get after a relocate with one beat too many probes the moved
+       record
+   * - ``held_relocates``
+     - an entry that waits for its close goes on without it
+     - ``stale`` where ``relocated`` was expected
    * - ``fill_error_retry``
      - the frozen RTL (commit 02e7b56), whose fill error leaves the written
        buckets in place
@@ -783,10 +808,9 @@ Mutants
 ~~~~~~~
 
 The mutant check of the sign-off command, run on the twelve runs, passed
-with 29 of 30 mutants caught among those drawn over all modules (three more
-were set aside by its rule for RAM pins and scan mode) and 16 of 20 in
-control logic. Survivors of earlier draws are caught by these directed
-steps.
+with 29 of 30 mutants caught among those drawn over all modules (one more
+was set aside by its rule for RAM pins and scan mode) and 16 of 20 in control
+logic. Survivors of earlier draws are caught by these directed steps.
 
 .. list-table::
    :header-rows: 1
@@ -814,15 +838,18 @@ The survivors of the current draw are these.
      - change
    * - 9
      - sensor read data loaded on writes of the sensor registers too
-   * - 98
+       (``ahb_slave.sv`` line 158)
+   * - 99
      - bridge answer data loaded when the core reset meets the register
-       block's answer
-   * - 100
+       block's answer (``ahb_bridge.sv`` line 131)
+   * - 102
      - bank number of a fill's pointer writes not loaded again
-   * - 103
-     - held trim reloaded in every ``hclk`` cycle
-   * - 109
-     - every beat of a command fed to the CRC, not only key beats
+       (``spill_engine.sv`` line 444)
+   * - 105
+     - held trim reloaded in every ``hclk`` cycle (``sensor_if.sv`` line
+       123)
+   * - 106
+     - reset of ``done_address`` in ingest lost (``cmd_ingest.sv`` line 208)
 
 No port can show any of them:
 
@@ -832,29 +859,37 @@ No port can show any of them:
   that completes with OKAY loads ``ahb_rdata`` first, a sensor read at its
   address phase and a core read when the bridge answers. AHB read data is
   defined only in the data phase of a read that completes with OKAY.
-- Mutant 98 loads the bridge's answer data from the register block when the
+- Mutant 99 loads the bridge's answer data from the register block when the
   core reset reaches the bridge in the cycle in which the register block
   answers. The access completes with ERROR in both cases, and only
   ``ahb_rdata`` during and after that ERROR response differs. A read that
   completes with OKAY has been served by the register block, whose answer
   is loaded for it, and read data has no meaning in an ERROR response. The
   core resets of the testbench are not placed on that cycle.
-- Mutant 100 drops the load of the request's bank number in the fill's
+- Mutant 102 drops the load of the request's bank number in the fill's
   pointer step. The row write that starts every image has already loaded the
   same number, and nothing changes it in between, so no request changes.
-- Mutant 103 reloads the held trim with the written trim in every ``hclk``
+- Mutant 105 reloads the held trim with the written trim in every ``hclk``
   cycle and turns the toggle every cycle, so the sensor takes the same trim,
   only sooner. The specification bounds that time from above only, and a
   simulation has no metastability to show the broken hold of the crossing.
-- Mutant 109 lets beats after the last key beat update the CRC state. The
-  hash register loads only on the last key beat and every first beat restarts
-  the state from the seed, so no hash changes.
+- Mutant 106 lets ``done_address`` load ``(cut | close) & looked_up_q`` in
+  reset as well. ``looked_up_q``, ``head_valid`` and ``open_q`` are reset,
+  so that term is 0 from the first edge at which the synchronized core reset
+  is low, and the register is 0 from the second edge on. The one pulse that
+  it can carry between those edges, from a relocate closed just before the
+  reset, reaches ``hash_fields`` at the second edge. A reset lasts at least
+  three edges with the clock running (``interface.rst``), so
+  ``fields_address`` is still held low there. The pulse also loads
+  ``fields_entry``, ``fields_bad`` and ``fields_expect``, but the tracker
+  uses them only while ``fields_valid`` or ``fields_address`` is high, and
+  the edge that raises either flag loads them again.
 
 Coverage
 ~~~~~~~~
 
 The coverage check of the sign-off command, run on the twelve runs, reached
-98.6% of lines (1887 of 1914) and 98.7% of branches (740 of 750). No
+98.61% of lines (1913 of 1940) and 98.69% of branches (756 of 766). No
 exclusion is configured, because an exclusion matches the text of a line, and
 each line below, or another line of the same text, also holds covered points.
 The points not reached are these.
@@ -874,11 +909,11 @@ The points not reached are these.
        ``spill_engine.sv`` line 496
      - the default item of a state case, where every state code has its own
        item
-   * - ``order_tracker.sv`` line 404, ``pool_unit.sv`` lines 571 and 625
+   * - ``order_tracker.sv`` line 426, ``pool_unit.sv`` lines 571 and 625
      - A walk that reaches its hop limit, and the tracker's answer to it.
        Only a looping chain gets there, and only the ``looping_chain`` run
        of the fault build makes one.
-   * - ``order_tracker.sv`` line 421
+   * - ``order_tracker.sv`` line 443
      - The chain error arm after an insert. An insert follows a lookup of
        the same command that found the end of the chain, so it never meets
        a loop, and the units answer it only with inserted or tail full.
@@ -955,11 +990,11 @@ periods.
      - 2 cycles a command, 16 bytes a cycle, hit 8 cycles, hop 2 cycles
      - the same
    * - mutants
-     - 29 of 30, 16 of 20 in control logic
-     - 29 of 30, 16 of 20 in control logic, the same draw and survivors
+     - not run on the current RTL
+     - as under Mutants
    * - coverage
-     - 98.59% of lines, 98.67% of branches
-     - the same, with the same points not reached
+     - not run on the current RTL
+     - as under Coverage
    * - four-state runs, fault build
      - 12 of 12, ``looping_chain`` passed
      - 12 of 12, ``looping_chain`` passed
