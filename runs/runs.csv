@@ -61,3 +61,6 @@ speed-placed-3,"detailed placement with the sensor's registers boxed (558367a) t
 speed-flow-3,"layout at 0.9375 ns with gate copies of one or two registers joined, sign-off's slack check (clock power 10.30 mW)",32,0.0314,0.0,0.0143,,,16674,100612,speed-grade.rst
 speed-gates-e,"the same placement with gate copies of up to four registers joined and the tree's nets at twice the spacing, sign-off's slack check (clock power 8.56 mW)",32,0.0225,0.0,0.0117,,,,,speed-grade.rst
 speed-record,"make signoff --record at ff1296e: the layout at 0.9375 ns from the RTL, SIGNOFF PASS, every own check passed (clock power 8.56 mW, power 58.95 mW)",32,0.022491,0.0,0.011656,,,16547,99105,signoff.csv
+ports-trial-1,"flow to GDS at 5a87869 (the AHB slave, bridge and probe id mends) at a 0.9375 ns core clock, the layout tool's final timing",32,0.0370,0.0,0.0119,,,,,port-faults.rst
+ports-trial-2,"flow to GDS at 69b06b3 (all four mends and the sensor's 0 ns code arc), the layout tool's final timing; the views and their checks passed but for the slack read-back, which needs a sign-off report",32,0.0450,0.0,0.0121,,,,,port-faults.rst
+ports-record,"make signoff --record at 4c328c5: the layout at 0.9375 ns with the four port mends and the sensor's 0 ns code arc, SIGNOFF PASS, every own check passed (clock power 9.33 mW, power 59.35 mW; worst hold rec_addr[23] to u_record.spare[31] at FF)",32,0.043032,0.0,0.008303,,,16833,101493,signoff.csv
