@@ -2,22 +2,18 @@ Integration of hie
 ==================
 
 ``hie`` is handed over as one flat hard block in ASAP7: a die of standard
-cells with 19 SRAM macros and the thermal sensor ``u_sensor``, clocked at
-1.0 GHz on ``clk``. This note gives what a parent design needs to place,
+cells with 19 SRAM macros and the thermal sensor ``u_sensor``, clocked at up
+to 1,066.7 MHz (0.9375 ns) on ``clk`` from release 1.3 and at 1.0 GHz before. This note gives what a parent design needs to place,
 supply, route and time it. The port protocols are specified in
 ``interface.rst`` and the sensor in ``sensor.rst``.
 
 The tables of measured figures are written into ``integration_tables.rst``
 by ``doc/integration_tables.py``, from the final DEF, the sign-off report, the
 project's own checks and the view checks of one layout. The figures here come
-from the layout of release 1.2, the release run on a clean clone of 682404f
-(``runs/release-1.2.rst``), which ended in SIGNOFF PASS under the release
-bars for release 1.1's layout and for the change on it, and from the view
-checks on the changed layout, which all passed. Release 1.1 keeps release
-1.0's die, pins, clocks and port budgets, and release 1.2 keeps release 1.1's
-cells, pins and upper masks, so each replaces the one before in a parent
-without other changes. A figure of release 1.1 that differs is in
-``runs/release-1.1.rst``.
+from the layout of release 1.3, the release run on a clean clone of 68ca7a3
+(``runs/release-1.3.rst``). Releases 1.1, 1.2 and 1.3 keep release 1.0's die,
+pins and port budgets, so each replaces the one before in a parent without
+other changes. Figures of earlier releases are in their run records.
 
 Views
 -----
@@ -51,6 +47,11 @@ cells that the GDS leaves empty. ``make views-check`` checks them, and
      - constraints of each mode at each corner, as plain SDC
    * - ``sensor/``
      - the sensor's LEF, Liberty at SS, TT and FF and stub, as committed
+
+The sensor's Liberty gives ``code`` two arcs from ``clk``, 2,000 ps for the
+latest change and 0 ps for the earliest, as the two values of its cell mode
+``code_change``. A timer uses both while no mode is set, so a parent must not
+set that mode, or one of the two checks at the code registers goes untimed.
 
 Each timing model is written in a session that loads only its own corner's
 libraries. With several corners loaded, a fast model takes slow
@@ -173,8 +174,9 @@ slave north, and the clocks, scan and through-bus input south.
 Clocks and resets
 -----------------
 
-``clk`` (1.0 ns), ``hclk`` (4.0 ns) and ``sns_clk`` (20.0 ns) are asynchronous
-to each other. Every crossing inside the block passes a two-flop synchronizer
+``clk`` (0.9375 ns, 1.0 ns before release 1.3), ``hclk`` (4.0 ns) and
+``sns_clk`` (20.0 ns) are asynchronous to each other, and ``clk`` must be
+faster than ``hclk`` (``interface.rst``, Clocks and resets). Every crossing inside the block passes a two-flop synchronizer
 or holds its data stable while a synchronized level is seen, so the parent
 may drive the three clocks from unrelated sources. Inside the block, each
 crossing is bounded by one period of the capturing clock with
@@ -193,9 +195,9 @@ because their bound leaves the latency out at both ends (see Reset pins).
    :end-before: .. table: slack
 
 The SRAM clock pins hang on the register tree, each behind its own gate.
-The spread of ``clk`` at the
-registers is 38.4 ps at SS and 36.0 ps at FF, within the 50 ps that the
-project set itself, and the latest register sees 323.4 ps at SS.
+The spread of ``clk`` at the registers is 43.9 ps at SS and 31.4 ps at FF,
+within the 46.9 ps (5% of the period) that the project set itself, and the
+latest register sees 335.0 ps at SS, against 375 ps (40%).
 
 ``rst_n``, ``hresetn`` and ``sns_rst_n`` are active low, one for each clock.
 Each is sampled by a two-flop synchronizer inside the block, for assertion as
@@ -416,58 +418,44 @@ RVT.
    * - kind
      - cell
      - count
-     - left in 1.2
    * - ``nand2``
      - ``NAND2x1_ASAP7_75t_R``
-     - 130
      - 130
    * - ``nor2``
      - ``NOR2x1_ASAP7_75t_R``
      - 110
-     - 108
    * - ``and2``
      - ``AND2x2_ASAP7_75t_R``
      - 80
-     - 78
    * - ``or2``
      - ``OR2x2_ASAP7_75t_R``
      - 70
-     - 69
    * - ``xor2``
      - ``XOR2x1_ASAP7_75t_R``
-     - 50
      - 50
    * - ``aoi21``
      - ``AOI21x1_ASAP7_75t_R``
      - 80
-     - 80
    * - ``oai21``
      - ``OAI21x1_ASAP7_75t_R``
-     - 80
      - 80
    * - ``aoi22``
      - ``AOI22x1_ASAP7_75t_R``
      - 60
-     - 60
    * - ``oai22``
      - ``OAI22x1_ASAP7_75t_R``
-     - 50
      - 50
    * - ``mux2``
      - ``AO22x1_ASAP7_75t_R``
      - 60
-     - 59
    * - ``inv``
      - ``INVx2_ASAP7_75t_R``
-     - 110
      - 110
    * - ``buf``
      - ``BUFx4_ASAP7_75t_R``
      - 80
-     - 80
    * - ``dff``
      - ``DFFHQNx1_ASAP7_75t_R``
-     - 40
      - 40
 
 The kit has no two-input mux cell, so a ``mux2`` spare is an ``AO22x1`` that
@@ -479,8 +467,8 @@ tied low and CLK on the clock tree of ``clk``, so they are timed as registers
 without a load. The spares count in the placed cells and the cell area, and
 the gates, tie cells and tie nets are dont_touch.
 
-Release 1.2 uses six of them for its change, near ``u_csr.reg_error``
-(``runs/eco-1.2.rst``), and 994 are left.
+Release 1.3 uses none of them. Release 1.2 used six for its metal change on
+release 1.1's layout (``runs/eco-1.2.rst``).
 
 In the layout tool, this lists every spare with its cell and location::
 
@@ -489,45 +477,49 @@ In the layout tool, this lists every spare with its cell and location::
 In the final netlist, ``grep -E -o '\bspare_[a-z0-9]+_[0-9]+\b' hie.v | sort -u``
 gives the same names.
 
-Release 1.2 against release 1.1
+Release 1.3 against release 1.2
 -------------------------------
 
-Release 1.2 is a metal-only change of release 1.1. Every cell, fill cell
-and pin stays where it was, and the wires and vias from V4 up are those of
-release 1.1. Sixteen nets change their pins: six new nets between six spare
-gates, eight nets that gain or lose a pin, and the tie nets of the two tiles
-that gave the spares. Only those are routed again, on M2 to M4 with vias on
-M1 pins. Seven masks change: M1 (the landings of the new V1 vias), V1, M2,
-V2, M3, V3 and M4.
+Release 1.3 is a new layout on the same die, rows and pins: sign-off's
+``frozen`` check holds its pins, their order and the outline to release 1.1's
+final DEF, which release 1.2 kept. The supply pins are the same. A parent that
+runs ``clk`` at 1.0 GHz takes it unchanged, and one that runs it at up to
+1,066.7 MHz uses its plain SDC at 0.9375 ns.
 
 .. list-table::
    :header-rows: 1
+   :widths: 20 80
 
-   * - view
-     - release 1.2 against release 1.1
-   * - GDS
-     - M1 to M4 and V1 to V3 differ; no cell instance differs
-   * - LEF
-     - the same pins, shapes and obstructions; the pins are written in
-       another order (``VDD`` and ``VSS`` first)
-   * - Liberty
-     - the same arcs; no table value differs by more than 0.81 ps at SS,
-       0.51 ps at TT and 0.32 ps at FF (``ahb_wdata[2]`` setup)
-   * - SDC
-     - the same constraints; 2,906 port budgets of each file name another
-       of the registers tied at the mean clock arrival as reference
-   * - netlist, SPEF
-     - the changed connections of the spares and ``u_csr.reg_error``
-
-The figures of the table come from ``runs/views_compare.py`` on the views of
-the release runs of 1.1 and 1.2 (``runs/release-1.2.rst``).
+   * - item
+     - release 1.3 against release 1.2
+   * - function
+     - the same registers, commands and outcomes. Four faults at the ports
+       are mended (``runs/port-faults.rst``): an AHB transfer that starts in
+       the last edges of an ``hresetn`` reset is served with wait states, a
+       core register write answered ERROR around a core reset has no effect,
+       no probe id is in flight twice, and a relocate's probe comes 8 cycles
+       after its last key beat, its response after its address beat
+   * - pins
+     - the same names, shapes, layers, edges and order
+   * - clocks
+     - ``clk`` up to 1,066.7 MHz, and faster than ``hclk``; ``hclk`` and
+       ``sns_clk`` unchanged, port budgets unchanged in nanoseconds
+   * - timing models
+     - written from the constraints without ``set_driving_cell``, with each
+       gate input timed alone, and with the reset pins' bound of one period
+       (see Reset pins); within 5 ps of flat timing at every port
+   * - sensor views
+     - ``code`` has a second arc of 0 ps for its earliest change
+   * - GDS, netlist, SPEF
+     - a new layout: every cell, wire and mask differs
+   * - spare cells
+     - 1,000, none used
 
 Open items
 ----------
 
-- The models of release 1.2, whose figures the table of view checks gives,
-  were written before the changes above. They are up to 24.9 ps pessimistic
-  at SS (``fil_data[105]`` hold), and they time the reset pins with the
-  block's clock tree counted in (``runs/views-models-1.3.rst``).
 - The GDS has no metal fill for the density rules, and the sensor's hold,
   capacitance and transition figures are estimates.
+- The earliest change of the sensor's ``code`` is taken as 0 ns, because no
+  figure gives it. A minimum from the sensor's designers would give the code
+  registers' hold check margin back.

@@ -61,3 +61,74 @@ Faults and mends
        values of a cell mode that every timer keeps active
      - sign-off's slack check on the layout of 57b8c57: hold +1,785.5 ps at
        SS with the old views, -14.5 ps with the new ones
+
+Layout
+------
+
+The mends changed RTL and views of a laid-out design, so the layout was
+built again from the RTL at the tree's constraints (0.9375 ns), with no
+change to the flow. Two trials to GDS judged the mends by the layout tool's
+final timing, and the record run then gave sign-off's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup at SS
+     - hold at FF
+     - cells placed
+     - source
+   * - 57b8c57, before the mends (record run of ff1296e's layout)
+     - +22.5 ps
+     - +11.7 ps
+     - 99,105
+     - sign-off
+   * - 57b8c57 timed with the new sensor views
+     - 
+     - -14.5 ps at SS, -10.7 ps at FF (code registers)
+     - 
+     - sign-off's slack check
+   * - 5a87869, AHB and probe id mends
+     - +37.0 ps
+     - +11.9 ps
+     - 
+     - layout tool
+   * - 69b06b3, every mend and the new sensor views
+     - +45.0 ps
+     - +12.1 ps
+     - 
+     - layout tool
+   * - 4c328c5, record run
+     - +43.0 ps
+     - +8.303 ps
+     - 101,493
+     - sign-off
+
+In the record run (``make signoff SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record``,
+67 min) the sign-off command printed SIGNOFF PASS with 29 checks passed,
+``frozen`` 3 of 3 and the goals 12 of 12, and every own check passed::
+
+    PASS  slack        36 of 36 items passed, 1299 s
+    PASS  goals        12 of 12 items passed, 0 s
+    SIGNOFF PASS hie: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    clock_tree: PASS, skew within 5% and insertion delay within 40% of each period
+    sensor: PASS
+
+The hold repair put a delay cell on every code net, and the code registers
+keep +54.7 ps of hold at SS and +31.9 ps at TT. The worst hold of the block
+moved to a port input, ``rec_addr[23]`` to ``u_record.spare[31]`` at FF, at
++8.303 ps against the goal of +8.3 ps. The relocate mend adds a per-entry
+expected address and its clock gate to the tracker, about 2,100 cells:
+81,089 cells synthesized against 78,846, and 101,493 placed against 99,105.
+
+The mutant draw of the mended RTL caught 29 of 30 and 16 of 20 in control
+logic. The five survivors change only read data in an ERROR response or
+after a sensor write, a load of a value already held, a trim reloaded
+sooner, and the reset of a register that its own input clears in the first
+reset edge. ``doc/verification.rst`` gives the reason no port shows each.
+
+Not checked: no run puts a core reset on the cycle in which the register
+block answers an access. The relocate latency test and the three other port
+runs lie outside the sign-off list of twelve runs and run in CI. The bench of
+the record run was that of 4c328c5, without the held relocates of the
+tracker run, which the release run includes.
