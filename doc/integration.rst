@@ -122,8 +122,8 @@ therefore times each input alone too.
 
 Each model is checked against flat timing at every port, the reset pins
 included, and must give each port's setup and hold slack within 5 ps of it
-either way. On release 1.1's routed layout at 1.0 ns, with the models written
-as above, the largest differences (model minus flat) were these:
+either way. On the layout of release 1.3 at 0.9375 ns, the largest
+differences (model minus flat) were these:
 
 .. list-table::
    :header-rows: 1
@@ -132,28 +132,26 @@ as above, the largest differences (model minus flat) were these:
      - port checks
      - setup
      - hold
-     - reset pins
    * - SS
      - 2,855
-     - -4.1 ps (``fil_data[75]``)
-     - +3.6 ps (``fil_data[75]``)
-     - -0.2 ps
+     - -2.9 ps (``rec_data[3]``)
+     - +2.7 ps (``tbus_in[167]``)
    * - TT
      - 2,855
-     - -4.3 ps (``fil_data[75]``)
-     - +4.6 ps (``fil_data[75]``)
-     - -0.2 ps
+     - -3.4 ps (``rec_data[3]``)
+     - +2.9 ps (``fil_data[75]``)
    * - FF
      - 2,855
-     - -4.1 ps (``fil_data[75]``)
-     - +4.0 ps (``fil_data[75]``)
-     - -0.1 ps
+     - -3.3 ps (``rec_data[3]``)
+     - +2.9 ps (``tbus_in[167]``)
+
+The reset pins read 0.2 ps less setup slack through the SS model than in
+flat timing.
 
 What remains is each pin's own wire. The model holds it as a lumped pin
-capacitance, which the parent's driver sees without the wire's resistance.
-The net of ``fil_data[75]`` carries 10.9 fF from the pin to its input
-buffer, and the path from the pin reads about 4 ps longer through the model
-than in flat timing, early and late alike.
+capacitance, which the parent's driver sees without the wire's resistance,
+so a path from a pin with a long wire to its input buffer reads a few
+picoseconds longer through the model than in flat timing.
 
 Outline and pins
 ----------------
