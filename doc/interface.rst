@@ -585,7 +585,7 @@ reservation.
 
 Each fill beat is checked as it leaves a two-beat input buffer. On a fill
 error up to two beats that follow the failing one are taken and dropped, and
-``fil_ready`` can rise again for one cycle to take them. After that the rest
+``fil_ready`` can rise again, for up to two cycles, to take them. After that the rest
 of the fill is not taken. The engine then walks the range as a spill does,
 without sending images: it empties every bank bucket of the range and returns
 every pool bucket that the fill had linked. It then releases the reservation
