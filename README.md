@@ -30,12 +30,18 @@ integration in `doc/integration.rst`.
 | 1.1 | de2256b | `runs/release-1.1.rst` | SIGNOFF PASS under `--release`, every goal, own check and view check passed | power and area recovery with the same die, pins, clocks and budgets |
 | 1.2 | 682404f | `runs/release-1.2.rst`, `runs/eco-1.2.rst` | SIGNOFF PASS under `--release` for `hie` and `hie-eco`, every goal, own check and view check passed | metal-only change on release 1.1: a hash register write while `CTRL.ENABLE` is 1 answers ERROR |
 | 1.3 | 68ca7a3 | `runs/release-1.3.rst`, `runs/port-faults.rst`, `runs/speed-grade.rst` | SIGNOFF PASS under `--release`, every goal, own check and view check passed | a new layout of the same die and pins at a 0.9375 ns core clock, with four faults at the ports mended and the sensor's code modelled as changing at the clock edge |
+| 1.3.1 | e648d86 | none | no run of its own: documents only, and every file that the build reads equals release 1.3's | `doc/interface.rst`: after a fill error `fil_ready` can rise again for up to two cycles, not one |
 
 Each release is rebuilt from its own commit by `make signoff SIGNOFF_JOBS=8
 SIGNOFF_RELEASE=--release` on a clean clone, with the lock of its time beside
 the clone (`runs/release-rebuilds.rst`). Release 1.2's metal change runs at
 682404f; its patches and scripts are kept in `eco/release-1.2` and
 `tools/release-1.2`, outside make and CI.
+
+Release 1.3.1 changes one sentence of the interface specification. Between
+68ca7a3 and e648d86 only `README.md`, `doc/` and `runs/` differ, none of
+which the build reads, so the layout, views and sign-off verdict of release
+1.3 are those of release 1.3.1, and no sign-off run was made for it.
 
 ## Release 1.3
 
